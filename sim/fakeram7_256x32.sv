@@ -1,0 +1,24 @@
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  // overwriting model: the kit's own model ORs each write into the old word
+  logic [31:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
