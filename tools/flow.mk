@@ -1,0 +1,86 @@
+# bank flow: synthesis, floorplan and placement with timing repair
+# make -f tools/flow.mk bank-place
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+PNR_FLAGS ?= -exit -no_init -threads 4
+VIEWER ?= openroad
+SIGNOFF ?= signoff
+
+BANK_RTL ?= rtl/eca_pkg.sv rtl/lib/eca_clock_gate.sv rtl/lib/eca_psum_ram.sv $(filter-out rtl/bank/eca_bank.sv,$(wildcard rtl/bank/*.sv)) rtl/bank/eca_bank.sv
+export BANK_BUILD ?= build/eca_bank
+export BANK_SDC ?= constraints/eca_bank.sdc
+export BANK_NETLIST = $(BANK_BUILD)/synth/eca_bank.v
+
+BANK_RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+BANK_LOAD = flow/bank/load.tcl flow/bank/settings.tcl
+BANK_SCAN = flow/common/scan.tcl
+
+.PHONY: bank-synth bank-floorplan bank-place bank-picture bank-check bank-check-bad bank-early FORCE
+FORCE:
+
+# a stage reruns when the content of its inputs changes, not their time stamps
+# $(call inputs_of,STAMP,FILES): STAMP is rewritten only when the sums differ
+define inputs_of
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1)
+endef
+
+$(BANK_BUILD)/synth/inputs.sum: FORCE
+	$(call inputs_of,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl)
+
+$(BANK_NETLIST): $(BANK_BUILD)/synth/inputs.sum
+	$(SYNTH) tools/synth.tcl -top eca_bank -out $@ -sdc $(BANK_SDC) -lib $(BANK_RAM_LIB) $(BANK_RTL) \
+	  > $(BANK_BUILD)/synth/synth.log 2>&1 || (tail -20 $(BANK_BUILD)/synth/synth.log; exit 1)
+	@grep -E 'FLOW-040|error' $(BANK_BUILD)/synth/synth.log || true
+
+bank-synth: $(BANK_NETLIST)
+
+# placement stages: name, script, previous database
+BANK_STAGES = 1_floorplan:floorplan: 2_macros:macros:1_floorplan 3_pins:pins:2_macros \
+  4_grid:grid:3_pins 5_taps:taps:4_grid 6_scan_swap:scan_swap:5_taps \
+  7_global_place:global_place:6_scan_swap 8_scan_stitch:scan_stitch:7_global_place \
+  9_repair:repair:8_scan_stitch 10_placed:detail_place:9_repair
+
+define bank_stage
+$(BANK_BUILD)/$(1).sum: FORCE $(if $(3),$(BANK_BUILD)/$(3).odb,$(BANK_NETLIST))
+	$$(call inputs_of,$$@,flow/bank/$(2).tcl $(BANK_LOAD) $(BANK_SCAN) $(BANK_SDC) $(if $(3),$(BANK_BUILD)/$(3).odb,$(BANK_NETLIST)))
+
+$(BANK_BUILD)/$(1).odb: $(BANK_BUILD)/$(1).sum $(if $(3),$(BANK_BUILD)/$(3).odb,$(BANK_NETLIST))
+	$(PNR) $(PNR_FLAGS) -log $(BANK_BUILD)/$(1).log flow/bank/$(2).tcl > /dev/null 2>&1 \
+	  || (tail -30 $(BANK_BUILD)/$(1).log; exit 1)
+endef
+$(foreach stage,$(BANK_STAGES),$(eval $(call bank_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+bank-floorplan: $(BANK_BUILD)/5_taps.odb
+bank-place: $(BANK_BUILD)/10_placed.odb
+
+# picture of the placed bank
+doc/images/eca_bank_placed.png: $(BANK_BUILD)/10_placed.odb flow/common/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEFS="$(BANK_LEFS)" DEF=$(BANK_BUILD)/10_placed.def PNG=$@ \
+	  $(VIEWER) -exit -no_init -threads 4 flow/common/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 \
+	  || (tail -20 $(BANK_BUILD)/picture.log; exit 1)
+
+bank-picture: doc/images/eca_bank_placed.png
+
+# floorplan and scan targets on the placed layout
+BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+BANK_CHECK_DEF ?= $(BANK_BUILD)/10_placed.def
+
+bank-check: $(BANK_CHECK_DEF)
+	LEFS="$(BANK_LEFS)" DEF=$(BANK_CHECK_DEF) SETTINGS=flow/bank/settings.tcl \
+	  $(VIEWER) -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+bank-check-bad:
+	! LEFS="$(BANK_LEFS)" DEF=tests/cases/eca_bank_bad_floorplan.def SETTINGS=flow/bank/settings.tcl \
+	  $(VIEWER) -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+bank-early: $(BANK_BUILD)/10_placed.odb
+	$(SIGNOFF) run signoff/eca_bank.toml --early $(BANK_BUILD)/10_placed.def
