@@ -194,8 +194,8 @@ while {[llength $queue]} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
-      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
     }
   }
 }
@@ -252,7 +252,7 @@ proc chain_reach {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && [string match $scan_family $master]} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend queue $out
