@@ -19,7 +19,7 @@ BANK_RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 BANK_LOAD = flow/bank/load.tcl flow/bank/settings.tcl
 BANK_SCAN = flow/common/scan.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-picture bank-check bank-check-bad bank-early FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-views bank-picture bank-check bank-check-bad bank-early FORCE
 FORCE:
 
 # a stage reruns when the content of its inputs changes, not their time stamps
@@ -58,6 +58,21 @@ $(foreach stage,$(BANK_STAGES),$(eval $(call bank_stage,$(word 1,$(subst :, ,$(s
 
 bank-floorplan: $(BANK_BUILD)/5_taps.odb
 bank-place: $(BANK_BUILD)/10_placed.odb
+
+# abstract and timing views for the top, one corner a session, clock port without a driver
+BANK_VIEWS = $(BANK_BUILD)/views
+BANK_CORNERS ?= SS FF
+
+$(BANK_VIEWS)/eca_bank_views.sdc: $(BANK_SDC)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(BANK_VIEWS)/eca_bank_%.lib: $(BANK_BUILD)/10_placed.odb $(BANK_VIEWS)/eca_bank_views.sdc flow/bank/views.tcl $(BANK_LOAD)
+	BANK_CORNER=$* BANK_VIEWS=$(BANK_VIEWS) BANK_SDC=$(BANK_VIEWS)/eca_bank_views.sdc \
+	  $(PNR) $(PNR_FLAGS) -log $(BANK_VIEWS)/views_$*.log flow/bank/views.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(BANK_VIEWS)/views_$*.log; exit 1)
+
+bank-views: $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/eca_bank_$(corner).lib)
 
 # picture of the placed bank
 doc/images/eca_bank_placed.png: $(BANK_BUILD)/10_placed.odb flow/common/picture.tcl
