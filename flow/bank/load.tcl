@@ -3,11 +3,15 @@ set build $::env(BANK_BUILD)
 source [file dirname [info script]]/settings.tcl
 set_thread_count 4
 
-# views
+# views, slow corner unless named
+set corner SS
+if {[info exists ::env(BANK_CORNER)]} {
+  set corner $::env(BANK_CORNER)
+}
 foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
   }
 }
 read_liberty $platform/lib/NLDM/$ram_master.lib
