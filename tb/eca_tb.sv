@@ -1,0 +1,1419 @@
+`timescale 1ns/1ps
+
+module eca_tb;
+  import eca_ref_pkg::*;
+
+  // DRAIN_LATENCY stays 0 until the design fixes it, so the latency figure includes the drain start
+  localparam int DRAIN_LATENCY = 0;
+  localparam int WRITE_LATENCY_LIMIT = 10;
+  localparam real INGRESS_GOAL = 64.0;
+  localparam int READY_WAIT_CYCLES = 200;
+  localparam int APB_WAIT_CYCLES = 400;
+  localparam real PCLK_HALF_NS = 5.0;
+  localparam real PCLK_PHASE_NS = 3.7071;
+
+  typedef struct {
+    int stripe;
+    int frag;
+    int offset;
+    logic [255:0] data;
+    longint not_before;
+    int ticket;
+  } beat_t;
+
+  // clocks
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(PCLK_PHASE_NS);
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  // design
+  logic rx_valid [4];
+  logic [255:0] rx_data [4];
+  logic [2:0] rx_stripe [4];
+  logic [3:0] rx_frag [4];
+  logic [6:0] rx_offset [4];
+  wire rx_ready [4];
+
+  logic dma_ready = 1'b0;
+  wire dma_valid;
+  wire [255:0] dma_data;
+  wire [2:0] dma_stripe;
+  wire [1:0] dma_row;
+  wire [6:0] dma_offset;
+  wire dma_last;
+
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+
+  logic scan_en = 1'b0;
+  logic [40:0] scan_in = '0;
+  wire [40:0] scan_out;
+
+  eca dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .rx0_valid(rx_valid[0]),
+    .rx0_ready(rx_ready[0]),
+    .rx0_data(rx_data[0]),
+    .rx0_stripe(rx_stripe[0]),
+    .rx0_frag(rx_frag[0]),
+    .rx0_offset(rx_offset[0]),
+    .rx1_valid(rx_valid[1]),
+    .rx1_ready(rx_ready[1]),
+    .rx1_data(rx_data[1]),
+    .rx1_stripe(rx_stripe[1]),
+    .rx1_frag(rx_frag[1]),
+    .rx1_offset(rx_offset[1]),
+    .rx2_valid(rx_valid[2]),
+    .rx2_ready(rx_ready[2]),
+    .rx2_data(rx_data[2]),
+    .rx2_stripe(rx_stripe[2]),
+    .rx2_frag(rx_frag[2]),
+    .rx2_offset(rx_offset[2]),
+    .rx3_valid(rx_valid[3]),
+    .rx3_ready(rx_ready[3]),
+    .rx3_data(rx_data[3]),
+    .rx3_stripe(rx_stripe[3]),
+    .rx3_frag(rx_frag[3]),
+    .rx3_offset(rx_offset[3]),
+    .dma_valid(dma_valid),
+    .dma_ready(dma_ready),
+    .dma_data(dma_data),
+    .dma_stripe(dma_stripe),
+    .dma_row(dma_row),
+    .dma_offset(dma_offset),
+    .dma_last(dma_last),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  eca_ref model;
+  string test_name = "workload";
+  int seed = 1;
+  int failures = 0;
+  longint cycle = 0;
+  longint reset_release_cycle = 0;
+  bit checks_on = 1'b0;
+  bit core_in_reset = 1'b0;
+  bit scan_noise = 1'b0;
+  int valid_percent = 100;
+  int ready_percent = 100;
+  bit ticket_open [256];
+  beat_t port_queue [4][$];
+  int current_drain = -1;
+
+  longint accepted_beats = 0;
+  longint accepted_per_port [4];
+  longint accepted_per_slot [8];
+  longint last_accept_of_slot [8];
+  longint first_accept_cycle = -1;
+  longint last_accept_cycle = -1;
+  longint last_egress_cycle = -1;
+  longint egress_beats = 0;
+  longint accept_cycle_of_last [4];
+  logic [255:0] held_data;
+  logic [12:0] held_tags;
+  bit held_valid = 1'b0;
+
+  // reporting
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) $display("MISMATCH test=%s cycle=%0d time=%0t: %s", test_name, cycle, $time, message);
+  endfunction
+
+  task automatic finish_run();
+    if (model != null && model.unwritten_coef_uses != 0)
+      fail($sformatf("%0d beats used coefficient words that the test never wrote", model.unwritten_coef_uses));
+    if (failures == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d mismatches", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic start_watchdog(real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog after %0.0f ns", limit_ns));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // per-cycle ingress, egress and checks
+  always @(posedge clk) begin
+    beat_t item;
+    egress_beat_t seen;
+    string message;
+    bit present;
+
+    cycle = cycle + 1;
+
+    if (checks_on && rst_n === 1'b0) begin
+      for (int p = 0; p < 4; p++) if (rx_ready[p] !== 1'b0) fail($sformatf("rx%0d_ready not low in core reset", p));
+      if (dma_valid !== 1'b0) fail("dma_valid not low in core reset");
+    end
+    if (checks_on && rst_n === 1'b1 && !core_in_reset) begin
+      for (int p = 0; p < 4; p++) if ($isunknown(rx_ready[p])) fail($sformatf("rx%0d_ready unknown", p));
+      if ($isunknown(dma_valid)) fail("dma_valid unknown");
+    end
+
+    // ingress, port order within the cycle
+    for (int p = 0; p < 4; p++) begin
+      if (rst_n === 1'b1 && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1 && port_queue[p].size() != 0) begin
+        item = port_queue[p].pop_front();
+        void'(model.beat(item.stripe, item.frag, item.offset, item.data, cycle));
+        accepted_beats++;
+        accepted_per_port[p]++;
+        accepted_per_slot[item.stripe]++;
+        last_accept_of_slot[item.stripe] = cycle;
+        if (first_accept_cycle < 0) first_accept_cycle = cycle;
+        last_accept_cycle = cycle;
+        if (port_queue[p].size() == 0) accept_cycle_of_last[p] = cycle;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      present = port_queue[p].size() != 0 && rst_n === 1'b1;
+      if (present) present = port_queue[p][0].not_before <= cycle && ticket_open[port_queue[p][0].ticket];
+      if (present && valid_percent < 100) present = $urandom_range(99) < valid_percent;
+      if (present) begin
+        item = port_queue[p][0];
+        rx_valid[p] <= 1'b1;
+        rx_data[p] <= item.data;
+        rx_stripe[p] <= 3'(item.stripe);
+        rx_frag[p] <= 4'(item.frag);
+        rx_offset[p] <= 7'(item.offset);
+      end else begin
+        rx_valid[p] <= 1'b0;
+        rx_data[p] <= {8{$urandom}};
+        rx_stripe[p] <= 3'($urandom);
+        rx_frag[p] <= 4'($urandom);
+        rx_offset[p] <= 7'($urandom);
+      end
+    end
+
+    // egress
+    if (rst_n === 1'b1 && checks_on && !core_in_reset) begin
+      if (held_valid && (dma_valid !== 1'b1 || dma_data !== held_data ||
+                         {dma_stripe, dma_row, dma_offset, dma_last} !== held_tags))
+        fail("egress beat changed before it was taken");
+      if (dma_valid === 1'b1 && dma_ready === 1'b1) begin
+        seen.data = dma_data;
+        seen.stripe = dma_stripe;
+        seen.row = dma_row;
+        seen.offset = dma_offset;
+        seen.last = dma_last;
+        message = model.egress(seen, cycle, current_drain);
+        if (message != "") fail({"egress ", message});
+        egress_beats++;
+        last_egress_cycle = cycle;
+      end
+      held_valid = dma_valid === 1'b1 && dma_ready !== 1'b1;
+      held_data = dma_data;
+      held_tags = {dma_stripe, dma_row, dma_offset, dma_last};
+    end else begin
+      held_valid = 1'b0;
+    end
+    dma_ready <= $urandom_range(99) < ready_percent;
+
+    if (scan_noise) scan_in <= {$urandom, $urandom};
+  end
+
+  always @(negedge rst_n) begin
+    #0.05;
+    if (checks_on && rst_n === 1'b0) begin
+      for (int p = 0; p < 4; p++) if (rx_ready[p] !== 1'b0) fail($sformatf("rx%0d_ready not low at once in core reset", p));
+      if (dma_valid !== 1'b0) fail("dma_valid not low at once in core reset");
+    end
+  end
+
+  // APB master
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    error = 1'b0;
+    rdata = '0;
+    @(posedge pclk);
+    while (presetn !== 1'b1) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+      if (presetn !== 1'b1) begin
+        aborted = 1'b1;
+        break;
+      end
+    end while (apb_pready !== 1'b1 && waited < APB_WAIT_CYCLES);
+    if (!aborted && apb_pready !== 1'b1) begin
+      fail($sformatf("APB %s of 0x%03h never completed", write ? "write" : "read", address));
+      finish_run();
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (!aborted && $isunknown({apb_pslverr, write ? 32'd0 : apb_prdata}))
+      fail($sformatf("APB access to 0x%03h ends with unknown bits", address));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit unmapped;
+    apb_access(1'b1, address, value, rdata, error, aborted);
+    if (aborted) return;
+    unmapped = model.write(address, value);
+    if (error !== unmapped)
+      fail($sformatf("write 0x%08h to 0x%03h: pslverr %0d, expected %0d", value, address, error, unmapped));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value, output bit error);
+    bit aborted;
+    apb_access(1'b0, address, '0, value, error, aborted);
+  endtask
+
+  task automatic reg_check(input logic [11:0] address);
+    logic [31:0] value;
+    logic [31:0] want;
+    logic [31:0] mask;
+    bit error;
+    bit want_error;
+    reg_read(address, value, error);
+    model.expect_read(address, want, mask, want_error);
+    if (error !== want_error) fail($sformatf("read of 0x%03h: pslverr %0d, expected %0d", address, error, want_error));
+    else if (((value ^ want) & mask) != 0)
+      fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h under mask 0x%08h", address, value, want, mask));
+  endtask
+
+  task automatic check_slot_registers(input int s);
+    reg_check(ADDR_STRIPE_STATE + 12'(8 * s));
+    reg_check(ADDR_STRIPE_SEEN + 12'(8 * s));
+    reg_check(ADDR_STRIPE_CFG + 12'(4 * s));
+  endtask
+
+  task automatic set_arg(input int frag_mask, input int row_mask, input int expected);
+    reg_write(ADDR_ARG, {12'(expected), 4'(row_mask), 16'(frag_mask)});
+  endtask
+
+  task automatic set_matrix(input logic [31:0] matrix [4]);
+    for (int i = 0; i < 4; i++) reg_write(ADDR_MATRIX + 12'(4 * i), matrix[i]);
+  endtask
+
+  // a command whose outcome the model decides
+  task automatic command(input int s, input logic [1:0] kind, output bit taken);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit want;
+    bit busy;
+    busy = 1'b0;
+    foreach (port_queue[p]) foreach (port_queue[p][i]) if (port_queue[p][i].stripe == s) busy = 1'b1;
+    apb_access(1'b1, ADDR_CMD, {26'd0, kind, 1'b0, 3'(s)}, rdata, error, aborted);
+    taken = 1'b0;
+    if (aborted) return;
+    want = model.command(s, kind, cycle);
+    taken = !error;
+
+    // beats that meet an abort are counted against the open or the closing slot, as their timing decides
+    if (taken && kind == CMD_ABORT && (busy || cycle - last_accept_of_slot[s] < 64)) model.slot[s].errors_unknown = 1'b1;
+    if (taken != want)
+      fail($sformatf("command %0d on slot %0d: %s, expected %s", kind, s, taken ? "taken" : "refused",
+                     want ? "taken" : "refused"));
+  endtask
+
+  task automatic command_expect(input int s, input logic [1:0] kind, input bit want);
+    bit taken;
+    command(s, kind, taken);
+    if (taken != want) fail($sformatf("command %0d on slot %0d: outcome differs from the test's intent", kind, s));
+  endtask
+
+  task automatic open_slot(input int s, input int frag_mask, input int row_mask, input int expected);
+    set_arg(frag_mask, row_mask, expected);
+    command_expect(s, CMD_OPEN, 1'b1);
+  endtask
+
+  task automatic coef_write(input int word, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit want;
+    apb_access(1'b1, ADDR_COEF + 12'(4 * word), value, rdata, error, aborted);
+    if (aborted) return;
+    want = model.coef_write(word, value);
+    if (error == want) fail($sformatf("COEF write to word 0x%02h: pslverr %0d, expected %0d", word, error, !want));
+  endtask
+
+  task automatic wait_corrected(input int s);
+    logic [31:0] value;
+    bit error;
+    for (int i = 0; i < 200; i++) begin
+      reg_read(ADDR_STRIPE_STATE + 12'(8 * s), value, error);
+      if (!error && value[3] == 1'b0) begin
+        model.note_corrected(s);
+        return;
+      end
+    end
+    fail($sformatf("slot %0d still correcting", s));
+    finish_run();
+  endtask
+
+  task automatic wait_closed(input int s);
+    logic [31:0] value;
+    bit error;
+    for (int i = 0; i < 200; i++) begin
+      reg_read(ADDR_STRIPE_STATE + 12'(8 * s), value, error);
+      if (!error && value[4] == 1'b1) begin
+        model.note_closed(s);
+        return;
+      end
+    end
+    fail($sformatf("slot %0d never closed", s));
+    finish_run();
+  endtask
+
+  // takes the error count from the design after a window in which it was not fixed
+  task automatic sync_errors(input int s);
+    logic [31:0] value;
+    bit error;
+    reg_read(ADDR_STRIPE_SEEN + 12'(8 * s), value, error);
+    model.slot[s].errors = int'(value[23:16]);
+    model.slot[s].errors_unknown = 1'b0;
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_ports_empty(input int limit);
+    int waited;
+    waited = 0;
+    while ((port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size()) != 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("ingress stalled with %0d, %0d, %0d, %0d beats waiting", port_queue[0].size(),
+                       port_queue[1].size(), port_queue[2].size(), port_queue[3].size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while (model.drains_pending()) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("egress stalled with %0d beats to come", model.drain_beats_left()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_slot_free(input int s, input int limit);
+    int waited;
+    waited = 0;
+    while (model.slot[s].state != STATE_FREE) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("slot %0d never drained", s));
+        finish_run();
+      end
+    end
+  endtask
+
+  // lets the pipeline settle so that the written counts meet the granted counts
+  task automatic settle();
+    wait_ports_empty(20000);
+    wait_cycles(40);
+  endtask
+
+  // traffic
+  function automatic logic [255:0] random_data();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic beat_t make_beat(int s, int frag, int offset, logic [255:0] data, longint not_before = 0,
+                                      int ticket = 0);
+    beat_t item;
+    item.stripe = s;
+    item.frag = frag;
+    item.offset = offset;
+    item.data = data;
+    item.not_before = not_before;
+    item.ticket = ticket;
+    return item;
+  endfunction
+
+  function automatic void send(int p, int s, int frag, int offset, longint not_before = 0, int ticket = 0);
+    port_queue[p].push_back(make_beat(s, frag, offset, random_data(), not_before, ticket));
+  endfunction
+
+  // fragments f of a stripe go to port f mod 4, each starting at offset p so that the ports meet different banks
+  function automatic void queue_stripe(int s, int frags, int ticket, int first_frag = 0);
+    for (int f = first_frag; f < first_frag + frags; f++)
+      for (int i = 0; i < OFFSETS; i++)
+        send(f % 4, s, f, (f % 4 + i) % OFFSETS, 0, ticket);
+  endfunction
+
+  function automatic logic [31:0] random_coef();
+    logic [31:0] value;
+    value = $urandom;
+    for (int r = 0; r < 4; r++) if (value[8*r +: 8] == 8'd0) value[8*r +: 8] = 8'd1;
+    return value;
+  endfunction
+
+  task automatic program_buffer(input int s, input int buffer, input int frags);
+    for (int f = 0; f < frags; f++) coef_write(eca_ref::coef_word(s, buffer, f), random_coef());
+  endtask
+
+  // loads the idle buffer with M times the active coefficients, so that a beat gives the same result whether
+  // it was looked up before or after the command
+  task automatic program_mapped(input int s, input logic [31:0] matrix [4], input int frags);
+    int active;
+    active = model.slot[s].active_buffer;
+    for (int f = 0; f < frags; f++)
+      coef_write(eca_ref::coef_word(s, !active, f),
+                 eca_gf::map_column(matrix, model.coef[eca_ref::coef_word(s, active, f)]));
+  endtask
+
+  function automatic void random_matrix(output logic [31:0] matrix [4]);
+    for (int i = 0; i < 4; i++) matrix[i] = $urandom;
+  endfunction
+
+  // resets
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    model.reset_core();
+    current_drain = -1;
+    for (int p = 0; p < 4; p++) port_queue[p].delete();
+  endtask
+
+  task automatic core_reset_release();
+    int waited;
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    waited = 0;
+    while (!(rx_ready[0] === 1'b1 && rx_ready[1] === 1'b1 && rx_ready[2] === 1'b1 && rx_ready[3] === 1'b1)) begin
+      @(posedge clk);
+      if (++waited > READY_WAIT_CYCLES) begin
+        fail("ingress not ready after core reset");
+        finish_run();
+      end
+    end
+    core_in_reset = 1'b0;
+  endtask
+
+  task automatic apb_reset_pulse(input real length_ns);
+    presetn = 1'b0;
+    model.reset_apb();
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic power_on();
+    for (int p = 0; p < 4; p++) begin
+      rx_valid[p] = 1'b0;
+      rx_data[p] = '0;
+      rx_stripe[p] = '0;
+      rx_frag[p] = '0;
+      rx_offset[p] = '0;
+      accepted_per_port[p] = 0;
+      accept_cycle_of_last[p] = 0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      accepted_per_slot[s] = 0;
+      last_accept_of_slot[s] = -1000;
+    end
+    for (int t = 0; t < 256; t++) ticket_open[t] = t == 0;
+    #2.3;
+    checks_on = 1'b1;
+    presetn = 1'b0;
+    core_reset_assert();
+    #50.3;
+    presetn = 1'b1;
+    core_reset_release();
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int stripes;
+    int frags;
+    bit taken;
+    longint window_start;
+    longint window_end;
+    longint window_beats;
+    longint beats_before_start;
+    longint beats_at_end;
+    real ingress_rate;
+    real sustained_rate;
+    longint ports_done;
+
+    stripes = 10;
+    frags = 12;
+    start_watchdog(200000.0);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, frags);
+    for (int k = 0; k < stripes; k++) queue_stripe(k % 8, frags, k + 1);
+    for (int k = 0; k < 8; k++) begin
+      open_slot(k, 16'h0FFF, 4'hF, frags * OFFSETS);
+      ticket_open[k + 1] = 1'b1;
+    end
+
+    // steady-state window: from 64 cycles after the first beat (skid, lookup and bank queues full) to the first
+    // cycle at which some port has handed over its last beat, so that all four ports offer beats throughout
+    wait (first_accept_cycle >= 0);
+    window_start = first_accept_cycle + 64;
+    wait (cycle >= window_start);
+    beats_before_start = accepted_beats;
+    fork
+      begin
+        wait (port_queue[0].size() == 0 || port_queue[1].size() == 0 || port_queue[2].size() == 0 ||
+              port_queue[3].size() == 0);
+        @(negedge clk);
+        window_end = last_accept_cycle;
+        beats_at_end = accepted_beats;
+      end
+      begin
+        for (int k = 8; k < stripes; k++) begin
+          wait_slot_free(k % 8, 100000);
+          open_slot(k % 8, 16'h0FFF, 4'hF, frags * OFFSETS);
+          ticket_open[k + 1] = 1'b1;
+        end
+      end
+    join
+    wait_ports_empty(100000);
+    wait_drained(20000);
+
+    window_beats = beats_at_end - beats_before_start;
+    ingress_rate = 32.0 * window_beats / (window_end - window_start);
+    sustained_rate = 32.0 * accepted_beats / (last_egress_cycle - first_accept_cycle + 1);
+    $display("FIGURE ingress_bytes_per_cycle %0.2f", ingress_rate);
+    $display("FIGURE sustained_bytes_per_cycle %0.2f", sustained_rate);
+    $display("FIGURE cycles %0d", last_egress_cycle - first_accept_cycle + 1);
+    $display("window %0d to %0d, %0d beats; %0d beats and %0d egress beats in all", window_start, window_end,
+             window_beats, accepted_beats, egress_beats);
+    if (ingress_rate < INGRESS_GOAL) fail($sformatf("ingress %0.2f bytes per cycle, below %0.1f", ingress_rate,
+                                                    INGRESS_GOAL));
+    if (accepted_beats != stripes * frags * OFFSETS) fail("not every beat was accepted");
+    if (egress_beats != stripes * 4 * OFFSETS) fail("not every stripe drained");
+    for (int s = 0; s < 8; s++) check_slot_registers(s);
+  endtask
+
+  // a lone beat per bank and phase, each in its own one-beat slot
+  task automatic test_latency();
+    int worst [4];
+    int overall;
+    int best_of_worst;
+    int latency;
+    int s;
+    longint accept_at;
+    longint valid_at;
+    start_watchdog(60000.0);
+    for (int b = 0; b < 4; b++) worst[b] = -1000;
+    for (int f = 0; f < 2; f++) for (s = 0; s < 8; s++) coef_write(eca_ref::coef_word(s, 0, f), random_coef());
+    s = 0;
+    for (int b = 0; b < 4; b++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        open_slot(s, 16'h0001, 4'h1, 1);
+        wait_cycles(20);
+        @(posedge clk);
+        while ((cycle - reset_release_cycle) % 2 != phase) @(posedge clk);
+        // presented after this edge, taken at the next one, whose parity is the wanted phase
+        send(b, s, 0, 4 * (3 + b) + b, cycle + 1);
+        @(posedge clk);
+        while (port_queue[b].size() != 0) @(posedge clk);
+        accept_at = accept_cycle_of_last[b];
+        while (dma_valid !== 1'b1) begin
+          @(posedge clk);
+          if (cycle - accept_at > 500) begin
+            fail($sformatf("no egress after the lone beat to bank %0d", b));
+            finish_run();
+          end
+        end
+        // dma_valid is sampled high at this edge, so it rose after the edge before
+        valid_at = cycle - 1;
+        latency = int'(valid_at - accept_at) - DRAIN_LATENCY;
+        $display("bank %0d accepted at cycle %0d (phase %0d), dma_valid from cycle %0d, write latency %0d", b,
+                 accept_at, (accept_at - reset_release_cycle) % 2, valid_at, latency);
+        if (latency > worst[b]) worst[b] = latency;
+        wait_drained(2000);
+        s = (s + 1) % 8;
+      end
+    end
+    overall = worst[0];
+    best_of_worst = worst[0];
+    for (int b = 1; b < 4; b++) begin
+      if (worst[b] > overall) overall = worst[b];
+      if (worst[b] < best_of_worst) best_of_worst = worst[b];
+    end
+    $display("FIGURE write_latency_cycles %0d", overall);
+    $display("FIGURE write_latency_spread_cycles %0d", overall - best_of_worst);
+    if (overall > WRITE_LATENCY_LIMIT) fail($sformatf("write latency %0d cycles, above %0d", overall,
+                                                      WRITE_LATENCY_LIMIT));
+    if (overall - best_of_worst > 0) fail("write latency differs between banks");
+  endtask
+
+  // beats that meet on one partial-sum word
+  task automatic test_hazards();
+    int count;
+    logic [255:0] data;
+    start_watchdog(100000.0);
+    for (int s = 0; s < 2; s++) program_buffer(s, 0, 16);
+    count = 0;
+
+    // back to back on one word from one port, then from all four
+    open_slot(0, 16'hFFFF, 4'hF, 2048);
+    for (int f = 0; f < 12; f++) send(0, 0, f, 5);
+    count += 12;
+    settle();
+    for (int k = 0; k < 4; k++) for (int p = 0; p < 4; p++) send(p, 0, 4 * k + p, 9);
+    count += 16;
+    settle();
+
+    // two beats to one word at every gap
+    for (int gap = 0; gap < 14; gap++) begin
+      send(gap % 4, 0, gap % 16, 16 + gap, cycle + 4);
+      send((gap + 1) % 4, 0, (gap + 3) % 16, 16 + gap, cycle + 4 + gap);
+      count += 2;
+      wait_cycles(24);
+    end
+    settle();
+
+    // equal beats cancel, so a write that merges with the old word shows
+    for (int o = 40; o < 48; o++) begin
+      data = random_data();
+      port_queue[o % 4].push_back(make_beat(0, 2, o, data));
+      port_queue[(o + 1) % 4].push_back(make_beat(0, 2, o, data));
+      count += 2;
+    end
+    settle();
+
+    // alternate two words of one bank, and two slots at one offset
+    open_slot(1, 16'hFFFF, 4'h5, 64);
+    for (int k = 0; k < 16; k++) begin
+      send(k % 4, 0, k, (k % 2) ? 60 : 64);
+      send((k + 2) % 4, 1, k, 60);
+      count += 1;
+    end
+    settle();
+    for (int k = 0; k < 48; k++) send(k % 4, 1, (k / 4) % 16, 4 * (k % 3) + 2);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(0);
+    check_slot_registers(1);
+
+    // complete slot 0 with a full sweep of offsets so that every word drains
+    for (int k = 0; k < 2048 - count; k++) send(k % 4, 0, (k / 4) % 16, k % OFFSETS);
+    settle();
+    wait_drained(4000);
+
+    // a reopened slot starts from zero
+    open_slot(0, 16'h0003, 4'h3, 8);
+    for (int k = 0; k < 8; k++) send(k % 4, 0, k % 2, 5 + 4 * k);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(0);
+  endtask
+
+  // coefficient writes while lookups wait on a busy bank
+  task automatic test_coef();
+    logic [31:0] matrix [4];
+    start_watchdog(100000.0);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, 8);
+    open_slot(2, 16'h00FF, 4'hF, 512);
+    open_slot(3, 16'h00FF, 4'hF, 512);
+
+    // all ports to bank 0 keeps three of them waiting with their coefficients read
+    for (int k = 0; k < 64; k++) for (int p = 0; p < 4; p++) send(p, 2 + (k % 2), (4 * k + p) % 8, 4 * ((k + p) % 32));
+    wait (first_accept_cycle >= 0);
+    for (int f = 0; f < 8; f++) begin
+      coef_write(eca_ref::coef_word(2, 1, f), random_coef());
+      coef_write(eca_ref::coef_word(3, 1, f), random_coef());
+      coef_write(eca_ref::coef_word(5, 0, f), random_coef());
+    end
+
+    // a write to the active buffer of an open slot is refused
+    coef_write(eca_ref::coef_word(2, 0, 1), random_coef());
+    coef_write(eca_ref::coef_word(3, 0, 7), random_coef());
+    settle();
+    check_slot_registers(2);
+
+    // the idle buffer becomes active through a correction by the identity
+    for (int i = 0; i < 4; i++) matrix[i] = 32'h1 << (8 * i);
+    set_matrix(matrix);
+    set_arg(16'h00FF, 4'hF, 0);
+    command_expect(2, CMD_CORRECT, 1'b1);
+    wait_corrected(2);
+    check_slot_registers(2);
+    for (int k = 0; k < 96; k++) for (int p = 0; p < 4; p++) begin
+      send(p, 2, (k + p) % 8, (4 * k + p) % OFFSETS);
+      send(p, 3, (k + 2 * p) % 8, (4 * k + 3 * p) % OFFSETS);
+    end
+    for (int k = 0; k < 100; k++) begin
+      coef_write(eca_ref::coef_word(2, 0, k % 8), random_coef());
+      coef_write(eca_ref::coef_word(6, k % 2, k % 16), random_coef());
+      if (port_queue[0].size() == 0) break;
+    end
+    settle();
+    wait_drained(4000);
+    for (int s = 0; s < 8; s++) check_slot_registers(s);
+
+    // the written words are read through slot 5 and the old active buffer of slot 2
+    open_slot(5, 16'h00FF, 4'hF, 64);
+    open_slot(2, 16'h00FF, 4'hF, 64);
+    for (int k = 0; k < 64; k++) begin
+      send(k % 4, 5, k % 8, k);
+      send((k + 1) % 4, 2, (k + 3) % 8, k + 1);
+    end
+    settle();
+    wait_drained(4000);
+  endtask
+
+  // one correction with beats around the command; bank chooses one bank for all ports, else one bank per port
+  task automatic correct_once(input int s, input int delay, input bit one_bank, input int frags, input int rows_before,
+                              input int rows_after);
+    logic [31:0] matrix [4];
+    bit taken;
+    longint base;
+    int count;
+    count = 0;
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(s, matrix, frags);
+    open_slot(s, (1 << frags) - 1, rows_before, 64);
+    for (int k = 0; k < 8; k++) send(k % 4, s, k % frags, 3 * k + delay);
+    count += 8;
+    settle();
+    set_arg((1 << frags) - 1, rows_after, 0);
+
+    // beats from just before the access to well after the command is taken
+    base = cycle + 2 + delay;
+    for (int p = 0; p < 4; p++) for (int k = 0; k < 3; k++) begin
+      send(p, s, (p + k) % frags, one_bank ? 4 * (8 * p + k + delay) % OFFSETS : (4 * (k + delay) + p + k) % OFFSETS,
+           base + 5 * k);
+      count++;
+    end
+    command(s, CMD_CORRECT, taken);
+    if (!taken) return;
+    wait_corrected(s);
+    for (int k = 0; k < 64 - count; k++) send(k % 4, s, k % frags, (7 * k + delay) % OFFSETS);
+    settle();
+    wait_drained(4000);
+  endtask
+
+  task automatic test_correct();
+    logic [31:0] matrix [4];
+    start_watchdog(400000.0);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, 4);
+
+    // the delay sweep moves the beats through every stage from port to write as the command is taken
+    for (int d = 0; d < 40; d++) correct_once(d % 8, d, d % 2, 4, 4'h3, 4'h3);
+
+    // a correction that adds an output row
+    correct_once(1, 3, 0, 4, 4'h1, 4'h3);
+    correct_once(2, 11, 1, 4, 4'h1, 4'hB);
+    for (int s = 0; s < 8; s++) check_slot_registers(s);
+  endtask
+
+  // one stripe corrected while others stream and the egress is held
+  task automatic test_correct_traffic();
+    logic [31:0] matrix [4];
+    longint taken_before [8];
+    longint window;
+    longint window_start;
+    start_watchdog(200000.0);
+    for (int s = 0; s < 4; s++) program_buffer(s, 0, 8);
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(3, matrix, 8);
+    ready_percent = 0;
+
+    open_slot(0, 16'h00FF, 4'h3, 128);
+    open_slot(1, 16'h00FF, 4'hC, 128);
+    open_slot(2, 16'h00FF, 4'hF, 1024);
+    open_slot(3, 16'h00FF, 4'h7, 1024);
+    for (int k = 0; k < 128; k++) begin
+      send(k % 4, 0, k % 8, (k + k / 4) % OFFSETS);
+      send((k + 1) % 4, 1, (k + 3) % 8, (k + 1 + k / 4) % OFFSETS);
+    end
+    for (int f = 0; f < 8; f++) for (int i = 0; i < OFFSETS; i++) begin
+      send(f % 4, 2 + (i % 2), f, (f % 4 + i) % OFFSETS);
+      send(f % 4, 3 - (i % 2), f, (f % 4 + i + 64) % OFFSETS);
+    end
+
+    // slots 0 and 1 complete and wait on the egress; 2 and 3 are streaming
+    wait (accepted_per_slot[3] > 300);
+    set_arg(16'h00FF, 4'hF, 0);
+    for (int s = 0; s < 8; s++) taken_before[s] = accepted_per_slot[s];
+    window_start = cycle;
+    command_expect(3, CMD_CORRECT, 1'b1);
+    wait_corrected(3);
+    window = cycle - window_start;
+    $display("correction window %0d cycles: slot 2 took %0d beats, slot 3 took %0d", window,
+             accepted_per_slot[2] - taken_before[2], accepted_per_slot[3] - taken_before[3]);
+    if (accepted_per_slot[2] - taken_before[2] < window / 4)
+      fail($sformatf("slot 2 took %0d beats in the %0d cycles of the correction", accepted_per_slot[2] - taken_before[2],
+                     window));
+    if (accepted_per_slot[3] - taken_before[3] == 0) fail("slot 3 stopped during its correction");
+    if (egress_beats != 0) fail("egress beats with dma_ready low");
+    settle();
+    wait_cycles(2000);
+    check_slot_registers(0);
+    check_slot_registers(3);
+    ready_percent = 100;
+    wait_drained(10000);
+    for (int s = 0; s < 4; s++) check_slot_registers(s);
+  endtask
+
+  // abort mid-correction, release and reopen at once
+  task automatic test_abort();
+    logic [31:0] matrix [4];
+    bit taken;
+    start_watchdog(200000.0);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, 8);
+    random_matrix(matrix);
+    set_matrix(matrix);
+
+    // abort while accumulating
+    open_slot(4, 16'h00FF, 4'hF, 1024);
+    for (int k = 0; k < 200; k++) send(k % 4, 4, k % 8, k % OFFSETS);
+    wait (accepted_per_slot[4] > 100);
+    command_expect(4, CMD_ABORT, 1'b1);
+    settle();
+    wait_closed(4);
+    check_slot_registers(4);
+    sync_errors(4);
+
+    // late beats are dropped while the slot is closing
+    for (int k = 0; k < 8; k++) send(k % 4, 4, k, k);
+    settle();
+    check_slot_registers(4);
+    reg_check(ADDR_IRQ_STATUS);
+    command_expect(4, CMD_RELEASE, 1'b1);
+    open_slot(4, 16'h000F, 4'h5, 16);
+    for (int k = 0; k < 16; k++) send(k % 4, 4, k % 4, 2 * k);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(4);
+
+    // abort mid-correction; the rewrite must not reach the reopened stripe
+    for (int round = 0; round < 6; round++) begin
+      program_mapped(5, matrix, 8);
+      open_slot(5, 16'h00FF, 4'hF, 1024);
+      for (int k = 0; k < 256; k++) send(k % 4, 5, k % 8, (k + k / 4) % OFFSETS);
+      wait (port_queue[0].size() < 64 - 8 * round);
+      set_arg(16'h00FF, 4'hF, 0);
+      command_expect(5, CMD_CORRECT, 1'b1);
+      if (round >= 3) wait_cycles(20 * round);
+      command_expect(5, CMD_ABORT, 1'b1);
+      fork
+        begin
+          for (int k = 0; k < 32; k++) send(k % 4, 5, k % 8, k);
+        end
+      join
+      settle();
+      wait_closed(5);
+      check_slot_registers(5);
+      command_expect(5, CMD_RELEASE, 1'b1);
+      set_arg(16'h000F, 4'h3, 32);
+      command_expect(5, CMD_OPEN, 1'b1);
+      for (int k = 0; k < 32; k++) send(k % 4, 5, k % 4, (5 * k) % OFFSETS);
+      settle();
+      wait_drained(4000);
+      check_slot_registers(5);
+    end
+    reg_check(ADDR_IRQ_STATUS);
+  endtask
+
+  // excess beats on several ports in the cycle that completes the stripe
+  task automatic test_excess();
+    logic [255:0] data;
+    start_watchdog(100000.0);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, 4);
+
+    // four equal beats to one word; one is kept and which one does not matter
+    for (int s = 0; s < 2; s++) begin
+      open_slot(s, 16'h000F, 4'hF, 21);
+      for (int k = 0; k < 20; k++) send(k % 4, s, k % 4, 4 * k);
+      settle();
+      data = random_data();
+      for (int p = 0; p < 4; p++) port_queue[p].push_back(make_beat(s, 1, 77, data, cycle + 3 + s));
+      settle();
+      wait_drained(4000);
+      check_slot_registers(s);
+    end
+
+    // zero beats to four banks, two of them past the expected count
+    for (int s = 2; s < 6; s++) begin
+      open_slot(s, 16'h000F, 4'h3, 34 + s);
+      for (int k = 0; k < 32 + s; k++) send(k % 4, s, k % 4, (3 * k) % OFFSETS);
+      settle();
+      for (int p = 0; p < 4; p++) port_queue[p].push_back(make_beat(s, p, 100 + p + 4 * s, '0, cycle + 3 + s));
+      settle();
+      wait_drained(4000);
+      check_slot_registers(s);
+    end
+
+    // a sustained overrun of the count on all ports
+    open_slot(6, 16'h000F, 4'h1, 100);
+    for (int k = 0; k < 120; k++) port_queue[k % 4].push_back(make_beat(6, k % 4, k % OFFSETS, k < 96 ? random_data() : '0));
+    settle();
+    wait_drained(4000);
+    check_slot_registers(6);
+  endtask
+
+  // refused commands in every slot state
+  task automatic test_refuse();
+    logic [31:0] matrix [4];
+    logic [31:0] value;
+    bit error;
+    bit taken;
+    start_watchdog(150000.0);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, 4);
+    random_matrix(matrix);
+    set_matrix(matrix);
+
+    // opens
+    set_arg(16'h0000, 4'hF, 16);
+    command(0, CMD_OPEN, taken);
+    set_arg(16'h000F, 4'h0, 16);
+    command(0, CMD_OPEN, taken);
+    set_arg(16'h000F, 4'hF, 0);
+    command(0, CMD_OPEN, taken);
+    set_arg(16'h000F, 4'hF, 2049);
+    command(0, CMD_OPEN, taken);
+    check_slot_registers(0);
+    set_arg(16'h000F, 4'hF, 2048);
+    command(0, CMD_OPEN, taken);
+
+    // FREE: correct, abort and release
+    command(1, CMD_CORRECT, taken);
+    command(1, CMD_ABORT, taken);
+    command(1, CMD_RELEASE, taken);
+    check_slot_registers(1);
+
+    // OPEN: open, release, and the refused corrections
+    set_arg(16'h000F, 4'h3, 40);
+    command(0, CMD_OPEN, taken);
+    command(0, CMD_RELEASE, taken);
+    for (int k = 0; k < 24; k++) send(k % 4, 0, k % 3, k);
+    settle();
+    set_arg(16'h000B, 4'h3, 0);
+    command(0, CMD_CORRECT, taken);
+    set_arg(16'h0000, 4'h3, 0);
+    command(0, CMD_CORRECT, taken);
+    set_arg(16'h000F, 4'h0, 0);
+    command(0, CMD_CORRECT, taken);
+    set_arg(16'h000F, 4'h3, 2049);
+    command(0, CMD_CORRECT, taken);
+    set_arg(16'h000F, 4'h3, 23);
+    command(0, CMD_CORRECT, taken);
+    check_slot_registers(0);
+
+    // a fragment that was never seen may leave, and the count may meet the granted count
+    program_mapped(0, matrix, 5);
+    set_arg(16'h0017, 4'h3, 30);
+    command(0, CMD_CORRECT, taken);
+    wait_corrected(0);
+    check_slot_registers(0);
+
+    // a late beat of the fragment that left is dropped and counted
+    send(0, 0, 3, 50);
+    send(1, 0, 4, 51);
+    settle();
+    check_slot_registers(0);
+
+    // a second correction while the first runs is refused; the first may have ended by then
+    open_slot(1, 16'h000F, 4'hF, 600);
+    open_slot(2, 16'h000F, 4'hF, 600);
+    for (int k = 0; k < 40; k++) begin
+      send(k % 4, 1, k % 4, k);
+      send(k % 4, 2, k % 4, k);
+    end
+    settle();
+    program_mapped(1, matrix, 4);
+    program_mapped(2, matrix, 4);
+    set_arg(16'h000F, 4'hF, 0);
+    command_expect(1, CMD_CORRECT, 1'b1);
+    begin
+      logic [31:0] rdata;
+      bit aborted;
+      apb_access(1'b1, ADDR_CMD, {26'd0, CMD_CORRECT, 1'b0, 3'd2}, rdata, error, aborted);
+      reg_read(ADDR_STRIPE_STATE + 12'd8, value, taken);
+      if (!error) begin
+        if (value[3]) fail("second correction taken while the first still runs");
+        model.note_corrected(1);
+        void'(model.command(2, CMD_CORRECT, cycle));
+      end
+    end
+    wait_corrected(1);
+    wait_corrected(2);
+    check_slot_registers(1);
+    check_slot_registers(2);
+
+    // DRAINING: every command refused
+    ready_percent = 0;
+    for (int k = 0; k < 6; k++) send(k % 4, 0, k % 3, 60 + k);
+    settle();
+    set_arg(16'h000F, 4'h3, 40);
+    command(0, CMD_OPEN, taken);
+    command(0, CMD_CORRECT, taken);
+    command(0, CMD_ABORT, taken);
+    command(0, CMD_RELEASE, taken);
+    check_slot_registers(0);
+    ready_percent = 100;
+    wait_drained(4000);
+
+    // CLOSING: open, correct and abort refused
+    command_expect(1, CMD_ABORT, 1'b1);
+    wait_closed(1);
+    set_arg(16'h000F, 4'h3, 40);
+    command(1, CMD_OPEN, taken);
+    command(1, CMD_CORRECT, taken);
+    command(1, CMD_ABORT, taken);
+    check_slot_registers(1);
+    command(1, CMD_RELEASE, taken);
+    command(1, CMD_RELEASE, taken);
+    check_slot_registers(1);
+
+    // the error count stops at 255
+    for (int k = 0; k < 300; k++) send(k % 4, 7, k % 16, k % OFFSETS);
+    settle();
+    check_slot_registers(7);
+    command_expect(2, CMD_ABORT, 1'b1);
+    wait_closed(2);
+    command_expect(2, CMD_RELEASE, 1'b1);
+    for (int s = 0; s < 8; s++) check_slot_registers(s);
+  endtask
+
+  // drains under random egress backpressure and register programming
+  task automatic test_drain_apb();
+    logic [31:0] value;
+    bit error;
+    int rows [4];
+    start_watchdog(200000.0);
+    scan_noise = 1'b1;
+
+    // pclk-domain registers and unmapped addresses
+    reg_check(ADDR_ID);
+    reg_check(ADDR_ID + 12'd3);
+    reg_write(ADDR_ARG, 32'hA5A5_5A5A);
+    reg_check(ADDR_ARG);
+    for (int i = 0; i < 4; i++) reg_write(ADDR_MATRIX + 12'(4 * i), $urandom);
+    for (int i = 0; i < 4; i++) reg_check(ADDR_MATRIX + 12'(4 * i) + 12'(i));
+    begin
+      logic [11:0] unmapped [11];
+      unmapped = '{12'h008, 12'h00C, 12'h020, 12'h03C, 12'h04C, 12'h07C, 12'h0E0, 12'h100, 12'h3FC, 12'h800,
+                   12'hFFC};
+      foreach (unmapped[i]) begin
+        reg_check(unmapped[i]);
+        reg_write(unmapped[i], 32'hFFFF_FFFF);
+      end
+    end
+    reg_check(ADDR_ARG);
+    reg_read(ADDR_COEF + 12'h10, value, error);
+    if (!error) fail("read of COEF completed without pslverr");
+
+    // drains with random dma_ready and ingress gaps
+    ready_percent = 35;
+    valid_percent = 70;
+    rows = '{4'h5, 4'h8, 4'hF, 4'h2};
+    reg_write(ADDR_IRQ_ENABLE, 32'h0001_FF0F);
+    reg_check(ADDR_IRQ_ENABLE);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, 8);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        open_slot(s + 4 * round, 16'h00FF, rows[s], 256);
+        for (int k = 0; k < 256; k++) send((k + s) % 4, s + 4 * round, k % 8, (k + k / 8) % OFFSETS);
+      end
+      wait_ports_empty(20000);
+      wait_drained(20000);
+      for (int s = 0; s < 4; s++) check_slot_registers(s + 4 * round);
+      reg_check(ADDR_IRQ_STATUS);
+    end
+    wait_cycles(40);
+    if (apb_irq !== model.irq_level()) fail($sformatf("apb_irq %b, expected %b", apb_irq, model.irq_level()));
+    for (int s = 0; s < 8; s++) check_slot_registers(s);
+
+    // write one to clear, and the level follows the enable
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000A);
+    reg_check(ADDR_IRQ_STATUS);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0000);
+    wait_cycles(40);
+    if (apb_irq !== 1'b0) fail("apb_irq high with every enable clear");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0080);
+    wait_cycles(40);
+    if (apb_irq !== model.irq_level()) fail($sformatf("apb_irq %b, expected %b", apb_irq, model.irq_level()));
+    reg_write(ADDR_IRQ_STATUS, 32'h0001_FFFF);
+    reg_check(ADDR_IRQ_STATUS);
+    wait_cycles(40);
+    if (apb_irq !== 1'b0) fail("apb_irq high after the status was cleared");
+    reg_check(ADDR_IRQ_ENABLE);
+    ready_percent = 100;
+    valid_percent = 100;
+  endtask
+
+  // starts some traffic and firmware activity so that a reset meets a busy design
+  task automatic busy_start(input int s, input int beats);
+    open_slot(s, 16'h00FF, 4'hF, 1024);
+    for (int k = 0; k < beats; k++) send(k % 4, s, k % 8, (k + k / 4) % OFFSETS);
+  endtask
+
+  task automatic check_all_free();
+    for (int s = 0; s < 8; s++) check_slot_registers(s);
+    reg_check(ADDR_IRQ_STATUS);
+    reg_check(ADDR_IRQ_ENABLE);
+  endtask
+
+  // normal operation after a reset
+  task automatic check_works(input int s);
+    open_slot(s, 16'h00FF, 4'h9, 32);
+    for (int k = 0; k < 32; k++) send(k % 4, s, k % 8, (5 * k) % OFFSETS);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(s);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] matrix [4];
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    start_watchdog(200000.0);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, 8);
+    random_matrix(matrix);
+    set_matrix(matrix);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0001_FFFF);
+
+    // in mid-traffic, with a long reset for register accesses inside it
+    busy_start(0, 600);
+    busy_start(1, 600);
+    ready_percent = 50;
+    wait (accepted_beats > 300);
+    #0.37;
+    core_reset_assert();
+    #60;
+    apb_access(1'b0, ADDR_STRIPE_STATE, '0, value, error, aborted);
+    if (!error || value != 0) fail($sformatf("STRIPE_STATE read in core reset: pslverr %0d data 0x%08h", error, value));
+    apb_access(1'b1, ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, value, error, aborted);
+    if (!error) fail("IRQ_ENABLE write in core reset completed without pslverr");
+    apb_access(1'b0, ADDR_ID, '0, value, error, aborted);
+    if (error || value != ID_VALUE) fail("ID read in core reset failed");
+    reg_check(ADDR_ARG);
+    #30;
+    core_reset_release();
+    ready_percent = 100;
+    for (int i = 0; i < 4; i++) reg_check(ADDR_MATRIX + 12'(4 * i));
+    check_all_free();
+    check_works(2);
+
+    // minimum length from a busy state, and an access and a beat in the first cycle after
+    for (int round = 0; round < 4; round++) begin
+      busy_start(round, 300);
+      wait_cycles(100 + 37 * round);
+      #(0.13 * round + 0.05);
+      core_reset_assert();
+      #40;
+      send(round, 4, 0, 7);
+      core_reset_release();
+      reg_check(ADDR_STRIPE_STATE + 12'(8 * round));
+      check_all_free();
+      port_queue[round].delete();
+      check_works(round + 3);
+    end
+
+    // in each clk cycle of a register access
+    for (int d = 0; d < 48; d++) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'h0000_00FF);
+      fork
+        begin
+          apb_access(1'b1, ADDR_IRQ_ENABLE, 32'h0001_0F0F, value, error, aborted);
+        end
+        begin
+          @(posedge pclk);
+          #(1.0 * d + 0.29);
+          core_reset_assert();
+          #40;
+          core_reset_release();
+        end
+      join
+      reg_check(ADDR_IRQ_ENABLE);
+    end
+    check_works(6);
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    logic [31:0] matrix [4];
+    start_watchdog(200000.0);
+    for (int s = 0; s < 8; s++) program_buffer(s, 0, 8);
+
+    // in mid-traffic: slots carry on
+    busy_start(0, 1024);
+    random_matrix(matrix);
+    set_matrix(matrix);
+    wait (accepted_beats > 200);
+    apb_reset_pulse(40.0);
+    for (int i = 0; i < 4; i++) reg_check(ADDR_MATRIX + 12'(4 * i));
+    reg_check(ADDR_ARG);
+    settle();
+    wait_drained(6000);
+    check_slot_registers(0);
+
+    // an access in the first cycle after the reset ends
+    presetn = 1'b0;
+    model.reset_apb();
+    #40.7;
+    presetn = 1'b1;
+    apb_access(1'b0, ADDR_ID, '0, value, error, aborted);
+    if (error || value != ID_VALUE) fail($sformatf("ID read right after APB reset: pslverr %0d data 0x%08h", error, value));
+    presetn = 1'b0;
+    #43.1;
+    presetn = 1'b1;
+    reg_check(ADDR_IRQ_STATUS);
+    check_works(1);
+
+    // in each clk cycle of a register access
+    for (int d = 0; d < 70; d++) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
+      fork
+        begin
+          apb_access(1'b1, ADDR_IRQ_ENABLE, 32'h0001_000F, value, error, aborted);
+          if (!aborted) void'(model.write(ADDR_IRQ_ENABLE, 32'h0001_000F));
+        end
+        begin
+          @(posedge pclk);
+          #(1.0 * d + 0.41);
+          apb_reset_pulse(40.0);
+        end
+      join
+      reg_read(ADDR_IRQ_ENABLE, value, error);
+      if (error || (value != 32'h0000_00F0 && value != 32'h0001_000F))
+        fail($sformatf("IRQ_ENABLE 0x%08h after an APB reset %0d ns into its write", value, d));
+      model.irq_enable = value[16:0];
+      reg_check(ADDR_ARG);
+    end
+
+    // an abandoned open either happened or did not; the model follows what the registers show
+    for (int d = 0; d < 30; d += 3) begin
+      set_arg(16'h00FF, 4'h1, 8);
+      fork
+        begin
+          apb_access(1'b1, ADDR_CMD, {26'd0, CMD_OPEN, 1'b0, 3'd7}, value, error, aborted);
+        end
+        begin
+          @(posedge pclk);
+          #(2.0 * d + 0.41);
+          apb_reset_pulse(40.0);
+        end
+      join
+      reg_read(ADDR_STRIPE_STATE + 12'd56, value, error);
+      if (value[1:0] == STATE_OPEN) begin
+        logic [31:0] saved;
+        saved = model.arg;
+        model.arg = {12'd8, 4'h1, 16'h00FF};
+        void'(model.command(7, CMD_OPEN, cycle));
+        model.arg = saved;
+        check_slot_registers(7);
+        for (int k = 0; k < 8; k++) send(k % 4, 7, k, 2 * k);
+        settle();
+        wait_drained(4000);
+      end else if (value[1:0] != STATE_FREE) begin
+        fail($sformatf("slot 7 in state %0d after an abandoned open", value[1:0]));
+      end
+    end
+
+    // both resets together at the minimum length, from a busy state
+    for (int round = 0; round < 3; round++) begin
+      busy_start(round + 2, 400);
+      wait_cycles(150 + 11 * round);
+      #(0.21 * round + 0.07);
+      presetn = 1'b0;
+      model.reset_apb();
+      core_reset_assert();
+      #40;
+      presetn = 1'b1;
+      core_reset_release();
+      for (int i = 0; i < 4; i++) reg_check(ADDR_MATRIX + 12'(4 * i));
+      check_all_free();
+      check_works(round + 2);
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "hazards": test_hazards();
+      "coef": test_coef();
+      "correct": test_correct();
+      "correct_traffic": test_correct_traffic();
+      "abort": test_abort();
+      "excess": test_excess();
+      "refuse": test_refuse();
+      "drain_apb": test_drain_apb();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name != "latency") begin
+      settle();
+      wait_drained(20000);
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,71 @@
+#!/bin/bash
+# Builds the testbench with Verilator and runs every test there and in the four-state simulator.
+# FOUR_STATE_SIM names the simulator's wrapper in tools/, called as: WRAPPER FILELIST TOP SEED PLUSARGS...
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD_DIR:-/var/cache/eca-build/h_tb}
+seed=${SEED:-1}
+four_state=${FOUR_STATE_SIM:-tools/four_state_sim.sh}
+tests="workload latency hazards coef correct correct_traffic abort excess refuse drain_apb reset_core reset_apb"
+cd "$root"
+mkdir -p "$build/logs"
+
+# file list: the design's own files, then the memory models and the bench
+files=$build/files.f
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$files"
+cat tb/files.f >> "$files"
+
+passed=0
+failed=0
+
+report() {
+  local name=$1 log=$2 status=$3 seconds=$4
+  local verdict=FAIL
+  local last
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
+    verdict=PASS
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  printf '%-32s %s %6.1f s %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+}
+
+# Verilator
+verilator_ok=1
+if ! verilator --binary --timing -j 2 -Wno-fatal --top-module eca_tb -Mdir "$build/verilator" -f "$files" \
+    > "$build/logs/verilator_build.log" 2>&1; then
+  verilator_ok=0
+  echo "verilator build failed, see $build/logs/verilator_build.log"
+fi
+for test in $tests; do
+  log=$build/logs/verilator_$test.log
+  start=$(date +%s.%N)
+  if [ $verilator_ok -eq 1 ]; then
+    timeout 300 "$build/verilator/Veca_tb" +test=$test +seed=$seed +period_ns=1 > "$log" 2>&1
+    status=$?
+  else
+    echo "not built" > "$log"
+    status=1
+  fi
+  report "verilator test=$test" "$log" $status "$(echo "$(date +%s.%N) - $start" | bc)"
+done
+
+# four-state simulator
+for test in $tests; do
+  log=$build/logs/four_state_$test.log
+  start=$(date +%s.%N)
+  if [ -x "$four_state" ]; then
+    timeout 600 "$four_state" "$files" eca_tb "$seed" +test=$test +seed=$seed +period_ns=1 > "$log" 2>&1
+    status=$?
+  else
+    echo "four-state simulator wrapper $four_state not found" > "$log"
+    status=1
+  fi
+  report "four-state test=$test" "$log" $status "$(echo "$(date +%s.%N) - $start" | bc)"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
