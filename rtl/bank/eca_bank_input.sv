@@ -1,0 +1,47 @@
+module eca_bank_input
+  import eca_pkg::*;
+(
+  input  logic         clk,
+  input  logic         scan_en,
+
+  // crossbar transfer
+  input  logic         in_valid,
+  input  logic         in_hold,
+  input  logic [1:0]   in_kind,
+  input  logic [2:0]   in_stripe,
+  input  logic [4:0]   in_word,
+  input  logic [255:0] in_data,
+  input  logic [31:0]  in_coef,
+  input  logic [3:0]   in_rows,
+
+  // input register
+  output logic         take,
+  output logic [1:0]   kind,
+  output logic [2:0]   stripe,
+  output logic [4:0]   word,
+  output logic [255:0] data,
+  output logic [31:0]  coef,
+  output logic [3:0]   rows
+);
+
+  logic input_clk;
+
+  assign take = in_valid & ~in_hold;
+
+  eca_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    kind <= in_kind;
+    stripe <= in_stripe;
+    word <= in_word;
+    data <= in_data;
+    coef <= in_coef;
+    rows <= in_rows;
+  end
+
+endmodule
