@@ -19,8 +19,8 @@ ECA_COEF_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 ECA_SCRIPTS = flow/top/setup.tcl flow/common/scan.tcl
 
 # the bank's abstract and slow timing view; point these elsewhere to run ahead of the bank flow
-export BANK_LEF ?= build/eca_bank/eca_bank.lef
-export BANK_LIB ?= build/eca_bank/eca_bank_slow.lib
+export BANK_LEF ?= build/eca_bank/views/eca_bank.lef
+export BANK_LIB ?= build/eca_bank/views/eca_bank_SS.lib
 
 .PHONY: eca-synth eca-floorplan eca-place eca-picture eca-early
 
