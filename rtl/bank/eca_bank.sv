@@ -155,7 +155,7 @@ module eca_bank
 
   // operand stage
   logic [CHUNK-1:0] operand;
-  logic [31:0] operand_coef;
+  logic [ROWS-1:0][7:0][7:0] operand_columns;
 
   eca_bank_stage u_stage (
     .clk        (clk),
@@ -170,7 +170,7 @@ module eca_bank
     .old_word   (old_word),
     .matrix     (matrix),
     .operand    (operand),
-    .coef       (operand_coef)
+    .columns    (operand_columns)
   );
 
   // row datapaths and partial-sum rams, row r half h in ram 2r+h
@@ -182,7 +182,7 @@ module eca_bank
       .clk               (clk),
       .scan_en           (scan_en),
       .operand           (operand),
-      .coef              (operand_coef[8*row +: 8]),
+      .columns           (operand_columns[row]),
       .pass              (1'b0),
       .read_half0        (read_data[2*row]),
       .read_half1        (read_data[2*row + 1]),

@@ -8,7 +8,7 @@ module eca_bank_row
 
   // operand stage
   input  logic [LANE_COUNT*8-1:0]   operand,
-  input  logic [7:0]                coef,
+  input  logic [7:0][7:0]           columns,
   input  logic                      pass,
 
   // partial-sum read data, both halves
@@ -42,7 +42,7 @@ module eca_bank_row
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
     eca_gf_mul u_mul (
       .a       (operand[8*lane +: 8]),
-      .b       (coef),
+      .columns (columns),
       .product (lane_product[8*lane +: 8])
     );
   end

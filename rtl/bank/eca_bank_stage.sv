@@ -21,15 +21,19 @@ module eca_bank_stage
 
   // operand register
   output logic [LANE_COUNT*8-1:0] operand,
-  output logic [31:0]             coef
+  output logic [ROWS-1:0][7:0][7:0] columns
 );
 
   localparam int CHUNK = LANE_COUNT * 8;
 
   logic [127:0] source_half;
   logic [CHUNK-1:0] source_chunk;
-  logic [31:0] source_coef;
+  logic [ROWS-1:0][7:0][7:0] source_columns;
   logic stage_clk;
+
+  function automatic logic [7:0] times_x(input logic [7:0] value);
+    return {value[6:0], 1'b0} ^ (value[7] ? GF_POLY[7:0] : 8'h00);
+  endfunction
 
   // beat half, or old row of the word under correction
   always_comb begin
@@ -42,15 +46,30 @@ module eca_bank_stage
     end
   end
 
+  // multiplier columns, coefficient times x^j, for both sources ahead of the late select
+  logic [31:0] pseudo_coef;
+  logic [ROWS-1:0][7:0][7:0] beat_columns;
+  logic [ROWS-1:0][7:0][7:0] pseudo_columns;
+
   // pseudo-beat coefficients are one column of the matrix
   always_comb begin
-    source_coef = beat_coef;
-    if (pseudo) begin
-      for (int row = 0; row < ROWS; row++) begin
-        source_coef[8*row +: 8] = matrix[8*(4*row + int'(source_row)) +: 8];
+    for (int row = 0; row < ROWS; row++) begin
+      pseudo_coef[8*row +: 8] = matrix[8*(4*row + int'(source_row)) +: 8];
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      beat_columns[row][0] = beat_coef[8*row +: 8];
+      pseudo_columns[row][0] = pseudo_coef[8*row +: 8];
+      for (int j = 1; j < 8; j++) begin
+        beat_columns[row][j] = times_x(beat_columns[row][j-1]);
+        pseudo_columns[row][j] = times_x(pseudo_columns[row][j-1]);
       end
     end
   end
+
+  assign source_columns = pseudo ? pseudo_columns : beat_columns;
 
   if (CHUNK == 128) begin : g_whole
     assign source_chunk = source_half;
@@ -67,7 +86,7 @@ module eca_bank_stage
 
   always_ff @(posedge stage_clk) begin
     operand <= source_chunk;
-    coef <= source_coef;
+    columns <= source_columns;
   end
 
 endmodule
