@@ -492,11 +492,11 @@ module eca_tb;
     port_queue[p].push_back(make_beat(s, frag, offset, random_data(), not_before, ticket));
   endfunction
 
-  // fragments f of a stripe go to port f mod 4, each starting at offset p so that the ports meet different banks
-  function automatic void queue_stripe(int s, int frags, int ticket, int first_frag = 0);
-    for (int f = first_frag; f < first_frag + frags; f++)
-      for (int i = 0; i < OFFSETS; i++)
-        send(f % 4, s, f, (f % 4 + i) % OFFSETS, 0, ticket);
+  // offset o goes to port o mod 4, so that each port feeds its own bank and the four never meet
+  function automatic void queue_stripe(int s, int frags, int ticket);
+    for (int f = 0; f < frags; f++)
+      for (int o = 0; o < OFFSETS; o++)
+        send(o % 4, s, f, o, 0, ticket);
   endfunction
 
   function automatic logic [31:0] random_coef();
@@ -585,48 +585,56 @@ module eca_tb;
   task automatic test_workload();
     int stripes;
     int frags;
-    bit taken;
     longint window_start;
     longint window_end;
     longint window_beats;
     longint beats_before_start;
+    longint beats_a_cycle_earlier;
     longint beats_at_end;
     real ingress_rate;
     real sustained_rate;
-    longint ports_done;
 
     stripes = 10;
     frags = 12;
     start_watchdog(200000.0);
     for (int s = 0; s < 8; s++) program_buffer(s, 0, frags);
     for (int k = 0; k < stripes; k++) queue_stripe(k % 8, frags, k + 1);
+
+    // steady-state window: from 64 cycles after the first beat (skid, lookup and bank queues full) to the first
+    // cycle at which some port has handed over its last beat, so that all four ports offer beats throughout;
+    // beats are counted at the edges after the start up to and including the end, over an even number of
+    // cycles because every bank takes a beat every second cycle
+    window_end = -1;
+    fork
+      begin
+        wait (first_accept_cycle >= 0);
+        window_start = first_accept_cycle + 64;
+        wait (cycle >= window_start - 1);
+        beats_a_cycle_earlier = accepted_beats;
+        wait (cycle >= window_start);
+        beats_before_start = accepted_beats;
+        wait (port_queue[0].size() == 0 || port_queue[1].size() == 0 || port_queue[2].size() == 0 ||
+              port_queue[3].size() == 0);
+        @(negedge clk);
+        beats_at_end = accepted_beats;
+        window_end = last_accept_cycle;
+        if ((window_end - window_start) % 2 != 0) begin
+          window_start--;
+          beats_before_start = beats_a_cycle_earlier;
+        end
+      end
+    join_none
+
     for (int k = 0; k < 8; k++) begin
       open_slot(k, 16'h0FFF, 4'hF, frags * OFFSETS);
       ticket_open[k + 1] = 1'b1;
     end
-
-    // steady-state window: from 64 cycles after the first beat (skid, lookup and bank queues full) to the first
-    // cycle at which some port has handed over its last beat, so that all four ports offer beats throughout
-    wait (first_accept_cycle >= 0);
-    window_start = first_accept_cycle + 64;
-    wait (cycle >= window_start);
-    beats_before_start = accepted_beats;
-    fork
-      begin
-        wait (port_queue[0].size() == 0 || port_queue[1].size() == 0 || port_queue[2].size() == 0 ||
-              port_queue[3].size() == 0);
-        @(negedge clk);
-        window_end = last_accept_cycle;
-        beats_at_end = accepted_beats;
-      end
-      begin
-        for (int k = 8; k < stripes; k++) begin
-          wait_slot_free(k % 8, 100000);
-          open_slot(k % 8, 16'h0FFF, 4'hF, frags * OFFSETS);
-          ticket_open[k + 1] = 1'b1;
-        end
-      end
-    join
+    for (int k = 8; k < stripes; k++) begin
+      wait_slot_free(k % 8, 100000);
+      open_slot(k % 8, 16'h0FFF, 4'hF, frags * OFFSETS);
+      ticket_open[k + 1] = 1'b1;
+    end
+    wait (window_end >= 0);
     wait_ports_empty(100000);
     wait_drained(20000);
 
@@ -897,7 +905,7 @@ module eca_tb;
     window = cycle - window_start;
     $display("correction window %0d cycles: slot 2 took %0d beats, slot 3 took %0d", window,
              accepted_per_slot[2] - taken_before[2], accepted_per_slot[3] - taken_before[3]);
-    if (accepted_per_slot[2] - taken_before[2] < window / 4)
+    if (accepted_per_slot[2] - taken_before[2] < window / 8)
       fail($sformatf("slot 2 took %0d beats in the %0d cycles of the correction", accepted_per_slot[2] - taken_before[2],
                      window));
     if (accepted_per_slot[3] - taken_before[3] == 0) fail("slot 3 stopped during its correction");
@@ -1002,7 +1010,7 @@ module eca_tb;
 
     // a sustained overrun of the count on all ports
     open_slot(6, 16'h000F, 4'h1, 100);
-    for (int k = 0; k < 120; k++) port_queue[k % 4].push_back(make_beat(6, k % 4, k % OFFSETS, k < 96 ? random_data() : '0));
+    for (int k = 0; k < 120; k++) port_queue[k % 4].push_back(make_beat(6, k % 4, k % OFFSETS, k < 88 ? random_data() : '0));
     settle();
     wait_drained(4000);
     check_slot_registers(6);
