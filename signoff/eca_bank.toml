@@ -1,0 +1,43 @@
+include = "signoff/eca_bank.limits.toml"
+design = "designs/eca_bank.json"
+
+[files]
+synth = "build/eca_bank/synth/eca_bank.v"
+def = "build/eca_bank/final.def"
+gds = "build/eca_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eca_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eca_bank.sdc"]
+
+# port budgets of the partition, from the top's cycle budget in doc/plan.rst
+[[timing.port]]
+name = "*"
+input_pct = [5, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+input_pct = [5, 60]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "out_*"
+input_pct = [5, 50]
+output_pct = [0, 70]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"
