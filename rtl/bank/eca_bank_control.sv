@@ -5,12 +5,13 @@ module eca_bank_control
   input  logic         rst_n,
 
   // input register
-  input  logic         take,
+  input  logic         in_valid,
   input  logic [1:0]   in_kind,
   input  logic [2:0]   in_stripe,
   input  logic [4:0]   in_word,
   input  logic [3:0]   in_rows,
   output logic         in_hold,
+  output logic         take,
 
   // operand stage
   output logic         stage_load,
@@ -61,6 +62,9 @@ module eca_bank_control
   // phase 0 is the first cycle of a slot, ending at the ram read edge of half 0
   logic phase;
   logic slot_edge;
+
+  // the port's hold register drives the port alone, its twin the bank
+  logic hold;
 
   // input register
   logic in_full;
@@ -118,6 +122,7 @@ module eca_bank_control
   logic [2:0] drain_report_stripe;
 
   assign slot_edge = ~phase;
+  assign take = in_valid & ~hold;
   assign in_addr = {in_stripe, in_word};
   assign in_beat = in_full & (in_kind == KIND_BEAT);
 
@@ -259,6 +264,7 @@ module eca_bank_control
     if (!rst_n) begin
       phase <= 1'b0;
       in_hold <= 1'b1;
+      hold <= 1'b1;
       in_full <= 1'b0;
       rewrite_held <= 1'b0;
       slot_forced <= 1'b0;
@@ -266,6 +272,7 @@ module eca_bank_control
       phase <= ~phase;
       if (slot_edge) begin
         in_hold <= hold_want;
+        hold <= hold_want;
         rewrite_held <= rewrite_hold;
         slot_forced <= drain_force;
         if (in_go) begin
@@ -273,6 +280,7 @@ module eca_bank_control
         end
       end else begin
         in_hold <= 1'b1;
+        hold <= 1'b1;
         if (take) begin
           in_full <= 1'b1;
         end

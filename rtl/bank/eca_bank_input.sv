@@ -5,8 +5,7 @@ module eca_bank_input
   input  logic         scan_en,
 
   // crossbar transfer
-  input  logic         in_valid,
-  input  logic         in_hold,
+  input  logic         take,
   input  logic [1:0]   in_kind,
   input  logic [2:0]   in_stripe,
   input  logic [4:0]   in_word,
@@ -15,7 +14,6 @@ module eca_bank_input
   input  logic [3:0]   in_rows,
 
   // input register
-  output logic         take,
   output logic [1:0]   kind,
   output logic [2:0]   stripe,
   output logic [4:0]   word,
@@ -25,8 +23,6 @@ module eca_bank_input
 );
 
   logic input_clk;
-
-  assign take = in_valid & ~in_hold;
 
   eca_clock_gate u_gate (
     .clk         (clk),
