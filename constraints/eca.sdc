@@ -22,6 +22,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
+# the banks hold partial-sum rams with a typical view only, so their views get 10% too
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */eca_bank]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */eca_bank]
+
 # scan enable
 # scan_en is held in each mode: capture paths only in func, shift paths only in shift
 if {$mode eq "shift"} {
