@@ -607,15 +607,15 @@ module eca_tb;
     window_end = -1;
     fork
       begin
-        wait (first_accept_cycle >= 0);
+        while (first_accept_cycle < 0) @(negedge clk);
         window_start = first_accept_cycle + 64;
-        wait (cycle >= window_start - 1);
+        while (cycle < window_start - 1) @(negedge clk);
         beats_a_cycle_earlier = accepted_beats;
-        wait (cycle >= window_start);
-        beats_before_start = accepted_beats;
-        wait (port_queue[0].size() == 0 || port_queue[1].size() == 0 || port_queue[2].size() == 0 ||
-              port_queue[3].size() == 0);
         @(negedge clk);
+        beats_before_start = accepted_beats;
+        while (port_queue[0].size() != 0 && port_queue[1].size() != 0 && port_queue[2].size() != 0 &&
+               port_queue[3].size() != 0)
+          @(negedge clk);
         beats_at_end = accepted_beats;
         window_end = last_accept_cycle;
         if ((window_end - window_start) % 2 != 0) begin
@@ -634,7 +634,7 @@ module eca_tb;
       open_slot(k % 8, 16'h0FFF, 4'hF, frags * OFFSETS);
       ticket_open[k + 1] = 1'b1;
     end
-    wait (window_end >= 0);
+    while (window_end < 0) @(negedge clk);
     wait_ports_empty(100000);
     wait_drained(20000);
 
@@ -779,7 +779,7 @@ module eca_tb;
 
     // all ports to bank 0 keeps three of them waiting with their coefficients read
     for (int k = 0; k < 64; k++) for (int p = 0; p < 4; p++) send(p, 2 + (k % 2), (4 * k + p) % 8, 4 * ((k + p) % 32));
-    wait (first_accept_cycle >= 0);
+    while (!(first_accept_cycle >= 0)) @(negedge clk);
     for (int f = 0; f < 8; f++) begin
       coef_write(eca_ref::coef_word(2, 1, f), random_coef());
       coef_write(eca_ref::coef_word(3, 1, f), random_coef());
@@ -896,7 +896,7 @@ module eca_tb;
     end
 
     // slots 0 and 1 complete and wait on the egress; 2 and 3 are streaming
-    wait (accepted_per_slot[3] > 300);
+    while (!(accepted_per_slot[3] > 300)) @(negedge clk);
     set_arg(16'h00FF, 4'hF, 0);
     for (int s = 0; s < 8; s++) taken_before[s] = accepted_per_slot[s];
     window_start = cycle;
@@ -931,7 +931,7 @@ module eca_tb;
     // abort while accumulating
     open_slot(4, 16'h00FF, 4'hF, 1024);
     for (int k = 0; k < 200; k++) send(k % 4, 4, k % 8, k % OFFSETS);
-    wait (accepted_per_slot[4] > 100);
+    while (!(accepted_per_slot[4] > 100)) @(negedge clk);
     command_expect(4, CMD_ABORT, 1'b1);
     settle();
     wait_closed(4);
@@ -955,7 +955,7 @@ module eca_tb;
       program_mapped(5, matrix, 8);
       open_slot(5, 16'h00FF, 4'hF, 1024);
       for (int k = 0; k < 256; k++) send(k % 4, 5, k % 8, (k + k / 4) % OFFSETS);
-      wait (port_queue[0].size() < 64 - 8 * round);
+      while (!(port_queue[0].size() < 64 - 8 * round)) @(negedge clk);
       set_arg(16'h00FF, 4'hF, 0);
       command_expect(5, CMD_CORRECT, 1'b1);
       if (round >= 3) wait_cycles(20 * round);
@@ -1243,7 +1243,7 @@ module eca_tb;
     busy_start(0, 600);
     busy_start(1, 600);
     ready_percent = 50;
-    wait (accepted_beats > 300);
+    while (!(accepted_beats > 300)) @(negedge clk);
     #0.37;
     core_reset_assert();
     #60;
@@ -1308,7 +1308,7 @@ module eca_tb;
     busy_start(0, 1024);
     random_matrix(matrix);
     set_matrix(matrix);
-    wait (accepted_beats > 200);
+    while (!(accepted_beats > 200)) @(negedge clk);
     apb_reset_pulse(40.0);
     for (int i = 0; i < 4; i++) reg_check(ADDR_MATRIX + 12'(4 * i));
     reg_check(ADDR_ARG);
