@@ -62,7 +62,6 @@ set rams [instances_of fakeram7_256x32]
 if {[llength $rams] != 4} {
   error "expected 4 coefficient rams, found [llength $rams]"
 }
-set port 0
 foreach inst $rams {
   regexp {(\d)} [$inst getName] -> port
   set west [expr {$port < 2}]
