@@ -1,0 +1,96 @@
+module eca_apb_bridge (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // from the bus side, held while the request is open
+  input  logic        apb_ready,
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [9:0]  request_addr,
+  input  logic [31:0] request_wdata,
+  input  logic [31:0] arg,
+  output logic        acknowledge,
+  output logic [31:0] response_rdata,
+  output logic        response_error,
+
+  // one-cycle access
+  output logic        access,
+  output logic        access_write,
+  output logic [9:0]  access_addr,
+  output logic [31:0] access_wdata,
+  output logic [31:0] access_arg,
+  input  logic [31:0] access_rdata,
+  input  logic        access_error
+);
+
+  logic request_sync;
+  logic apb_ready_sync;
+  logic request_seen;
+  logic arrived;
+  logic access_q;
+  logic payload_clk;
+  logic response_clk;
+
+  eca_sync #(
+    .WIDTH (2)
+  ) u_sync (
+    .clk      (clk),
+    .async_in ({apb_ready, request}),
+    .sync_out ({apb_ready_sync, request_sync})
+  );
+
+  // in either reset a request is acknowledged without being carried out
+  assign arrived = rst_n & apb_ready_sync & (request_sync != request_seen);
+  assign access = access_q & rst_n & apb_ready_sync;
+
+  always_ff @(posedge clk) begin
+    request_seen <= request_sync;
+    if (!rst_n || !apb_ready_sync) begin
+      acknowledge <= request_sync;
+    end else if (access_q) begin
+      acknowledge <= request_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_q <= 1'b0;
+    end else begin
+      access_q <= arrived;
+    end
+  end
+
+  // the payload is taken into clk before it is used
+  eca_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (arrived),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    access_write <= request_write;
+    access_addr <= request_addr;
+    access_wdata <= request_wdata;
+    access_arg <= arg;
+  end
+
+  eca_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (access | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      response_rdata <= '0;
+      response_error <= 1'b1;
+    end else begin
+      response_rdata <= access_rdata;
+      response_error <= access_error;
+    end
+  end
+
+endmodule
