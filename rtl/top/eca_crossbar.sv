@@ -59,15 +59,17 @@ module eca_crossbar
   logic [3:0]       eligible;
   logic [3:0][1:0]  ahead;
   logic [3:0]       held;
-  logic [3:0][3:0]  request;
+  logic [3:0]       ready;
+  logic [3:0][3:0]  candidate;
+  logic [3:0]       turn;
   logic [3:0]       old_beats;
+  logic [3:0]       correct_clear;
   logic [3:0]       correct_ready;
   logic [3:0]       command;
   logic [3:0][3:0]  choice;
   logic [3:0][3:0]  grant;
   logic [3:0][1:0]  last_port;
   logic [3:0][1:0]  next_port;
-  logic [3:0]       beat_granted;
 
   // slot checks, same-slot beats counted in port order
   always_comb begin
@@ -94,10 +96,11 @@ module eca_crossbar
       held[p] = correct_pending[lookup_offset[p][1:0]]
               & (lookup_stripe[p] == correct_slot)
               & (lookup_buffer[p] == active_buffer[correct_slot]);
+      ready[p] = eligible[p] & ~held[p] & ~slot_hold[lookup_stripe[p]];
     end
     for (int b = 0; b < 4; b++) begin
       for (int p = 0; p < 4; p++) begin
-        request[b][p] = eligible[p] & ~held[p] & ~slot_hold[lookup_stripe[p]] & (lookup_offset[p][1:0] == 2'(b));
+        candidate[b][p] = lookup_valid[p] & (lookup_offset[p][1:0] == 2'(b));
       end
     end
   end
@@ -115,23 +118,35 @@ module eca_crossbar
     end
   end
 
-  assign correct_ready = correct_pending & ~old_beats;
+  // Once no old-buffer beat is left for a bank none can appear, so the check is registered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      correct_clear <= '0;
+    end else begin
+      correct_clear <= correct_pending & ~old_beats;
+    end
+  end
+
+  assign correct_ready = correct_pending & correct_clear;
   assign command = abort_request | correct_ready | drain_pending;
 
-  // round robin over ports, commands first
+  // round robin over waiting beats, commands first
+  // The port is chosen from flops alone, so the bank data mux does not wait for the slot checks.
+  // A chosen beat that may not go yet loses its turn.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       choice[b] = '0;
       next_port[b] = last_port[b];
       for (int step = 4; step >= 1; step--) begin
-        if (request[b][2'(last_port[b] + 2'(step))]) begin
+        if (candidate[b][2'(last_port[b] + 2'(step))]) begin
           next_port[b] = 2'(last_port[b] + 2'(step));
         end
       end
-      if (|request[b] && !command[b]) begin
+      if (|candidate[b] && !command[b]) begin
         choice[b][next_port[b]] = 1'b1;
       end
-      grant[b] = choice[b] & {4{~bank_hold[b]}};
+      turn[b] = (|choice[b]) & ~bank_hold[b];
+      grant[b] = choice[b] & ready & {4{~bank_hold[b]}};
     end
   end
 
@@ -143,18 +158,12 @@ module eca_crossbar
 
   assign lookup_leave = lookup_granted | lookup_dropped;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      beat_granted[b] = |grant[b];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_port <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (beat_granted[b]) begin
+        if (turn[b]) begin
           last_port[b] <= next_port[b];
         end
       end
@@ -168,7 +177,7 @@ module eca_crossbar
   // bank input steering
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_valid[b] = ~bank_hold[b] & (command[b] | (|request[b]));
+      bank_valid[b] = ~bank_hold[b] & (command[b] | (|(choice[b] & ready)));
       bank_kind[b] = KIND_BEAT;
       bank_stripe[b] = '0;
       bank_word[b] = '0;

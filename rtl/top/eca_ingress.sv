@@ -42,6 +42,7 @@ module eca_ingress (
   logic [1:0]            skid_valid_next;
   logic                  write_ptr;
   logic                  read_ptr;
+  logic                  read_ptr_addr;
   logic                  ready_q;
   logic                  push;
   logic                  pop;
@@ -71,8 +72,8 @@ module eca_ingress (
   assign push = rx_valid & rx_ready;
   assign head = read_ptr ? skid_entry1 : skid_entry0;
   assign head_valid = skid_valid[read_ptr];
-  assign head_stripe = head[269:267];
-  assign head_frag = head[266:263];
+  assign head_stripe = read_ptr_addr ? skid_entry1[269:267] : skid_entry0[269:267];
+  assign head_frag = read_ptr_addr ? skid_entry1[266:263] : skid_entry0[266:263];
   assign head_buffer = active_buffer[head_stripe];
 
   eca_clock_gate u_skid_gate0 (
@@ -112,18 +113,21 @@ module eca_ingress (
       skid_valid <= '0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
+      read_ptr_addr <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
       write_ptr <= write_ptr ^ push;
       read_ptr <= read_ptr ^ pop;
+      read_ptr_addr <= read_ptr_addr ^ pop;
       ready_q <= ~&skid_valid_next;
     end
   end
 
   assign rx_ready = ready_q & rst_pin_n;
 
-  // the waiting beat's word is read in every cycle
+  // the waiting beat's word is read in every cycle; the address has its own copy of the read
+  // pointer because the other one selects the whole entry
   assign ram_read = head_valid;
   assign ram_addr = {head_stripe, head_buffer, head_frag};
 

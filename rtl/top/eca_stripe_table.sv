@@ -98,7 +98,10 @@ module eca_stripe_table
   logic [7:0][2:0]  write_count;
   logic [7:0][15:0] seen_now;
   logic [7:0][11:0] granted_now;
-  logic [7:0][11:0] room;
+  logic [7:0][11:0] remaining_q;
+  logic [7:0][11:0] remaining_d;
+  logic [7:0]       remaining_wide;
+  logic [7:0][3:0]  remaining_low;
   logic [7:0][8:0]  errors_sum;
 
   // commands
@@ -256,6 +259,7 @@ module eca_stripe_table
       if (close_now[s]) begin
         correcting_d[s] = 1'b0;
       end
+      remaining_d[s] = expected_d[s] - granted_d[s];
       enter_drain[s] = 1'b0;
       if (state_d[s] == SLOT_OPEN && written_d[s] == expected_d[s]) begin
         state_d[s] = SLOT_DRAINING;
@@ -270,6 +274,7 @@ module eca_stripe_table
       seen_q <= '0;
       granted_q <= '0;
       recent_q <= '0;
+      remaining_q <= '0;
       written_q <= '0;
       errors_q <= '0;
       buffer_q <= '0;
@@ -280,6 +285,7 @@ module eca_stripe_table
       seen_q <= seen_d;
       granted_q <= granted_d;
       recent_q <= recent_d;
+      remaining_q <= remaining_d;
       written_q <= written_d;
       errors_q <= errors_d;
       buffer_q <= buffer_d;
@@ -320,15 +326,17 @@ module eca_stripe_table
   end
 
   // state seen by the ports
+  // The room is the remaining count less last cycle's grants (at most four), so only the low
+  // bits are compared when the remaining count is below eight.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       slot_open[s] = state_q[s] == SLOT_OPEN;
-      room[s] = expected_q[s] - granted_now[s];
-      room_empty[s] = room[s] == '0;
-      room_above[s][0] = room[s] > 12'd0;
-      room_above[s][1] = room[s] > 12'd1;
-      room_above[s][2] = room[s] > 12'd2;
-      room_above[s][3] = room[s] > 12'd3;
+      remaining_wide[s] = remaining_q[s][11:3] != '0;
+      remaining_low[s] = {1'b0, remaining_q[s][2:0]};
+      room_empty[s] = ~remaining_wide[s] & (remaining_low[s] == {1'b0, recent_q[s]});
+      for (int k = 0; k < 4; k++) begin
+        room_above[s][k] = remaining_wide[s] | (remaining_low[s] > {1'b0, recent_q[s]} + 4'(k));
+      end
     end
   end
 
