@@ -3,18 +3,30 @@ set build $::env(BANK_BUILD)
 source [file dirname [info script]]/settings.tcl
 set_thread_count 4
 
-# views, slow corner unless named
+# views, slow corner unless named; a stage that sets corners first gets each of them
 set corner SS
 if {[info exists ::env(BANK_CORNER)]} {
   set corner $::env(BANK_CORNER)
 }
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-  }
+if {![info exists corners]} {
+  set corners [list $corner]
 }
-read_liberty $platform/lib/NLDM/$ram_master.lib
+set scope {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach view $corners {
+  if {[llength $corners] > 1} {
+    set scope [list -corner $view]
+  }
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${view}_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$scope [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${view}_nldm_*.lib.gz]] 0]
+    }
+  }
+  read_liberty {*}$scope $platform/lib/NLDM/$ram_master.lib
+}
 
 proc read_views {} {
   global platform ram_master

@@ -10,9 +10,9 @@ set high [expr {$middle + $pin_band / 2}]
 set_io_pin_constraint -direction input -region $pin_side:$low-$high
 set_io_pin_constraint -direction output -region $pin_side:$low-$high
 
-# clock in the middle of the edge
+# clock in the middle of the edge, shaped as the other M4 pins and wholly inside the die
 place_pin -pin_name clk -layer [lindex $pin_layers 0] \
-  -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] -pin_size {0.048 0.048}
+  -location [list 0.042 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] -pin_size {0.084 0.024}
 
 place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 

@@ -1,4 +1,4 @@
-# PNG of a layout: LEFS, DEF, PNG and optionally WIDTH from the environment
+# PNG of a layout: LEFS, DEF, PNG and optionally WIDTH and HIDE (display controls) from the environment
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -8,4 +8,10 @@ set width 480
 if {[info exists ::env(WIDTH)]} {
   set width $::env(WIDTH)
 }
-save_image -width $width $::env(PNG)
+set options {}
+if {[info exists ::env(HIDE)]} {
+  foreach control [split $::env(HIDE) ,] {
+    lappend options -display_option [list $control false]
+  }
+}
+save_image -width $width {*}$options $::env(PNG)
