@@ -1,0 +1,215 @@
+Protocol models
+===============
+
+The stripe protocol and the bank pipeline are model-checked in Murphi before their RTL is
+written. `make model` builds and runs both models outside CI. Each model is translated by the
+model checker into C, compiled with `-O2 -mcx16` and run with two threads. A run fails when it
+finds an error, when it does not finish within five minutes, or when its log has no
+"No error found" line. Fields that a state does not use are undefined so that equal states
+compare equal.
+
+Both models check liveness in the model checker's sense: from every reachable state, a state
+in which all work has finished must be reachable. This takes the place of deadlock detection,
+which is switched off because a run with bounded firmware budgets ends in an idle state on
+purpose.
+
+Stripe protocol
+---------------
+
+`model/stripe_protocol.m` holds the messages between firmware, the stripe table, the
+crossbar, the banks and the egress, with no timing. Firmware issues OPEN, CORRECT, ABORT and
+RELEASE. The host sends beats into the ports, where each beat reads the active coefficient
+buffer in the RAM stage, waits in the lookup register, and is then granted or dropped. The
+crossbar passes beats and the commands CORRECT, ABORT and DRAIN to each bank through one
+ordered channel. Each bank takes its channel in order and reports written beats and finished
+commands. The egress takes the drain rows in offset order and frees the slot on the last
+one. A report or command that the receiving state does not expect is an error.
+
+Each word holds, for every beat of the stripe, how many times the beat was added and how many
+times it was mapped by `M`. A drained word must hold every granted beat of its offset exactly
+once, beats looked up in the old buffer mapped exactly once, new-buffer beats never mapped,
+and no fragment outside the mask in force. Every beat is tagged in the model with the stripe
+it was sent for, so that a beat granted to a later stripe in the same slot is caught at the
+grant.
+
+================================== =========================================================
+check                              where
+================================== =========================================================
+data                               drain read of each word, against the grant ledger
+order, CORRECT                     a bank takes an old-buffer beat only before the slot's
+                                   CORRECT, a new-buffer beat only after it
+order, ABORT                       no beat of the slot is behind its ABORT in a bank channel
+ownership                          OPEN finds every bank's words of the slot cleared and no
+                                   command of the slot in flight; a granted beat belongs to
+                                   the slot's current stripe
+counts                             written <= granted <= expected while OPEN
+correction                         one correction at a time, one per bank
+deadlock                           liveness: all slots FREE, ports, channels, drains empty
+================================== =========================================================
+
+Size
+~~~~
+
+================================== =====
+item                               size
+================================== =====
+slots                              1
+stripe opens per run               2
+banks (one word each)              2
+ports                              2
+fragments                          2
+expected count                     1 or 2
+row masks                          row 0 at OPEN, row 0 or rows 0 and 1 at CORRECT
+beats sent beyond the expected     1 per stripe
+bank channel depth                 2
+corrections per stripe             1
+================================== =====
+
+Result: 3,434,044 states, 12,468,317 rules fired, 96 s, no error.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* Two slots. At two slots the state space passed 32 million states within five minutes and
+  the run was cut down to one slot. The rules between slots (one correction at a time, the
+  order of ABORT and CORRECT in a bank channel, the drain queue) were run at two slots with
+  one expected beat until the first counterexample was found, but no two-slot run has
+  finished.
+* COEF writes. A lookup keeps the coefficients it read in its RAM stage, so the model folds
+  the writes into OPEN and CORRECT. The lookup stall in the cycle of a COEF write is a
+  matter of cycles and is left to the testbench.
+* The skid register, which behaves as the RAM stage for ownership.
+* A second correction of one stripe, error counts, interrupts, resets and the APB crossing.
+* The pipeline inside a bank, which is the subject of the bank pipeline model.
+
+Rules decided for the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following rules are not stated by the specification or the plan and must be added to
+them.
+
+1. A CORRECT that lowers the expected count to the written count sends the slot to DRAINING
+   at once. The drain then waits for the correction.
+2. A beat whose slot is not OPEN, whose fragment is outside the mask or whose slot has
+   reached its granted count may leave the lookup register without waiting for its bank.
+3. At ABORT, CORRECT commands of the slot that have not yet been sent to a bank are
+   discarded, and the correction lock is released.
+4. A bank report of a finished correction for a CLOSING slot is ignored. A written report for
+   a CLOSING slot is ignored. Any other report for a slot that does not expect it is an
+   error.
+5. A CORRECT is sent to a bank only after every ABORT already issued to that bank has been
+   sent (counterexample 3).
+6. OPEN takes effect only when no RAM stage, skid or lookup register holds a beat tagged with
+   the slot (counterexample 2).
+7. New-buffer beats of the slot are held at the crossbar until the bank's CORRECT is sent
+   (counterexample 1). This rule is in the plan and is confirmed.
+8. A correction that adds an output row needs nothing further. Banks accumulate all four rows
+   of every beat, and the DRAIN carries the row mask in force when it is sent, which the
+   egress also uses.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample was found with one protocol rule switched off (the constants
+`HOLD_NEW_BEATS`, `OPEN_WAITS_FOR_PORTS` and `COMMANDS_IN_ORDER`) and calls for the
+testbench case given.
+
+1. New-buffer beat ahead of CORRECT (3,841 states). OPEN, expected 1. CORRECT is taken. A
+   beat is looked up in the new buffer and granted to bank 0 before bank 0's CORRECT. The
+   bank adds it before the rewrite, so `M` maps it. Testbench case: a CORRECT while the
+   crossbar channel of one bank is busy, with a new-buffer beat of the slot waiting for that
+   bank, and the result compared with the model.
+2. Late beat into a reopened slot (251,475 states). OPEN, a beat enters port 0, ABORT. The
+   beat loads the lookup register and waits for its bank while both banks take ABORT, so
+   `closed` is set. Firmware issues RELEASE, since no beat of the stripe is outside the
+   device, then OPEN. The beat leaves the lookup register with the slot OPEN and is granted
+   to the new stripe. Testbench case: a beat of a slot held in a lookup register by a busy
+   bank across ABORT, RELEASE and OPEN of the slot, checking that it is dropped.
+3. Two corrections at one bank (247,755 states, two slots, expected 1). OPEN slots 1 and 0.
+   CORRECT slot 1, sent to bank 0. ABORT slot 1, which releases the correction lock. CORRECT
+   slot 0 is sent to bank 0 ahead of the pending ABORT of slot 1, so bank 0 takes a second
+   correction while the first still runs. Testbench case: ABORT of a slot under correction
+   followed at once by a CORRECT of another slot, with bank 0 slow to take its commands.
+
+Bank pipeline
+-------------
+
+`model/bank_pipeline.m` holds one bank cycle by cycle at the granularity of its two-cycle
+slot. One rule is one slot. The stages are the bank input register, the read stage (edges 4
+and 5, read data and product register), the accumulate register (edges 6 and 7), and the
+write from the accumulate register (edges 7 and 8), which lands before the read of the slot
+after next. A beat to the same word in the next slot takes the previous accumulate register.
+Every other beat reads the SRAM, or accumulates onto zero when the word's valid bit is clear.
+`in_hold` is a register and predicts the next slot. The crossbar may offer a transfer only
+while it is low.
+
+A CORRECT of slot 0 sets the corrected bits from the valid bits. Each rewrite reads the word
+into the correction buffer in a spare read edge, once neither stage holds a beat of the word,
+and then runs its pseudo-beats in consecutive slots, the first onto zero and each later one
+onto the previous through the forward. A beat of slot 0 that reaches a word not yet rewritten
+waits in the input register, with `in_hold` high, until the word has been rewritten. A DRAIN
+of slot 0 follows the last write and the end of the correction, as the stripe table sends it,
+while beats of slot 1 keep flowing. Its reads take spare read edges. After `DRAIN_WAIT` slots
+of waiting, a read takes a whole slot through `in_hold`.
+
+Each word holds the set of beats added and, for each pseudo-beat, the set of beats mapped into
+its row. A shadow of every word is advanced in program order as each operation enters the
+read stage. Checks are made as follows:
+
+* the operand of every accumulate, whether read data, zero or the forward, equals the shadow,
+* the correction buffer reads the shadow value,
+* a drain read sees the final value given by the specification and no write of the word in
+  flight,
+* with the pipeline empty every word equals the specification,
+* the input register never overruns while `in_hold` is low,
+* liveness: the pipeline empties, the correction ends and the drain finishes.
+
+Size
+~~~~
+
+================================== =================================================
+item                               size
+================================== =================================================
+words per slot                     3
+slots                              2 (slot 0 beats, correction and drain, slot 1 beats)
+beats                              5 in all
+pseudo-beats per rewrite           2 (one per abstract row)
+drain wait before `in_hold`        2 slots (16 in the design)
+================================== =================================================
+
+Result: 1,096,797 states, 2,001,676 rules fired, 17 s, no error.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The two halves of a beat and the off phase. Both halves follow the same schedule one cycle
+  apart, so one slot stands for both.
+* Four pseudo-beats, modelled as two. The forward chain between them is the same.
+* ABORT, out_written and out_done timing, the drain output stage and `out_ready`, which are
+  covered by the stripe protocol model and the testbench.
+* The drain wait of 16 slots, modelled as 2. Only the bound matters to the schedule.
+* Corrections of slot 1 and a drain of slot 1.
+
+Rules decided for the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. A word's valid bit is set when a beat enters the read stage, not when it writes
+   (counterexample 4).
+2. CORRECT sets each word's corrected bit when the word is not valid, so a word first written
+   by a beat after the command is never rewritten.
+3. A pseudo-beat carries its copy of the old word, so the correction buffer may be loaded for
+   the next word once the last pseudo-beat of the previous one has been issued.
+4. The pseudo-beats of one word run in consecutive slots, so that each takes the forward.
+5. The background rewrite order is the lowest word that is neither corrected nor in flight,
+   and a beat that waits on a word moves that word to the front.
+6. A read edge goes first to a beat that needs it, then to the correction buffer, then to the
+   drain.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+4. Beat lost by a correction (found at once with `VALID_AT_READ` false, in a valid-at-write
+   bank). A beat of word 0 is taken, and CORRECT follows in the next slot. When CORRECT is
+   taken, the beat has not yet written, so word 0 is not valid and is marked corrected. The
+   beat's term is never mapped by `M`. Testbench case: a beat followed directly by the
+   slot's CORRECT, with the beat's word not written before.
