@@ -91,8 +91,13 @@ Each slot holds a fragment mask, a row mask, an expected beat count, a seen mask
 granted count, a written count, an error count and its active coefficient buffer.
 
 * OPEN: a command OPEN on a FREE slot. The masks and expected count come from `ARG`; the
-  seen mask and all counts are cleared. The active buffer is kept.
-* OPEN to DRAINING: the written count equals the expected count. The written count counts
+  seen mask and all counts are cleared. The active buffer is kept. The command takes effect
+  only once no beat tagged with the slot is held inside the ports (skid, memory read or
+  lookup stage), so that a beat that arrived while the slot was not OPEN is always dropped.
+  Beats of a slot that is not OPEN leave the port without waiting for their bank, so this
+  wait is a few cycles.
+* OPEN to DRAINING: the written count equals the expected count, also when a CORRECT lowers
+  the expected count to the written count. A drain waits for the slot's correction. The written count counts
   beats whose partial-sum write has completed in every SRAM.
 * DRAINING to FREE: the last egress beat of the slot is taken. `IRQ_STATUS.drained[s]` is set.
 * OPEN to CLOSING: a command ABORT. Every bank then clears the slot's partial sums and stops
@@ -166,7 +171,8 @@ first writes the new coefficients into the slot's idle buffer. When the command 
 Beats of the slot keep flowing during the correction. A beat looked up in the old buffer
 and granted after the command is a beat granted before it for the purposes above: the old
 coefficients then go through `M`. Only one correction runs at a time. When every bank has
-finished, `correcting` clears in `STRIPE_STATE` and `IRQ_STATUS.corrected` is set. A drain
+finished, `correcting` clears in `STRIPE_STATE` and `IRQ_STATUS.corrected` is set. An ABORT
+of a slot under correction ends the correction without setting `corrected`. A drain
 of the slot starts only after its correction has finished.
 
 A CORRECT is refused, and changes nothing, when
@@ -187,21 +193,27 @@ are in the `clk` domain. An access to them is passed to `clk` by a request and a
 handshake and completes with wait states. While the core is in reset such an access
 completes with `apb_pslverr` high, no effect and read data 0.
 
-=============== ======= ====== ==============================================================
-address         name    access content
-=============== ======= ====== ==============================================================
-0x000           ID      RO     0x0ECA0001
-0x004           ARG     RW     [15:0] fragment mask, [19:16] row mask, [31:20] expected count
-0x010 + 4i      MATRIXi RW     byte j (bits 8j+7:8j) is `M[i][j]`, i = 0 to 3
-0x040           CMD     WO     [2:0] slot, [5:4] command: 0 OPEN, 1 CORRECT, 2 ABORT, 3 RELEASE
-0x044           IRQ_STATUS RW1C [7:0] drained, [15:8] closed, [16] corrected
-0x048           IRQ_ENABLE RW  same bits as `IRQ_STATUS`
-0x080 + 8s      STRIPE_STATE RO [1:0] state, [2] active buffer, [3] correcting, [4] closed,
-                               [11:8] row mask, [27:16] written count
-0x084 + 8s      STRIPE_SEEN RO [15:0] seen mask, [23:16] error count (stops at 255)
-0x0C0 + 4s      STRIPE_CFG RO  [15:0] fragment mask, [27:16] expected count
-0x400 to 0x7FC  COEF    WO     coefficient word `{stripe, buffer, frag}` = `paddr[9:2]`
-=============== ======= ====== ==============================================================
+=============== ============== ====== ========================================================
+address         name           access content
+=============== ============== ====== ========================================================
+0x000           ID             RO     0x0ECA0001
+0x004           ARG            RW     [15:0] fragment mask, [19:16] row mask,
+                                      [31:20] expected count
+0x010 + 4i      MATRIXi        RW     byte j (bits 8j+7:8j) is `M[i][j]`, i = 0 to 3
+0x040           CMD            WO     [2:0] slot, [5:4] command: 0 OPEN, 1 CORRECT,
+                                      2 ABORT, 3 RELEASE
+0x044           IRQ_STATUS     RW1C   [7:0] drained, [15:8] closed, [16] corrected
+0x048           IRQ_ENABLE     RW     same bits as `IRQ_STATUS`
+0x080 + 8s      STRIPE_STATE   RO     [1:0] state, [2] active buffer, [3] correcting,
+                                      [4] closed, [11:8] row mask, [27:16] written count
+0x084 + 8s      STRIPE_SEEN    RO     [15:0] seen mask, [23:16] error count (stops at 255)
+0x0C0 + 4s      STRIPE_CFG     RO     [15:0] fragment mask, [27:16] expected count
+0x400 to 0x7FC  COEF           WO     coefficient word `{stripe, buffer, frag}` at
+                                      `paddr[9:2]`
+=============== ============== ====== ========================================================
+
+Bits not listed read as 0. A write to a read-only register has no effect and no error, and a
+read of `CMD` returns 0.
 
 A write to `CMD` completes with `apb_pslverr` high when the command is refused.
 
@@ -262,16 +274,15 @@ not ready until the core is out of reset, which takes at most `RX_READY_DELAY` c
 `clk` after `rst_n` rises. An APB access that starts as `presetn` rises waits until the APB
 interface is out of reset.
 
-====================== =================== ====================================================
-reset                  minimum length      reason
-====================================================================================================
-`rst_n`                40 ns               two `clk` stages and the bank reset register,
-                                           then two `pclk` stages so that `pclk` abandons the
-                                           handshake
-`presetn`              40 ns               two `pclk` stages, then two `clk` stages so that the
-                                           core abandons a pending request
-both together          40 ns               as above
-====================== =================== ====================================================
+=============== ================ ==========================================================
+reset           minimum length   reason
+=============== ================ ==========================================================
+`rst_n`         40 ns            two `clk` stages and the bank reset register, then two
+                                 `pclk` stages so that `pclk` abandons the handshake
+`presetn`       40 ns            two `pclk` stages, then two `clk` stages so that the core
+                                 abandons a pending request
+both together   40 ns            as above
+=============== ================ ==========================================================
 
 Constants
 ---------
@@ -279,7 +290,7 @@ Constants
 ================== ======= ==========================================================
 name               value   meaning
 ================== ======= ==========================================================
-`DRAIN_LATENCY`    TBD     cycles from the last partial-sum write of a one-beat slot
+`DRAIN_LATENCY`    9       cycles from the last partial-sum write of a one-beat slot
                            to its first egress beat
-`RX_READY_DELAY`   TBD     cycles of `clk` after `rst_n` rises until `rxN_ready` can rise
+`RX_READY_DELAY`   3       cycles of `clk` after `rst_n` rises until `rxN_ready` can rise
 ================== ======= ==========================================================
