@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/top.mk
 include tools/ci.mk
+include tools/eqcheck.mk
 -include model/model.mk
 
 .PHONY: help bench ci early check signoff-bank signoff-top
