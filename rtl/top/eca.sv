@@ -86,6 +86,8 @@ module eca
   logic [3:0]            lookup_leave;
   logic [3:0]            lookup_granted;
   logic [3:0]            lookup_dropped;
+  logic [3:0][7:0]       held_slots;
+  logic [7:0]            port_slots;
 
   logic [7:0]            slot_open;
   logic [7:0][15:0]      frag_mask;
@@ -150,6 +152,7 @@ module eca
   logic [7:0]            slot_hold;
   logic [31:0]           access_rdata;
   logic                  access_error;
+  logic                  access_wait;
   logic                  irq_level;
 
   // resets, each domain sees the other through a synchronizer
@@ -212,7 +215,8 @@ module eca
       .lookup_offset (lookup_offset[p]),
       .lookup_coef   (lookup_coef[p]),
       .lookup_buffer (lookup_buffer[p]),
-      .lookup_leave  (lookup_leave[p])
+      .lookup_leave  (lookup_leave[p]),
+      .port_slots    (held_slots[p])
     );
 
     // a coefficient write goes to all four copies in the same cycle
@@ -225,6 +229,8 @@ module eca
       .rdata (ram_rdata[p])
     );
   end
+
+  assign port_slots = held_slots[0] | held_slots[1] | held_slots[2] | held_slots[3];
 
   eca_crossbar u_crossbar (
     .clk             (clk),
@@ -283,6 +289,7 @@ module eca
     .matrix          (matrix),
     .access_rdata    (access_rdata),
     .access_error    (access_error),
+    .access_wait     (access_wait),
     .coef_cycle      (coef_cycle),
     .coef_write      (coef_write),
     .coef_addr       (coef_addr),
@@ -291,6 +298,7 @@ module eca
     .port_dropped    (lookup_dropped),
     .port_stripe     (lookup_stripe),
     .port_frag       (lookup_frag),
+    .port_slots      (port_slots),
     .slot_hold       (slot_hold),
     .slot_open       (slot_open),
     .frag_mask       (frag_mask),
@@ -490,7 +498,8 @@ module eca
     .access_wdata   (access_wdata),
     .access_arg     (access_arg),
     .access_rdata   (access_rdata),
-    .access_error   (access_error)
+    .access_error   (access_error),
+    .access_wait    (access_wait)
   );
 
   eca_sync #(

@@ -21,7 +21,8 @@ module eca_apb_bridge (
   output logic [31:0] access_wdata,
   output logic [31:0] access_arg,
   input  logic [31:0] access_rdata,
-  input  logic        access_error
+  input  logic        access_error,
+  input  logic        access_wait
 );
 
   logic request_sync;
@@ -29,6 +30,7 @@ module eca_apb_bridge (
   logic request_seen;
   logic arrived;
   logic access_q;
+  logic finished;
   logic payload_clk;
   logic response_clk;
 
@@ -44,11 +46,14 @@ module eca_apb_bridge (
   assign arrived = rst_n & apb_ready_sync & (request_sync != request_seen);
   assign access = access_q & rst_n & apb_ready_sync;
 
+  // An access that has to wait is repeated in the next cycle and acknowledged only once done.
+  assign finished = access & ~access_wait;
+
   always_ff @(posedge clk) begin
     request_seen <= request_sync;
     if (!rst_n || !apb_ready_sync) begin
       acknowledge <= request_sync;
-    end else if (access_q) begin
+    end else if (finished) begin
       acknowledge <= request_seen;
     end
   end
@@ -57,7 +62,7 @@ module eca_apb_bridge (
     if (!rst_n) begin
       access_q <= 1'b0;
     end else begin
-      access_q <= arrived;
+      access_q <= arrived | (access & access_wait);
     end
   end
 
@@ -78,7 +83,7 @@ module eca_apb_bridge (
 
   eca_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (access | ~rst_n),
+    .enable      (finished | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );

@@ -33,7 +33,10 @@ module eca_ingress (
   output logic [6:0]   lookup_offset,
   output logic [31:0]  lookup_coef,
   output logic         lookup_buffer,
-  input  logic         lookup_leave
+  input  logic         lookup_leave,
+
+  // slots of the beats held anywhere in the port
+  output logic [7:0]   port_slots
 );
 
   localparam int ENTRY_BITS = 270;
@@ -196,6 +199,23 @@ module eca_ingress (
       lookup_valid <= 1'b0;
     end else begin
       lookup_valid <= stage_move | (lookup_valid & ~lookup_leave);
+    end
+  end
+
+  // an open of any of these slots waits until they have left
+  always_comb begin
+    port_slots = '0;
+    if (skid_valid[0]) begin
+      port_slots[skid_entry0[269:267]] = 1'b1;
+    end
+    if (skid_valid[1]) begin
+      port_slots[skid_entry1[269:267]] = 1'b1;
+    end
+    if (stage_valid) begin
+      port_slots[stage_stripe] = 1'b1;
+    end
+    if (lookup_valid) begin
+      port_slots[lookup_stripe] = 1'b1;
     end
   end
 

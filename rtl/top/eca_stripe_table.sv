@@ -14,6 +14,7 @@ module eca_stripe_table
   input  logic [127:0]          matrix,
   output logic [31:0]           access_rdata,
   output logic                  access_error,
+  output logic                  access_wait,
 
   // coefficient writes
   output logic                  coef_cycle,
@@ -26,6 +27,7 @@ module eca_stripe_table
   input  logic [3:0]            port_dropped,
   input  logic [3:0][2:0]       port_stripe,
   input  logic [3:0][3:0]       port_frag,
+  input  logic [7:0]            port_slots,
   output logic [7:0]            slot_hold,
 
   // state seen by the ports
@@ -112,6 +114,7 @@ module eca_stripe_table
   logic [3:0]       arg_rows;
   logic [11:0]      arg_expected;
   logic             open_ok;
+  logic             open_wait;
   logic             correct_ok;
   logic             abort_ok;
   logic             release_ok;
@@ -199,11 +202,16 @@ module eca_stripe_table
   assign abort_ok = state_q[cmd_slot] == SLOT_OPEN;
   assign release_ok = (state_q[cmd_slot] == SLOT_CLOSING) & closed_q[cmd_slot];
 
-  assign do_open = cmd_access & (cmd_code == CMD_OPEN) & open_ok;
+  // An open waits while a port still holds a beat of the slot, which must be dropped and not
+  // counted in the new stripe. Such beats leave without waiting for their bank.
+  assign open_wait = cmd_access & (cmd_code == CMD_OPEN) & open_ok & port_slots[cmd_slot];
+  assign access_wait = open_wait;
+
+  assign do_open = cmd_access & (cmd_code == CMD_OPEN) & open_ok & ~open_wait;
   assign do_correct = cmd_access & (cmd_code == CMD_CORRECT) & correct_ok;
   assign do_abort = cmd_access & (cmd_code == CMD_ABORT) & abort_ok;
   assign do_release = cmd_access & (cmd_code == CMD_RELEASE) & release_ok;
-  assign cmd_refused = cmd_access & ~(do_open | do_correct | do_abort | do_release);
+  assign cmd_refused = cmd_access & ~(do_open | open_wait | do_correct | do_abort | do_release);
 
   // no beat of the slot is granted while a command to it is checked
   assign slot_hold = {7'd0, cmd_access} << cmd_slot;
