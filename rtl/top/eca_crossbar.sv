@@ -170,6 +170,8 @@ module eca_crossbar
     end
   end
 
+  // Aborts leave ahead of a correct. The lock is free again once an abort is issued, so a
+  // correct that overtook the abort of a slot under correction would open a second one at the bank.
   assign abort_taken = abort_request & ~bank_hold;
   assign correct_taken = ~abort_request & correct_ready & ~bank_hold;
   assign drain_taken = ~abort_request & ~correct_ready & drain_pending & ~bank_hold;

@@ -173,7 +173,7 @@ module eca_stripe_table
         end
       end
       for (int b = 0; b < 4; b++) begin
-        if (written_stripe[b] == 3'(s)) begin
+        if (written_stripe[b] == 3'(s) && state_q[s] == SLOT_OPEN) begin
           write_count[s] = write_count[s] + {2'd0, written[b]};
         end
       end
@@ -255,6 +255,7 @@ module eca_stripe_table
         end
         if (do_abort) begin
           state_d[s] = SLOT_CLOSING;
+          correcting_d[s] = 1'b0;
         end
         if (do_release) begin
           state_d[s] = SLOT_FREE;
@@ -262,9 +263,6 @@ module eca_stripe_table
         end
       end
       if (correct_finish && correct_slot == 3'(s)) begin
-        correcting_d[s] = 1'b0;
-      end
-      if (close_now[s]) begin
         correcting_d[s] = 1'b0;
       end
       remaining_d[s] = expected_d[s] - granted_d[s];
@@ -351,7 +349,8 @@ module eca_stripe_table
   assign frag_mask = mask_q;
   assign active_buffer = buffer_q;
 
-  // correction, one at a time
+  // correction, one at a time; an abort of the slot ends it, and any report of the aborted
+  // correction then finds no correction of its slot running
   always_comb begin
     correct_done_d = correct_done_q;
     for (int b = 0; b < 4; b++) begin
@@ -375,7 +374,7 @@ module eca_stripe_table
       correct_done_q <= '0;
       correct_slot <= cmd_slot;
     end else begin
-      correct_busy_q <= correct_busy_q & ~correct_finish & ~close_now[correct_slot];
+      correct_busy_q <= correct_busy_q & ~correct_finish & ~(do_abort && cmd_slot == correct_slot);
       correct_pending <= correct_pending & ~correct_taken & ~{4{do_abort && cmd_slot == correct_slot}};
       correct_done_q <= correct_done_d;
     end
