@@ -26,7 +26,60 @@ model = ["sim/fakeram_256x128.sv"]
 name = "eca_bank"
 lef = "build/eca_bank/views/eca_bank.lef"
 gds = "build/eca_bank/final.gds"
-lib = { slow = "build/eca_bank/views/eca_bank_SS.lib", fast = "build/eca_bank/views/eca_bank_FF.lib" }
+lib = { slow = "build/eca_bank/views/eca_bank_SS.lib", typical = "build/eca_bank/views/eca_bank_TT.lib", fast = "build/eca_bank/views/eca_bank_FF.lib" }
+
+# scan ports in both modes, and the functional ports in shift mode, which the specification
+# times in func mode only
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# bumps on M9, 50 um apart for each rail
+[power]
+mode = "func"
+sources.VDD = [["M9", 8.2, 8.2], ["M9", 8.2, 58.2], ["M9", 8.2, 108.2], ["M9", 8.2, 158.2], ["M9", 8.2, 208.2], ["M9", 8.2, 258.2], ["M9", 8.2, 308.2], ["M9", 8.2, 358.2], ["M9", 8.2, 408.2], ["M9", 8.2, 458.2], ["M9", 58.2, 8.2], ["M9", 58.2, 58.2], ["M9", 58.2, 108.2], ["M9", 58.2, 158.2], ["M9", 58.2, 208.2], ["M9", 58.2, 258.2], ["M9", 58.2, 308.2], ["M9", 58.2, 358.2], ["M9", 58.2, 408.2], ["M9", 58.2, 458.2], ["M9", 108.2, 8.2], ["M9", 108.2, 58.2], ["M9", 108.2, 108.2], ["M9", 108.2, 158.2], ["M9", 108.2, 208.2], ["M9", 108.2, 258.2], ["M9", 108.2, 308.2], ["M9", 108.2, 358.2], ["M9", 108.2, 408.2], ["M9", 108.2, 458.2], ["M9", 158.2, 8.2], ["M9", 158.2, 58.2], ["M9", 158.2, 108.2], ["M9", 158.2, 158.2], ["M9", 158.2, 208.2], ["M9", 158.2, 258.2], ["M9", 158.2, 308.2], ["M9", 158.2, 358.2], ["M9", 158.2, 408.2], ["M9", 158.2, 458.2], ["M9", 208.2, 8.2], ["M9", 208.2, 58.2], ["M9", 208.2, 108.2], ["M9", 208.2, 158.2], ["M9", 208.2, 208.2], ["M9", 208.2, 258.2], ["M9", 208.2, 308.2], ["M9", 208.2, 358.2], ["M9", 208.2, 408.2], ["M9", 208.2, 458.2], ["M9", 258.2, 8.2], ["M9", 258.2, 58.2], ["M9", 258.2, 108.2], ["M9", 258.2, 158.2], ["M9", 258.2, 208.2], ["M9", 258.2, 258.2], ["M9", 258.2, 308.2], ["M9", 258.2, 358.2], ["M9", 258.2, 408.2], ["M9", 258.2, 458.2], ["M9", 308.2, 8.2], ["M9", 308.2, 58.2], ["M9", 308.2, 108.2], ["M9", 308.2, 158.2], ["M9", 308.2, 208.2], ["M9", 308.2, 258.2], ["M9", 308.2, 308.2], ["M9", 308.2, 358.2], ["M9", 308.2, 408.2], ["M9", 308.2, 458.2]]
+sources.VSS = [["M9", 30.0, 30.0], ["M9", 30.0, 80.0], ["M9", 30.0, 130.0], ["M9", 30.0, 180.0], ["M9", 30.0, 230.0], ["M9", 30.0, 280.0], ["M9", 30.0, 330.0], ["M9", 30.0, 380.0], ["M9", 30.0, 430.0], ["M9", 80.0, 30.0], ["M9", 80.0, 80.0], ["M9", 80.0, 130.0], ["M9", 80.0, 180.0], ["M9", 80.0, 230.0], ["M9", 80.0, 280.0], ["M9", 80.0, 330.0], ["M9", 80.0, 380.0], ["M9", 80.0, 430.0], ["M9", 130.0, 30.0], ["M9", 130.0, 80.0], ["M9", 130.0, 130.0], ["M9", 130.0, 180.0], ["M9", 130.0, 230.0], ["M9", 130.0, 280.0], ["M9", 130.0, 330.0], ["M9", 130.0, 380.0], ["M9", 130.0, 430.0], ["M9", 180.0, 30.0], ["M9", 180.0, 80.0], ["M9", 180.0, 130.0], ["M9", 180.0, 180.0], ["M9", 180.0, 230.0], ["M9", 180.0, 280.0], ["M9", 180.0, 330.0], ["M9", 180.0, 380.0], ["M9", 180.0, 430.0], ["M9", 230.0, 30.0], ["M9", 230.0, 80.0], ["M9", 230.0, 130.0], ["M9", 230.0, 180.0], ["M9", 230.0, 230.0], ["M9", 230.0, 280.0], ["M9", 230.0, 330.0], ["M9", 230.0, 380.0], ["M9", 230.0, 430.0], ["M9", 280.0, 30.0], ["M9", 280.0, 80.0], ["M9", 280.0, 130.0], ["M9", 280.0, 180.0], ["M9", 280.0, 230.0], ["M9", 280.0, 280.0], ["M9", 280.0, 330.0], ["M9", 280.0, 380.0], ["M9", 280.0, 430.0], ["M9", 330.0, 30.0], ["M9", 330.0, 80.0], ["M9", 330.0, 130.0], ["M9", 330.0, 180.0], ["M9", 330.0, 230.0], ["M9", 330.0, 280.0], ["M9", 330.0, 330.0], ["M9", 330.0, 380.0], ["M9", 330.0, 430.0]]
 
 [[inserted]]
 hold = { scan_en = 0 }
