@@ -64,9 +64,10 @@ proc ram_clock_gap {inst target} {
   expr {abs(($early + $late) / 2.0 - $target)}
 }
 
+# a net never takes its buffer's name, which the netlist would refuse
 proc ram_buffer {block master name x y} {
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation $x $y
@@ -157,7 +158,7 @@ estimate_parasitics -placement
 
 # setup at SS, hold at both corners with room for the ram inputs; no cell moves, which would shift
 # clock buffers too
-repair_timing -setup -skip_pin_swap -skip_cell_moves
+repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_cell_moves
 repair_timing -hold -hold_margin 20 -skip_pin_swap -skip_cell_moves
 detailed_placement
 check_placement -verbose
