@@ -46,6 +46,7 @@ module eca_apb (
   logic        result_error;
   logic [31:0] result_rdata;
   logic        in_flight;
+  logic        acknowledge_sync;
   logic        arg_clk;
   logic        request_clk;
   logic        result_clk;
@@ -115,7 +116,15 @@ module eca_apb (
   end
 
   // core registers through the handshake
-  assign in_flight = request != acknowledge;
+  eca_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk      (pclk),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_sync)
+  );
+
+  assign in_flight = request != acknowledge_sync;
   assign start = psel & is_core & ~waiting & ~complete;
   assign finish_ok = waiting & sent & ~in_flight;
   assign finish_error = waiting & ~core_ready & ~finish_ok;
