@@ -383,6 +383,7 @@ package eca_ref_pkg;
       mask = '1;
       error = 0;
       if (a == ADDR_ID) value = ID_VALUE;
+      else if (a == ADDR_CMD) value = '0;
       else if (a == ADDR_ARG) value = arg;
       else if (a >= ADDR_MATRIX && a < ADDR_MATRIX + 16) value = matrix[(a - ADDR_MATRIX) / 4];
       else if (a == ADDR_IRQ_STATUS) begin
@@ -430,10 +431,11 @@ package eca_ref_pkg;
              (a >= ADDR_STRIPE_STATE && a < ADDR_STRIPE_CFG + 32) || a >= ADDR_COEF && a < 12'h800;
     endfunction
 
-    // register writes other than CMD and COEF; returns 1 when the address is not writable
+    // register writes other than CMD and COEF; returns 1 when the address is not mapped
     function bit write(logic [11:0] address, logic [31:0] value);
       logic [11:0] a;
       a = {address[11:2], 2'b00};
+      if (a == ADDR_ID || (a >= ADDR_STRIPE_STATE && a < ADDR_STRIPE_CFG + 32)) return 0;
       if (a == ADDR_ARG) arg = value;
       else if (a >= ADDR_MATRIX && a < ADDR_MATRIX + 16) matrix[(a - ADDR_MATRIX) / 4] = value;
       else if (a == ADDR_IRQ_STATUS) begin

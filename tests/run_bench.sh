@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BUILD_DIR:-/var/cache/eca-build/h_tb}
+build=${BUILD_DIR:-build/bench}
 seed=${SEED:-1}
 four_state=${FOUR_STATE_SIM:-tools/four_state_sim.sh}
 tests="workload latency hazards coef correct correct_traffic abort excess refuse drain_apb reset_core reset_apb"
@@ -35,7 +35,11 @@ report() {
 
 # Verilator
 verilator_ok=1
-if ! verilator --binary --timing -j 2 -Wno-fatal --top-module eca_tb -Mdir "$build/verilator" -f "$files" \
+verilator_seconds=0
+if ! command -v verilator > /dev/null; then
+  verilator_ok=0
+  echo "verilator not found"
+elif ! verilator --binary --timing -j 2 -Wno-fatal --top-module eca_tb -Mdir "$build/verilator" -f "$files" \
     > "$build/logs/verilator_build.log" 2>&1; then
   verilator_ok=0
   echo "verilator build failed, see $build/logs/verilator_build.log"
@@ -50,15 +54,18 @@ for test in $tests; do
     echo "not built" > "$log"
     status=1
   fi
-  report "verilator test=$test" "$log" $status "$(echo "$(date +%s.%N) - $start" | bc)"
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verilator_seconds=$(echo "$verilator_seconds + $seconds" | bc)
+  report "verilator test=$test" "$log" $status "$seconds"
 done
+printf 'verilator runs together %.1f s\n' "$verilator_seconds"
 
 # four-state simulator
 for test in $tests; do
   log=$build/logs/four_state_$test.log
   start=$(date +%s.%N)
   if [ -x "$four_state" ]; then
-    timeout 600 "$four_state" "$files" eca_tb "$seed" +test=$test +seed=$seed +period_ns=1 > "$log" 2>&1
+    FOUR_STATE_CACHE=$build/four_state timeout 600 "$four_state" "$files" eca_tb "$seed" +test=$test +seed=$seed +period_ns=1 > "$log" 2>&1
     status=$?
   else
     echo "four-state simulator wrapper $four_state not found" > "$log"
