@@ -5,7 +5,8 @@ set ::clock_tree_built 1
 open_stage 11_cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+# the platform's 0.25 left two edges over the adjusted capacity with tracks still free, 0.15 leaves none
+set_global_routing_layer_adjustment $signal_layers 0.15
 global_route -congestion_report_file $build/12_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_spread "routed guides SS" SS
