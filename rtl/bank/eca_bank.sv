@@ -14,6 +14,11 @@ module eca_bank
   input  logic [3:0]   in_rows,
   output logic         in_hold,
 
+  // drain start, side-band of the transfer group
+  input  logic         in_drain,
+  input  logic [2:0]   in_drain_stripe,
+  input  logic [3:0]   in_drain_rows,
+
   // drain words to the egress, one row at a time
   output logic         out_valid,
   input  logic         out_ready,
@@ -50,7 +55,6 @@ module eca_bank
   logic [4:0] word;
   logic [255:0] data;
   logic [31:0] coef;
-  logic [3:0] rows;
 
   eca_bank_input u_input (
     .clk       (clk),
@@ -61,13 +65,11 @@ module eca_bank
     .in_word   (in_word),
     .in_data   (in_data),
     .in_coef   (in_coef),
-    .in_rows   (in_rows),
     .kind      (kind),
     .stripe    (stripe),
     .word      (word),
     .data      (data),
-    .coef      (coef),
-    .rows      (rows)
+    .coef      (coef)
   );
 
   // control
@@ -102,9 +104,11 @@ module eca_bank
     .in_kind            (kind),
     .in_stripe          (stripe),
     .in_word            (word),
-    .in_rows            (rows),
     .in_hold            (in_hold),
     .take               (take),
+    .in_drain           (in_drain),
+    .in_drain_stripe    (in_drain_stripe),
+    .in_drain_rows      (in_drain_rows),
     .stage_load         (stage_load),
     .stage_pseudo       (stage_pseudo),
     .stage_half         (stage_half),

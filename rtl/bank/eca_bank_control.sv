@@ -9,9 +9,13 @@ module eca_bank_control
   input  logic [1:0]   in_kind,
   input  logic [2:0]   in_stripe,
   input  logic [4:0]   in_word,
-  input  logic [3:0]   in_rows,
   output logic         in_hold,
   output logic         take,
+
+  // drain side-band, straight from the pins
+  input  logic         in_drain,
+  input  logic [2:0]   in_drain_stripe,
+  input  logic [3:0]   in_drain_rows,
 
   // operand stage
   output logic         stage_load,
@@ -138,7 +142,6 @@ module eca_bank_control
     case (in_kind)
       KIND_BEAT: in_stall = demand;
       KIND_CORRECT: in_stall = corr_active;
-      KIND_DRAIN: in_stall = drain_active | (corr_active & (corr_stripe == in_stripe));
       default: in_stall = 1'b0;
     endcase
   end
@@ -354,6 +357,41 @@ module eca_bank_control
     end
   end
 
+  // drain side-band register
+  logic drain_arrived;
+  logic [2:0] drain_arrived_stripe;
+  logic [3:0] drain_arrived_rows;
+  logic drain_request;
+  logic drain_begin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_arrived <= 1'b0;
+      drain_arrived_stripe <= '0;
+      drain_arrived_rows <= '0;
+    end else begin
+      drain_arrived <= in_drain;
+      if (in_drain) begin
+        drain_arrived_stripe <= in_drain_stripe;
+        drain_arrived_rows <= in_drain_rows;
+      end
+    end
+  end
+
+  // A start that arrives in the second cycle of a slot waits for the next slot edge. The top
+  // sends the next start only after this drain's report, so the arrival register holds meanwhile.
+  assign drain_begin = (drain_arrived | drain_request)
+                     & ~drain_active
+                     & ~(corr_active & (corr_stripe == drain_arrived_stripe));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_request <= 1'b0;
+    end else begin
+      drain_request <= (drain_arrived | drain_request) & ~(slot_edge & drain_begin);
+    end
+  end
+
   // drain sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -363,10 +401,10 @@ module eca_bank_control
       drain_word <= '0;
       drain_wait <= '0;
     end else if (slot_edge) begin
-      if (in_go & (in_kind == KIND_DRAIN)) begin
+      if (drain_begin) begin
         drain_active <= 1'b1;
-        drain_stripe <= in_stripe;
-        drain_mask <= in_rows;
+        drain_stripe <= drain_arrived_stripe;
+        drain_mask <= drain_arrived_rows;
         drain_word <= '0;
       end else if (drain_go | drain_zero_go) begin
         drain_word <= drain_word + 5'd1;

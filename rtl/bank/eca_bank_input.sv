@@ -11,15 +11,13 @@ module eca_bank_input
   input  logic [4:0]   in_word,
   input  logic [255:0] in_data,
   input  logic [31:0]  in_coef,
-  input  logic [3:0]   in_rows,
 
   // input register
   output logic [1:0]   kind,
   output logic [2:0]   stripe,
   output logic [4:0]   word,
   output logic [255:0] data,
-  output logic [31:0]  coef,
-  output logic [3:0]   rows
+  output logic [31:0]  coef
 );
 
   logic input_clk;
@@ -37,7 +35,6 @@ module eca_bank_input
     word <= in_word;
     data <= in_data;
     coef <= in_coef;
-    rows <= in_rows;
   end
 
 endmodule

@@ -108,10 +108,9 @@ module eca
   logic [3:0]            correct_rows;
   logic [127:0]          correct_matrix;
   logic [3:0]            correct_taken;
-  logic [3:0]            drain_pending;
+  logic                  drain_send;
   logic [2:0]            drain_slot;
   logic [3:0]            drain_rows;
-  logic [3:0]            drain_taken;
   logic                  drain_start;
   logic                  drain_finished;
 
@@ -263,10 +262,6 @@ module eca
     .correct_rows    (correct_rows),
     .correct_matrix  (correct_matrix),
     .correct_taken   (correct_taken),
-    .drain_pending   (drain_pending),
-    .drain_slot      (drain_slot),
-    .drain_rows      (drain_rows),
-    .drain_taken     (drain_taken),
     .bank_valid      (in_valid),
     .bank_kind       (in_kind),
     .bank_stripe     (in_stripe),
@@ -318,10 +313,9 @@ module eca
     .correct_rows    (correct_rows),
     .correct_matrix  (correct_matrix),
     .correct_taken   (correct_taken),
-    .drain_pending   (drain_pending),
+    .drain_send      (drain_send),
     .drain_slot      (drain_slot),
     .drain_rows      (drain_rows),
-    .drain_taken     (drain_taken),
     .drain_start     (drain_start),
     .drain_finished  (drain_finished),
     .irq_level       (irq_level)
@@ -360,6 +354,9 @@ module eca
     .in_data            (in_data[0]),
     .in_coef            (in_coef[0]),
     .in_rows            (in_rows[0]),
+    .in_drain           (drain_send),
+    .in_drain_stripe    (drain_slot),
+    .in_drain_rows      (drain_rows),
     .in_hold            (in_hold[0]),
     .out_valid          (out_valid[0]),
     .out_ready          (out_ready[0]),
@@ -386,6 +383,9 @@ module eca
     .in_data            (in_data[1]),
     .in_coef            (in_coef[1]),
     .in_rows            (in_rows[1]),
+    .in_drain           (drain_send),
+    .in_drain_stripe    (drain_slot),
+    .in_drain_rows      (drain_rows),
     .in_hold            (in_hold[1]),
     .out_valid          (out_valid[1]),
     .out_ready          (out_ready[1]),
@@ -412,6 +412,9 @@ module eca
     .in_data            (in_data[2]),
     .in_coef            (in_coef[2]),
     .in_rows            (in_rows[2]),
+    .in_drain           (drain_send),
+    .in_drain_stripe    (drain_slot),
+    .in_drain_rows      (drain_rows),
     .in_hold            (in_hold[2]),
     .out_valid          (out_valid[2]),
     .out_ready          (out_ready[2]),
@@ -438,6 +441,9 @@ module eca
     .in_data            (in_data[3]),
     .in_coef            (in_coef[3]),
     .in_rows            (in_rows[3]),
+    .in_drain           (drain_send),
+    .in_drain_stripe    (drain_slot),
+    .in_drain_rows      (drain_rows),
     .in_hold            (in_hold[3]),
     .out_valid          (out_valid[3]),
     .out_ready          (out_ready[3]),

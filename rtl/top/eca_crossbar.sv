@@ -39,10 +39,6 @@ module eca_crossbar
   input  logic [3:0]            correct_rows,
   input  logic [127:0]          correct_matrix,
   output logic [3:0]            correct_taken,
-  input  logic [3:0]            drain_pending,
-  input  logic [2:0]            drain_slot,
-  input  logic [3:0]            drain_rows,
-  output logic [3:0]            drain_taken,
 
   // bank inputs
   output logic [3:0]            bank_valid,
@@ -128,7 +124,7 @@ module eca_crossbar
   end
 
   assign correct_ready = correct_pending & correct_clear;
-  assign command = abort_request | correct_ready | drain_pending;
+  assign command = abort_request | correct_ready;
 
   // round robin over waiting beats, commands first
   // The port is chosen from flops alone, so the bank data mux does not wait for the slot checks.
@@ -174,7 +170,6 @@ module eca_crossbar
   // correct that overtook the abort of a slot under correction would open a second one at the bank.
   assign abort_taken = abort_request & ~bank_hold;
   assign correct_taken = ~abort_request & correct_ready & ~bank_hold;
-  assign drain_taken = ~abort_request & ~correct_ready & drain_pending & ~bank_hold;
 
   // bank input steering
   always_comb begin
@@ -202,10 +197,6 @@ module eca_crossbar
         bank_stripe[b] = correct_slot;
         bank_data[b][127:0] = correct_matrix;
         bank_rows[b] = correct_rows;
-      end else if (drain_pending[b]) begin
-        bank_kind[b] = KIND_DRAIN;
-        bank_stripe[b] = drain_slot;
-        bank_rows[b] = drain_rows;
       end
     end
   end

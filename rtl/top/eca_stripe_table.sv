@@ -53,10 +53,9 @@ module eca_stripe_table
   output logic [3:0]            correct_rows,
   output logic [127:0]          correct_matrix,
   input  logic [3:0]            correct_taken,
-  output logic [3:0]            drain_pending,
+  output logic                  drain_send,
   output logic [2:0]            drain_slot,
   output logic [3:0]            drain_rows,
-  input  logic [3:0]            drain_taken,
 
   // egress
   output logic                  drain_start,
@@ -462,20 +461,22 @@ module eca_stripe_table
     end
   end
 
+  // drain start to every bank on the side-band, a cycle after drain_start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_busy_q <= 1'b0;
       drain_slot <= '0;
-      drain_pending <= '0;
+      drain_rows <= '0;
+      drain_send <= 1'b0;
       drain_done_q <= 4'hF;
     end else begin
+      drain_send <= drain_start;
       if (drain_start) begin
         drain_busy_q <= 1'b1;
         drain_slot <= head_slot;
-        drain_pending <= 4'hF;
+        drain_rows <= rows_q[head_slot];
       end else begin
         drain_busy_q <= drain_busy_q & ~drain_finished;
-        drain_pending <= drain_pending & ~drain_taken;
       end
       for (int b = 0; b < 4; b++) begin
         if (drain_start) begin
@@ -486,8 +487,6 @@ module eca_stripe_table
       end
     end
   end
-
-  assign drain_rows = rows_q[drain_slot];
 
   // interrupts
   always_comb begin
