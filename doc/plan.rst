@@ -105,14 +105,17 @@ from a register, and every bank input goes into a register.
 port                             dir   meaning
 ================================ ===== ======================================================
 `in_valid`                       in    transfer, taken at an edge where `in_hold` is low
-`in_kind`                        in    0 beat, 1 correct, 2 abort, 3 drain
+`in_kind`                        in    0 beat, 1 correct, 2 abort, 3 reserved
 `in_stripe`, `in_word`           in    slot, word (`offset[6:2]`)
 `in_data`                        in    beat data, or the matrix of a correct (byte `4i+j`
                                        is `M[i][j]`)
 `in_coef`                        in    coefficient of row `r` in byte `r`
-`in_rows`                        in    row mask of a drain or correct
+`in_rows`                        in    new row mask of a correct, not used by the bank
 `in_hold`                        out   no transfer at the next edge, high at least every
                                        other cycle
+`in_drain`                       in    drain start, a one-cycle pulse taken at any edge
+`in_drain_stripe`                in    slot to drain, with `in_drain`
+`in_drain_rows`                  in    row mask of the drain, with `in_drain`
 `out_valid`, `out_ready`         out,  drain stream, one row of one word per transfer
                                  in
 `out_data`, `out_row`,           out   row data, row, last row of the word
@@ -129,5 +132,15 @@ port                             dir   meaning
 A correct is sent to a bank once no beat of its stripe looked up in the old buffer and bound
 for that bank remains ahead of it, and beats of the stripe looked up in the new buffer are
 not granted to that bank until it has taken the correct. An abort is sent once the slot has
-left OPEN. A drain is sent when the slot is at the head of the drain queue and its
-correction has finished.
+left OPEN.
+
+A drain is signalled on the `in_drain` side-band and takes no transfer slot, so a stripe
+boundary costs no beat at full ingress rate. The top pulses `in_drain` from a register to all
+four banks in the same cycle, once the slot is at the head of the drain queue, its
+correction has finished and every bank has reported the previous drain. A bank therefore
+never holds two drain starts. The bank registers the side-band as it arrives and starts the
+drain at its next slot edge. No beat of a DRAINING slot is granted, so the drain needs no
+ordering against beats. The bank then reads words 0 to 31 of the slot, in spare read edges
+or in a slot taken through `in_hold` after a wait of 16 slots, sends the rows of the mask on
+`out_`, clears the slot's valid bits and reports the drain on `out_done` when it has read its
+last word.
