@@ -290,7 +290,7 @@ Constants
 ================== ======= ==========================================================
 name               value   meaning
 ================== ======= ==========================================================
-`DRAIN_LATENCY`    9       cycles from the last partial-sum write of a one-beat slot
+`DRAIN_LATENCY`    10      cycles from the last partial-sum write of a one-beat slot
                            to its first egress beat
 `RX_READY_DELAY`   3       cycles of `clk` after `rst_n` rises until `rxN_ready` can rise
 ================== ======= ==========================================================

@@ -3,7 +3,7 @@
 module eca_tb;
   import eca_ref_pkg::*;
 
-  localparam int DRAIN_LATENCY = 9;
+  localparam int DRAIN_LATENCY = 10;
   localparam int WRITE_LATENCY_MIN = 8;
   localparam int WRITE_LATENCY_MAX = 9;
   localparam real INGRESS_GOAL = 64.0;
