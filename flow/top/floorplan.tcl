@@ -38,8 +38,11 @@ puts "outline: die $die_width x $die_height um, bank $bank_width x $bank_height 
 # so that the pins on every bank's west edge face the spine.
 set spine_west [snap_up $bank_width $site_width]
 set spine_east [snap [expr {$die_width - $bank_width}] $site_width]
-set south_y $strip
-set north_y [snap_up [expr {$strip + $bank_height + $channel}] $row_height]
+# Bank pins lie on the bank's own M4 and M6 tracks, so a bank stands on a multiple of both
+# pitches (0.192 um) to bring them onto the top's tracks, or the router finds no access to them.
+set pin_grid 0.192
+set south_y [snap_up $strip $pin_grid]
+set north_y [snap_up [expr {$south_y + $bank_height + $channel}] $pin_grid]
 foreach inst [instances_of eca_bank] {
   if {![regexp {u_bank(\d)} [$inst getName] -> bank]} {
     error "bank instance [$inst getName] has no index"
@@ -67,7 +70,7 @@ foreach inst $rams {
   set west [expr {$port < 2}]
   set x [expr {$west ? $spine_west + $ram_gap : $spine_east - $ram_gap - $ram_width}]
   set x [snap $x $site_width]
-  set y [snap [expr {$ram_top - ($port % 2 + 1) * $ram_height - ($port % 2) * 2.16}] $row_height]
+  set y [snap [expr {$ram_top - ($port % 2 + 1) * $ram_height - ($port % 2) * 2.16}] 0.048]
   place_macro -macro_name [$inst getName] -location "$x $y" -orientation [expr {$west ? "MY" : "R0"}] -exact
 }
 
