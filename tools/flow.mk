@@ -83,7 +83,7 @@ bank-final: $(BANK_BUILD)/final.gds
 
 # abstract and timing views for the top, one corner a session, clock port without a driver
 BANK_VIEWS = $(BANK_BUILD)/views
-BANK_CORNERS ?= SS FF
+BANK_CORNERS ?= SS TT FF
 
 $(BANK_VIEWS)/eca_bank_views.sdc: $(BANK_SDC)
 	@mkdir -p $(dir $@)
