@@ -144,3 +144,160 @@ ordering against beats. The bank then reads words 0 to 31 of the slot, in spare 
 or in a slot taken through `in_hold` after a wait of 16 slots, sends the rows of the mask on
 `out_`, clears the slot's valid bits and reports the drain on `out_done` when it has read its
 last word.
+
+Throughput
+----------
+
+Each bank takes one beat every two cycles, so the four banks take 64 bytes per cycle when
+every port has a beat for a different bank. Beats of one stripe normally arrive interleaved
+by offset, because the surviving fragments are read in parallel. A word then gets its first
+write (no read) and up to eleven forwarded beats (no read) in a row, which leaves read edges
+for the drain of the previous stripe. A drain is started on a side-band of the bank
+interface, so it takes no beat slot.
+
+The workload's rate is measured over a steady-state window. The window starts 64 cycles after
+the first accepted beat of the traffic, when skid, lookup and bank stages are full, and ends
+at the last beat accepted before any port has handed over its last beat, so that every port
+offers a beat throughout. It is made an even number of cycles, because a bank takes a beat
+every second cycle. The rate is 32 bytes times the beats accepted in the window over its
+length in cycles.
+
+When each port sends its own stripe fragment after fragment, spare read edges occur only
+during first fragments and the drain takes beat slots. The rate is then below 64 bytes per
+cycle, and a correction that takes rewrite slots through the bank's hold also slows the other
+stripes in that bank. Both are open items with their measured figures in
+`signoff/pending`.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The eight partial-sum SRAMs (16.72 x 84 um, pins on one long edge in M4) form a north band
+(rows 0 and 1) and a south band (rows 2 and 3). In each band a row slice is SRAM `2r`
+mirrored with its pins east, a lane channel for row `r`'s datapath, then SRAM `2r+1` with its
+pins west, so both SRAMs of a row face their datapath. A middle band holds the input and
+staging registers, control, word-valid bits, drain and correction buffers and output
+registers. Every signal pin and the clock pin lie on the west edge, in M4 and M6, facing the
+spine. Bank signals use M1 to M6, and the supply pins are M6 straps.
+
+The outline follows from the first synthesis at 52% utilization, counting cells, taps and
+macros over the core area on the placed design with scan flops:
+
+===================================== ==============
+item                                  area (um2)
+===================================== ==============
+standard cells, first synthesis       3,404
+scan flops, 5,345 x 0.0729            390
+taps, about 1% of the core            295
+SRAMs, 8 x 16.72 x 84                 11,236
+total                                 15,325
+core at 52%                           29,472
+===================================== ==============
+
+At an aspect ratio of 1.5 that is 140.2 x 210.3 um. Rounded up to whole sites and rows and
+with a 0.54 um margin, the die is 141.048 x 212.22 um and the core 139.968 x 211.14 um
+(29,553 um2). The two 84 um bands then leave a middle band of 43.1 um, 38.8 um of rows inside
+the 2.16 um halos, and each lane channel is 34.8 um wide. The outline is fixed at RTL freeze.
+
+Top level
+~~~~~~~~~
+
+Banks 1 and 3 lie east of the spine and banks 0 and 2 west of it, mirrored (MY), so that every
+bank's pins face the spine. The spine holds the coefficient SRAMs near its north end, the
+crossbar in the middle, and the egress and APB logic in its south part. A strip of 20.25 um
+along the north edge carries the ingress pins (ports 0 to 3 from west to east) and port
+registers, and a similar strip along the south edge carries `dma_`, `apb_`, `scan_` and the
+clocks. Top signals use M1 to M7. M8 and M9 carry a power mesh fed from bumps, with each
+rail's bumps 50 um apart.
+
+The spine width follows from the buses that run along it. The crossbar sends about 300 wires
+to each of the two southern banks, and the drain streams of the two northern banks, about
+270 wires each, run south to the egress, so about 1,140 wires cross the middle of the die
+vertically. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks per um. With half of them kept for
+local routing and supply straps, the buses take 36 um, and the spine is made 60 um wide to
+hold its logic as well. The banks' buses (about 600 wires each) enter the spine horizontally
+over the 48 um of pins at the middle of each bank's edge, on M4 and M6.
+
+The die is set by the stack of the banks, not by the 384 x 460 um first estimate:
+
+================================ =============================================
+dimension                        derivation
+================================ =============================================
+width 342.144 um                 2 x 141.048 + 60, rounded to 6,336 sites
+height 467.1 um                  20.25 + 212.22 + 2.16 + 212.22 + 20.25
+================================ =============================================
+
+The channel between the banks of one side is 2.16 um, within the 12 um allowed, and plain.
+
+Clocking
+--------
+
+`clk` enters at the south edge on the spine axis. The top tree runs a trunk north along the
+spine to the centre and branches to the four bank clock pins, at the middle of each bank's
+spine edge, and to the spine logic. Clock buffers are LVT. Any delay that the banks need is
+added in the trunk ahead of the centre branch, so that the part of a top-to-bank path that is
+not common stays short. Inside a bank the SRAM clock pins are taken off before the tree is
+built and hung on leaf buffers of the register tree after it.
+
+Insertion is the propagated arrival at SS from the `clk` port to every flop and SRAM clock pin
+of the top and all four banks, read flat over both levels, and skew is the spread of those
+arrivals with no uncertainty added.
+
+========================================== ========== ===============================
+part                                       budget     measured
+========================================== ========== ===============================
+insertion, port to every sink              595 ps     flat clock report
+skew over every sink                       100 ps     flat clock report
+bank tree, bank pin to its sinks           200 ps     183.1 ps (bank alone, SS)
+spread inside a bank, SRAM pins included   40 ps      22.1 ps (bank alone, SS)
+spread between banks and the top's flops   40 ps      flat clock report
+reserve                                    20 ps
+========================================== ========== ===============================
+
+`pclk` has its own small tree. Clock gates (`ICGx1`, test enable on `scan_en`) sit on every
+register group of 32 bits or more with one enable.
+
+Cycle and port budgets
+----------------------
+
+A beat is written 8 cycles after acceptance, or 9 after a phase wait, within the bound of 10.
+The write latency is the same for every bank, because all banks share one phase after reset
+and the crossbar path is one cycle for every bank.
+
+The crossbar path is the tightest crossing of the two levels: a lookup register in the spine,
+the grant (which reads the bank's hold), a 4:1 select and about 150 um of wire to the bank's
+input register. The bank's port budgets share each cycle with the top:
+
+=================== ================= ============================================================
+bank port           budget            reason
+=================== ================= ============================================================
+`in_*` inputs       60% of the period the top's lookup register, grant, select and spine wire
+`in_hold` output    75% of the period leaves the crossbar's grant logic 750 ps in the same cycle
+`out_*` outputs     70% of the period the drain stream and reports run to the egress and stripe table
+`out_ready` input   50% of the period it comes from an egress register down the spine
+`rst_n`, `scan_*`   50% of the period registered on both sides
+=================== ================= ============================================================
+
+The top's ports have the budgets of the specification: ingress inputs 450 ps (adjacent receive
+pipeline), egress outputs 500 ps (DMA across the die), APB 4 ns. Every budget counts from the
+mean clock arrival at the registers.
+
+Power grid
+----------
+
+Static IR drop is at most 2% of the supply on each rail, split as 1.5% for the top grid and
+0.5% inside a bank, because the drops of the two levels add. Each `fakeram_256x128` is counted
+at 3 mW and each `fakeram7_256x32` at 1 mW. The bank grid runs M1 rails and straps up to M6.
+The top adds M7 straps over its own logic and joins the banks' M6 straps from M7, and an M8
+and M9 mesh fed from bumps, each rail's bumps 50 um apart.
+
+Scan
+----
+
+Full mux-D scan with `SDFHx1`, whose single output inverts the chain. Flops are swapped after
+the floorplan and stitched by location after global placement. Each bank has 8 chains and the
+top 8 core chains and 1 APB chain in `pclk`, all at top-level ports. A chain never ends on a
+synchronizer's first stage. Scan ports are declared in the RTL with outputs tied low until
+stitched.
