@@ -121,7 +121,8 @@ Second round
        maps the new product by the matrix a second time.
      - high
      - While a bank's correct command is pending, beats of the stripe looked up in the new
-       buffer are not granted to that bank.
+       buffer are not granted to that bank. Commands leave towards each bank in the order
+       they were issued.
      - `correct`: old and new beats of the stripe waiting on different ports, stripe protocol
        model
    * - S2
@@ -132,7 +133,8 @@ Second round
      - high
      - None yet. Buffering the drain reads of a whole first fragment takes 16 to 112 words of
        1024 bits per bank, which does not fit the outline. The case is open and listed.
-     - `workload` prints `fragment_ordered_bytes_per_cycle` (open item)
+     - `workload` prints `fragment_ordered_bytes_per_cycle`, 61.17 in its second phase
+       (open item in signoff/pending)
    * - S3
      - A correction cannot add an output row, so a fragment lost after the stripe opened is
        rebuilt and then discarded.
@@ -146,12 +148,14 @@ Second round
      - high
      - None yet. Holding only the corrected stripe's beats needs a side buffer per port that
        lets other stripes pass. The case is open and listed.
-     - `correct_traffic` measures the other stripes' rate during a correction (open item)
+     - `correct_traffic` prints `correction_other_bytes_per_cycle`, 9.67 (open item in
+       signoff/pending)
    * - S5
      - Beats of an aborted stripe still in the receive pipeline pass the checks of a stripe
        that reopens the slot, and are added to it.
      - high
      - The slot stays CLOSING after the banks have cleared it, dropping its beats, until a
        RELEASE command, which firmware issues once the receive pipeline holds no beats of the
-       slot.
+       slot. An OPEN takes effect only once no beat of the slot is held inside the ports,
+       which the stripe protocol model showed to be needed as well.
      - `abort`: late beats after an abort, stripe protocol model
