@@ -1,0 +1,233 @@
+source flow/top/load.tcl
+open_stage 3_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc master {name} {
+  [ord::get_db] findMaster $name
+}
+
+# each new net gets a suffix, as a net named like its buffer breaks the netlist
+proc clock_buffer {cell name x y input} {
+  set inst [odb::dbInst_create $::block [master $cell] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $input
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc output_of {inst} {
+  [$inst findITerm Y] getNet
+}
+
+# sinks off the port net
+# The coefficient rams stay off the tree and are hung on it afterwards, and the banks get
+# branches of their own.
+set rams {}
+set banks {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  switch -- [[$inst getMaster] getName] {
+    fakeram7_256x32 { lappend rams $inst }
+    eca_bank { lappend banks $inst }
+    default { lappend sinks $iterm }
+  }
+  $iterm disconnect
+}
+
+# trunk
+# It runs north on the spine axis from the port to the die centre, one buffer every 58 um.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 - [[master BUFx16f_ASAP7_75t_L] getWidth] / 2}]
+set step [expr {round(58.0 * $dbu)}]
+set feed $clock_net
+set stage 0
+for {set y [expr {round(2.0 * $dbu)}]} {$y < $centre_y - $step / 2} {incr y $step} {
+  set feed [output_of [clock_buffer BUFx16f_ASAP7_75t_L clock_trunk_$stage $trunk_x $y $feed]]
+  incr stage
+}
+set centre [output_of [clock_buffer BUFx16f_ASAP7_75t_L clock_centre $trunk_x $centre_y $feed]]
+
+# bank branches
+# A buffer beside the centre drives the wire to a buffer next to the bank's clock pin.
+foreach inst $banks {
+  regexp {u_bank(\d)} [$inst getName] -> bank
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set west [expr {$pin_x < $centre_x}]
+  set near_x [expr {$centre_x + ($west ? -3 : 3) * $dbu}]
+  set near_y [expr {$centre_y + ($pin_y > $centre_y ? 2 : -2) * $dbu}]
+  set near [clock_buffer BUFx12_ASAP7_75t_L clock_bank${bank}_near $near_x $near_y $centre]
+  set width [[master BUFx12_ASAP7_75t_L] getWidth]
+  set end_x [expr {$west ? $pin_x + $dbu : $pin_x - $dbu - $width}]
+  set end [clock_buffer BUFx12_ASAP7_75t_L clock_bank${bank}_end $end_x $pin_y [output_of $near]]
+  $pin connect [output_of $end]
+}
+
+# register tree root
+set root [clock_buffer BUFx16f_ASAP7_75t_L clock_core $centre_x [expr {$centre_y - 2 * $dbu}] $centre]
+foreach iterm $sinks {
+  $iterm connect [output_of $root]
+}
+global_connect
+detailed_placement
+
+# register trees of clk and pclk
+# The hand-built buffers are held, so that the tree builder starts below clock_core and keeps the
+# trunk and the bank branches as they stand.
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|centre|bank)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[output_of $inst] getName]]
+  }
+}
+set_dont_touch [get_nets clk]
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -max_slew 55 -max_skew 25 -apply_ndr half
+estimate_parasitics -placement
+report_clock_spread "tree" SS
+
+# ram branches
+# Each ram gets a buffer beside its clock pin, fed from the tree net, among the nearest flop's
+# clock net and those above it, that brings the ram closest to the flops' mean arrival at SS.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc flop_mean {scene} {
+  mean_of [dict get [clock_groups $scene] flop]
+}
+
+proc ram_arrival {inst} {
+  estimate_parasitics -placement
+  clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/clk] SS
+}
+
+set target [flop_mean SS]
+set flop_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[string match SDFH* [get_property [get_property $pin instance] ref_name]]} {
+    lappend flop_pins $pin
+  }
+}
+set ram_width [[master BUFx8_ASAP7_75t_L] getWidth]
+foreach inst $rams {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e18
+  foreach flop_pin $flop_pins {
+    set iterm [sta::sta_to_db_pin $flop_pin]
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [$iterm getNet]
+    }
+  }
+  set west [expr {[$inst getOrient] eq "MY"}]
+  set x [expr {$west ? $pin_x + $dbu : $pin_x - $dbu - $ram_width}]
+  set buffer [clock_buffer BUFx8_ASAP7_75t_L clock_ram_[$inst getId] $x $pin_y $nearest]
+  $pin connect [output_of $buffer]
+
+  set feed $nearest
+  set choice ""
+  while {$feed ne "NULL"} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    set gap [expr {abs([ram_arrival $inst] - $target)}]
+    if {$choice eq "" || $gap < [lindex $choice 1]} {
+      set choice [list $feed $gap]
+    }
+    set upper [driver_of $feed]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]] || [$upper getName] eq "clock_core"} break
+    set feed [[$upper findITerm A] getNet]
+  }
+  lassign $choice feed gap
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  puts [format "cts: %s on %s, %.1f ps off the flop mean" [$inst getName] [$feed getName] $gap]
+}
+global_connect
+detailed_placement
+
+# bank branch sizes
+# The bank's own insertion is added to its pin, and each branch's buffers are sized so that its
+# bank's mean comes closest to the flops' mean at SS.
+proc bank_gap {bank target} {
+  estimate_parasitics -placement
+  set time [clock_arrival [get_pins [get_full_name [get_cells [$bank getName]]]/clk] SS]
+  expr {$time + $::bank_insertion(SS) - $target}
+}
+set sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set target [flop_mean SS]
+foreach bank $banks {
+  regexp {u_bank(\d)} [$bank getName] -> index
+  set near [$block findInst clock_bank${index}_near]
+  set end [$block findInst clock_bank${index}_end]
+  $near setDoNotTouch 0
+  $end setDoNotTouch 0
+  set best ""
+  foreach near_size $sizes {
+    foreach end_size $sizes {
+      $near swapMaster [master $near_size]
+      $end swapMaster [master $end_size]
+      set gap [bank_gap $bank $target]
+      if {$best eq "" || abs($gap) < abs([lindex $best 2])} {
+        set best [list $near_size $end_size $gap]
+      }
+    }
+  }
+  lassign $best near_size end_size gap
+  $near swapMaster [master $near_size]
+  $end swapMaster [master $end_size]
+  $near setDoNotTouch 1
+  $end setDoNotTouch 1
+  puts [format "cts: %s through %s and %s, %.1f ps from the flop mean" [$bank getName] $near_size $end_size $gap]
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_spread "branches" SS
+report_clock_spread "branches" FF
+
+# port budgets move to the mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# setup at SS, hold at both corners with room for the ram inputs; no cell moves, which would
+# shift clock buffers too
+repair_timing -setup -setup_margin 30 -skip_cell_moves
+repair_timing -hold -hold_margin 10 -skip_cell_moves
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_spread "cts" SS
+report_clock_spread "cts" FF
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $build/4_cts.timing.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $build/4_cts.timing.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 4_cts
