@@ -1,4 +1,5 @@
-# top level eca: synthesis by gatesyn, floorplan and placement by laypnr, picture by openroad
+# top level eca: synthesis by gatesyn, layout by laypnr, pictures by openroad, GDS merge by klayout,
+# flat timing by OpenSTA
 # make -f tools/top.mk eca-place, or include it beside tools/flow.mk
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -21,8 +22,10 @@ ECA_SCRIPTS = flow/top/setup.tcl flow/common/scan.tcl
 # the bank's abstract and slow timing view; point these elsewhere to run ahead of the bank flow
 export BANK_LEF ?= build/eca_bank/views/eca_bank.lef
 export BANK_LIB ?= build/eca_bank/views/eca_bank_SS.lib
+export BANK_LIB_FF ?= build/eca_bank/views/eca_bank_FF.lib
 
-.PHONY: eca-synth eca-floorplan eca-place eca-picture eca-early
+.PHONY: eca-synth eca-floorplan eca-place eca-picture eca-early eca-cts eca-grt eca-route eca-final \
+  eca-flat-timing eca-flat-clock eca-picture-routed
 
 # synthesis, the bank a black box timed by its view
 $(ECA_BUILD)/synth.v: $(ECA_RTL) $(ECA_SDC) tools/synth.tcl $(BANK_LIB)
@@ -69,3 +72,97 @@ eca-picture: doc/images/eca_placed.png
 # constraints and taps on the placed layout
 eca-early: $(ECA_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/eca.toml --early $(ECA_BUILD)/3_place.def
+
+# clock tree to final, one database a stage, each timed at SS and FF
+ECA_LOAD = flow/top/load.tcl
+
+$(ECA_BUILD)/4_cts.odb: $(ECA_BUILD)/3_place.odb flow/top/cts.tcl $(ECA_LOAD) $(BANK_LIB_FF)
+	$(ECA_PNR) -log $(ECA_BUILD)/4_cts.log flow/top/cts.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECA_BUILD)/4_cts.log; exit 1)
+	@grep -E '^(cts|worst slack|tns)' $(ECA_BUILD)/4_cts.log
+
+$(ECA_BUILD)/5_grt.odb: $(ECA_BUILD)/4_cts.odb flow/top/global_route.tcl $(ECA_LOAD)
+	$(ECA_PNR) -log $(ECA_BUILD)/5_grt.log flow/top/global_route.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECA_BUILD)/5_grt.log; exit 1)
+	@grep -E '^(grt|worst slack|tns)|GRT-9010' $(ECA_BUILD)/5_grt.log
+
+$(ECA_BUILD)/6_route.odb: $(ECA_BUILD)/5_grt.odb flow/top/detail_route.tcl $(ECA_LOAD)
+	$(ECA_PNR) -log $(ECA_BUILD)/6_route.log flow/top/detail_route.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECA_BUILD)/6_route.log; exit 1)
+	@grep -E '^(route|worst slack|tns)|DRT-9905' $(ECA_BUILD)/6_route.log
+
+$(ECA_BUILD)/7_fill.odb: $(ECA_BUILD)/6_route.odb flow/top/fill.tcl $(ECA_LOAD)
+	$(ECA_PNR) -log $(ECA_BUILD)/7_fill.log flow/top/fill.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECA_BUILD)/7_fill.log; exit 1)
+
+$(ECA_BUILD)/final.odb: $(ECA_BUILD)/7_fill.odb flow/top/final.tcl $(ECA_LOAD)
+	$(ECA_PNR) -log $(ECA_BUILD)/final.log flow/top/final.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECA_BUILD)/final.log; exit 1)
+	@grep -E '^(final|worst slack|tns)|DRT-990[35]' $(ECA_BUILD)/final.log
+
+# GDS: the cells' and the banks' own layouts, the coefficient rams stay black boxes
+KLAYOUT ?= klayout
+BANK_FINAL_GDS ?= build/eca_bank/final.gds
+ECA_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(ECA_BUILD)/final.gds: $(ECA_BUILD)/final.odb $(BANK_FINAL_GDS) flow/common/stream.py
+	$(KLAYOUT) -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(ECA_LEFS))" \
+	  -rd def_file=$(ECA_BUILD)/final.def -rd gds="$(ECA_CELL_GDS) $(BANK_FINAL_GDS)" -rd top=eca -rd empty='fakeram.*' \
+	  -rd out=$@ -r flow/common/stream.py > $(ECA_BUILD)/stream.log 2>&1 || (tail -20 $(ECA_BUILD)/stream.log; exit 1)
+
+$(ECA_BUILD)/final.v $(ECA_BUILD)/final.def: $(ECA_BUILD)/final.odb ;
+
+eca-cts: $(ECA_BUILD)/4_cts.odb
+eca-grt: $(ECA_BUILD)/5_grt.odb
+eca-route: $(ECA_BUILD)/6_route.odb
+eca-final: $(ECA_BUILD)/final.gds
+
+# flat timing over both levels: each level's routed database extracted by laypnr, then OpenSTA
+# reads both netlists, a SPEF for the top and one for each bank copy
+STA ?= sta
+ECA_FLAT = $(ECA_BUILD)/flat
+BANK_FINAL_ODB ?= build/eca_bank/final.odb
+BANK_FINAL_NETLIST ?= build/eca_bank/final.v
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_SLACK_LIMIT ?= 0
+FLAT_INSERTION_LIMIT ?= 595
+FLAT_SKEW_LIMIT ?= 100
+ECA_FLAT_INPUTS = $(ECA_BUILD)/final.v $(BANK_FINAL_NETLIST) $(ECA_FLAT)/eca.spef $(ECA_FLAT)/eca_bank.spef \
+  constraints/eca.sdc scripts/flat_load.tcl
+ECA_FLAT_ENV = FLAT_TOP_NETLIST=$(ECA_BUILD)/final.v FLAT_BANK_NETLIST=$(BANK_FINAL_NETLIST) \
+  FLAT_TOP_SPEF=$(ECA_FLAT)/eca.spef FLAT_BANK_SPEF=$(ECA_FLAT)/eca_bank.spef
+
+$(ECA_FLAT)/eca.spef: $(ECA_BUILD)/final.odb flow/top/spef.tcl
+	@mkdir -p $(ECA_FLAT)
+	DB=$< SPEF=$@ $(ECA_PNR) -log $(ECA_FLAT)/eca_spef.log flow/top/spef.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(ECA_FLAT)/eca_spef.log; exit 1)
+
+$(ECA_FLAT)/eca_bank.spef: $(BANK_FINAL_ODB) flow/top/spef.tcl
+	@mkdir -p $(ECA_FLAT)
+	DB=$< SPEF=$@ $(ECA_PNR) -log $(ECA_FLAT)/eca_bank_spef.log flow/top/spef.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(ECA_FLAT)/eca_bank_spef.log; exit 1)
+
+# one session a mode and corner; every session runs, and the target fails if any failed
+eca-flat-timing: $(ECA_FLAT_INPUTS) scripts/flat_timing.tcl
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(ECA_FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	    > $(ECA_FLAT)/timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^flat' $(ECA_FLAT)/timing_$${mode}_$$corner.log; \
+	done; done; exit $$failed
+
+eca-flat-clock: $(ECA_FLAT_INPUTS) scripts/flat_clock.tcl
+	@$(ECA_FLAT_ENV) FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_clock.tcl > $(ECA_FLAT)/clock.log 2>&1; \
+	  status=$$?; sed -n '/^flat clock arrival/,$$p' $(ECA_FLAT)/clock.log; exit $$status
+
+# picture of the routed top, supplies and fill hidden
+doc/images/eca_routed.png: $(ECA_BUILD)/final.odb flow/common/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEFS="$(ECA_LEFS)" DEF=$(ECA_BUILD)/final.def PNG=$@ WIDTH=560 \
+	  HIDE="Nets/Power,Nets/Ground,Instances/Physical/Fill cell" \
+	  $(VIEWER) -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(ECA_BUILD)/picture_routed.log 2>&1 \
+	  || (tail -20 $(ECA_BUILD)/picture_routed.log; exit 1)
+
+eca-picture-routed: doc/images/eca_routed.png
