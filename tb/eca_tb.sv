@@ -144,6 +144,8 @@ module eca_tb;
   longint last_accept_cycle = -1;
   longint last_egress_cycle = -1;
   longint egress_beats = 0;
+  longint egress_per_slot [8];
+  longint egress_at_correct [8];
   longint accept_cycle_of_last [4];
   logic [255:0] held_data;
   logic [12:0] held_tags;
@@ -222,6 +224,7 @@ module eca_tb;
         message = model.egress(seen, cycle, current_drain);
         if (message != "") fail({"egress ", message});
         egress_beats++;
+        egress_per_slot[seen.stripe]++;
         last_egress_cycle = cycle;
       end
       held_valid = dma_valid === 1'b1 && dma_ready !== 1'b1;
@@ -367,6 +370,7 @@ module eca_tb;
 
     // beats that meet an abort are counted against the open or the closing slot, as their timing decides
     if (taken && kind == CMD_ABORT && (busy || cycle - last_accept_of_slot[s] < 64)) model.slot[s].errors_unknown = 1'b1;
+    if (taken && kind == CMD_CORRECT) egress_at_correct[s] = egress_per_slot[s];
     if (taken != want)
       fail($sformatf("command %0d on slot %0d: %s, expected %s", kind, s, taken ? "taken" : "refused",
                      want ? "taken" : "refused"));
@@ -397,12 +401,17 @@ module eca_tb;
   task automatic wait_corrected(input int s);
     logic [31:0] value;
     bit error;
+    longint egress_before;
     for (int i = 0; i < 200; i++) begin
+      egress_before = egress_per_slot[s];
       reg_read(ADDR_STRIPE_STATE + 12'(8 * s), value, error);
       if (!error && value[3] == 1'b0) begin
         model.note_corrected(s);
         return;
       end
+      if (!error && egress_before != egress_at_correct[s])
+        fail($sformatf("slot %0d sent %0d egress beats while its correction ran", s,
+                       egress_before - egress_at_correct[s]));
     end
     fail($sformatf("slot %0d still correcting", s));
     finish_run();
@@ -499,6 +508,16 @@ module eca_tb;
     port_queue[p].push_back(make_beat(s, frag, offset, random_data(), not_before, ticket));
   endfunction
 
+  // takes back the beats of a ticket that no port has taken yet; the one on offer may still be taken at the next edge
+  task automatic withdraw_ticket(input int ticket);
+    ticket_open[ticket] = 1'b0;
+    @(negedge clk);
+    @(negedge clk);
+    for (int p = 0; p < 4; p++)
+      for (int i = port_queue[p].size() - 1; i >= 0; i--)
+        if (port_queue[p][i].ticket == ticket) port_queue[p].delete(i);
+  endtask
+
   function automatic logic [31:0] random_coef();
     logic [31:0] value;
     value = $urandom;
@@ -570,6 +589,8 @@ module eca_tb;
     for (int s = 0; s < 8; s++) begin
       accepted_per_slot[s] = 0;
       last_accept_of_slot[s] = -1000;
+      egress_per_slot[s] = 0;
+      egress_at_correct[s] = 0;
     end
     for (int t = 0; t < 256; t++) ticket_open[t] = t == 0;
     #2.3;
@@ -920,6 +941,71 @@ module eca_tb;
     correct_once(1, 3, 0, 4, 4'h1, 4'h3);
     correct_once(2, 11, 1, 4, 4'h1, 4'hB);
     for (int s = 0; s < 8; s++) check_slot_registers(s);
+
+    // the first beat of a stripe with its correction right behind it, over every lag from the command access
+    random_matrix(matrix);
+    set_matrix(matrix);
+    for (int lag = 0; lag < 24; lag++) correct_behind_beat(lag % 8, lag);
+
+    // the expected count lowered to the written count
+    for (int round = 0; round < 2; round++) correct_to_written(4 + round, round);
+    for (int s = 0; s < 8; s++) check_slot_registers(s);
+  endtask
+
+  // the beat goes to a word that no beat has written and reaches its bank close to the command, which may then
+  // find the word not yet written; the beat must still be mapped
+  task automatic correct_behind_beat(input int s, input int lag);
+    int bank;
+    int offset;
+    program_mapped(s, model.matrix, 2);
+    open_slot(s, 16'h0003, 4'h1, 6);
+    set_arg(16'h0003, 4'h2, 0);
+    bank = lag % 4;
+    offset = (4 * (lag + 3) + bank) % OFFSETS;
+    fork
+      command_expect(s, CMD_CORRECT, 1'b1);
+      begin
+        @(negedge clk);
+        while (apb_psel !== 1'b1) @(negedge clk);
+        repeat (lag) @(negedge clk);
+        send(bank, s, lag % 2, offset);
+      end
+    join
+    wait_corrected(s);
+    check_slot_registers(s);
+
+    // the same word again, and words around it
+    send((bank + 1) % 4, s, 1, offset);
+    for (int k = 0; k < 4; k++) send(k, s, k % 2, (offset + 4 * k + 1) % OFFSETS);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(s);
+  endtask
+
+  // every word of the slot is written, so the rewrite takes a while; the slot goes to DRAINING with the command
+  // and its drain must wait for the rewrite
+  task automatic correct_to_written(input int s, input int round);
+    logic [31:0] matrix [4];
+    logic [31:0] value;
+    bit error;
+    int count;
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(s, matrix, 4);
+    open_slot(s, 16'h000F, round ? 4'h9 : 4'h6, 400);
+    count = 128 + 32 * round;
+    for (int k = 0; k < count; k++) send(k % 4, s, (k / 4) % 4, k % OFFSETS);
+    settle();
+    check_slot_registers(s);
+    set_arg(16'h000F, round ? 4'hF : 4'h6, count);
+    command_expect(s, CMD_CORRECT, 1'b1);
+    reg_read(ADDR_STRIPE_STATE + 12'(8 * s), value, error);
+    if (error || value[1:0] != STATE_DRAINING)
+      fail($sformatf("slot %0d in state %0d after a correction down to its written count", s, value[1:0]));
+    check_slot_registers(s);
+    wait_corrected(s);
+    wait_drained(4000);
+    check_slot_registers(s);
   endtask
 
   // one stripe corrected while others stream and the egress is held
@@ -1034,6 +1120,134 @@ module eca_tb;
       check_slot_registers(5);
     end
     reg_check(ADDR_IRQ_STATUS);
+
+    // a correction of another slot right behind the abort of a slot under correction
+    abort_then_correct(1, 0, 0);
+    abort_then_correct(0, 1, 1);
+    abort_then_correct(3, 2, 2);
+
+    // stray beats in the ports as a slot is reopened, after an abort and after a drain
+    for (int round = 0; round < 10; round++) stray_round(round, 1'b0);
+    for (int round = 0; round < 10; round++) stray_round(round, 1'b1);
+    reg_check(ADDR_IRQ_STATUS);
+  endtask
+
+  // bank 0 is kept busy by both slots, so that the abort may wait for it; the lock is free once the abort is
+  // taken, and the correction of the other slot must not reach a bank ahead of the abort
+  task automatic abort_then_correct(input int aborted, input int kept, input int round);
+    logic [31:0] matrix [4];
+    logic [31:0] value;
+    logic [31:0] status;
+    bit error;
+    int count;
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(aborted, matrix, 8);
+    program_mapped(kept, matrix, 8);
+    open_slot(aborted, 16'h00FF, 4'hF, 1024);
+    open_slot(kept, 16'h00FF, round == 1 ? 4'h3 : 4'hF, 256);
+    for (int k = 0; k < OFFSETS; k++) send(k % 4, aborted, k % 8, k);
+    for (int k = 0; k < 64; k++) send(k % 4, kept, (k + 3) % 8, (2 * k + round) % OFFSETS);
+    count = 64;
+    settle();
+    reg_write(ADDR_IRQ_STATUS, 32'h0001_0000);
+
+    // both slots to bank 0 on every port
+    for (int k = 0; k < 40; k++)
+      for (int p = 0; p < 4; p++) begin
+        send(p, aborted, (k + p) % 8, 4 * ((k + 5 * p) % 32));
+        send(p, kept, (k + 2 * p) % 8, 4 * ((3 * k + p) % 32));
+      end
+    count += 160;
+    set_arg(16'h00FF, 4'hF, 0);
+    wait_cycles(10 + 20 * round);
+    command_expect(aborted, CMD_CORRECT, 1'b1);
+    command_expect(aborted, CMD_ABORT, 1'b1);
+    command_expect(kept, CMD_CORRECT, 1'b1);
+    check_slot_registers(aborted);
+
+    // the aborted correction never sets corrected, so the bit stays clear while the kept slot's correction runs
+    reg_write(ADDR_IRQ_STATUS, 32'h0001_0000);
+    reg_read(ADDR_IRQ_STATUS, status, error);
+    reg_read(ADDR_STRIPE_STATE + 12'(8 * kept), value, error);
+    if (value[3] == 1'b0) model.irq_unknown[16] = 1'b1;
+    else if (status[16] !== 1'b0) fail($sformatf("corrected set while slot %0d was still correcting", kept));
+    wait_corrected(kept);
+    settle();
+    wait_closed(aborted);
+    reg_check(ADDR_IRQ_STATUS);
+    check_slot_registers(aborted);
+    check_slot_registers(kept);
+
+    // the aborted slot reopens clean, and the kept slot completes
+    command_expect(aborted, CMD_RELEASE, 1'b1);
+    open_slot(aborted, 16'h000F, 4'h5, 24);
+    for (int k = 0; k < 24; k++) send(k % 4, aborted, k % 4, (5 * k + 2) % OFFSETS);
+    for (int k = 0; k < 256 - count; k++) send((k + 1) % 4, kept, k % 8, (7 * k) % OFFSETS);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(aborted);
+    check_slot_registers(kept);
+    reg_check(ADDR_IRQ_STATUS);
+  endtask
+
+  // slot 7 fills bank 0 from every port and a correction of slot 7 halves the bank's rate, so beats of slot 6
+  // queued behind it stay in the ports for a while. The beats of slot 6 stop within eight cycles after psel of
+  // the open rises, before the interface can have sampled it, and any still held when the open reaches the core
+  // must be dropped.
+  task automatic stray_round(input int round, input bit after_drain);
+    int stray_ticket;
+    int filler;
+    stray_ticket = 200 + 10 * after_drain + round;
+    filler = after_drain ? 120 : 80;
+    program_mapped(7, model.matrix, 4);
+    open_slot(7, 16'h000F, 4'h1, 4 * filler);
+    if (after_drain) begin
+      open_slot(6, 16'h00FF, 4'h3, 8);
+      for (int k = 0; k < 8; k++) send(k % 4, 6, k, 9 * k + round);
+    end else begin
+      open_slot(6, 16'h00FF, 4'h3, 1024);
+      for (int k = 0; k < 6; k++) send(k % 4, 6, k, 5 * k + round);
+    end
+    settle();
+
+    // the stray beats follow every second filler beat on ports 0 and 2
+    for (int k = 0; k < filler; k++)
+      for (int p = 0; p < 4; p++) begin
+        send(p, 7, (k + p) % 4, 4 * ((k + 3 * p) % 32));
+        if (p % 2 == 0 && k % 2 == 1) send(p, 6, k % 4, (2 * k + p) % OFFSETS, 0, stray_ticket);
+      end
+    ticket_open[stray_ticket] = 1'b1;
+    wait_cycles(30);
+    if (after_drain) begin
+      wait_slot_free(6, 4000);
+    end else begin
+      command_expect(6, CMD_ABORT, 1'b1);
+      wait_closed(6);
+      command_expect(6, CMD_RELEASE, 1'b1);
+    end
+    set_arg(16'h000F, 4'h1, 0);
+    command_expect(7, CMD_CORRECT, 1'b1);
+    set_arg(16'h000F, 4'h3, 16);
+    fork
+      command_expect(6, CMD_OPEN, 1'b1);
+      begin
+        @(negedge clk);
+        while (apb_psel !== 1'b1) @(negedge clk);
+        repeat ((3 * round) % 7) @(negedge clk);
+        withdraw_ticket(stray_ticket);
+      end
+    join
+    if (port_queue[0].size() == 0 || port_queue[2].size() == 0) fail("bank 0 went idle before slot 6 reopened");
+    check_slot_registers(6);
+    wait_corrected(7);
+
+    // the new stripe holds its own beats alone
+    for (int k = 0; k < 16; k++) send(k % 4, 6, k % 4, (3 * k + round) % OFFSETS);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(6);
+    check_slot_registers(7);
   endtask
 
   // excess beats on several ports in the cycle that completes the stripe
