@@ -36,6 +36,11 @@ output_pct = [0, 70]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# the bench stands in the top level, whose coefficient rams need their model here
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
