@@ -70,7 +70,7 @@ doc/images/eca_placed.png: $(ECA_BUILD)/3_place.odb flow/top/picture.tcl
 eca-picture: doc/images/eca_placed.png
 
 # constraints and taps on the placed layout
-eca-early: $(ECA_BUILD)/3_place.odb
+eca-early: $(ECA_BUILD)/3_place.odb bank-views
 	$(SIGNOFF) run signoff/eca.toml --early $(ECA_BUILD)/3_place.def
 
 # clock tree to final, one database a stage, each timed at SS and FF
