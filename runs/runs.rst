@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is the worst at SS (setup) and at
+the corner named (hold), in ps, from the layout tool's own timing unless the row says
+sign-off or flat. Overflow is gcell edges over the adjusted capacity after global routing,
+DRC the detailed router's count. Each record (runs/rNN_*.rst) gives cause, fix and figures.
+
+===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
+run   level      stage        commit     WNS   TNS     hold       overflow DRC   area    record
+===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
+r01   both       synthesis    1a8f7eb    \-    \-      \-         \-       \-    \-      first synthesis
+r02   eca_bank   placed       75317dd    +76.5 0       +27 SS     2 trial  \-    51.9%   placed bank
+r03   eca        placed       6747c68    +66.8 0       +25.4 SS   2        \-    \-      placed top
+r04   eca_bank   routed       5302fcd    +62.1 0       +16.0 FF   0        0     53.4%   routed bank
+r05   eca        routed       6928d08    +21.6 0       +2.2 FF    28       0     \-      routed top
+===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
+
+Area is the bank's utilization (cells, taps and macros over the core). Row r05 gives the flat
+figures over both levels, read with each level's extracted parasitics.
