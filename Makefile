@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/ci.mk
 include tools/eqcheck.mk
+include tools/checks.mk
 -include model/model.mk
 
 .PHONY: help bench ci early check signoff-bank signoff-top

@@ -90,7 +90,16 @@ module eca_egress (
   );
 
   always_ff @(posedge output_clk) begin
-    {dma_last, dma_stripe, dma_row, dma_offset, dma_data} <= spare_valid ? spare_beat : push_beat;
+    {dma_stripe, dma_row, dma_offset, dma_data} <= spare_valid ? spare_beat[BEAT_BITS-2:0] : push_beat[BEAT_BITS-2:0];
+  end
+
+  // the last flag is control, so it is reset and known while the egress is idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_last <= 1'b0;
+    end else if (output_load) begin
+      dma_last <= spare_valid ? spare_beat[BEAT_BITS-1] : push_last;
+    end
   end
 
   always_ff @(posedge spare_clk) begin
