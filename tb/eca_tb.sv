@@ -146,6 +146,9 @@ module eca_tb;
   longint egress_beats = 0;
   longint egress_per_slot [8];
   longint egress_at_correct [8];
+  longint egress_first_cycle [8];
+  longint egress_last_cycle [8];
+  longint egress_longest_pause [8];
   longint accept_cycle_of_last [4];
   logic [255:0] held_data;
   logic [12:0] held_tags;
@@ -221,6 +224,13 @@ module eca_tb;
         seen.row = dma_row;
         seen.offset = dma_offset;
         seen.last = dma_last;
+        if (current_drain < 0) begin
+          egress_first_cycle[seen.stripe] = cycle;
+          egress_longest_pause[seen.stripe] = 0;
+        end else if (cycle - egress_last_cycle[seen.stripe] > egress_longest_pause[seen.stripe]) begin
+          egress_longest_pause[seen.stripe] = cycle - egress_last_cycle[seen.stripe];
+        end
+        egress_last_cycle[seen.stripe] = cycle;
         message = model.egress(seen, cycle, current_drain);
         if (message != "") fail({"egress ", message});
         egress_beats++;
@@ -591,6 +601,9 @@ module eca_tb;
       last_accept_of_slot[s] = -1000;
       egress_per_slot[s] = 0;
       egress_at_correct[s] = 0;
+      egress_first_cycle[s] = 0;
+      egress_last_cycle[s] = 0;
+      egress_longest_pause[s] = 0;
     end
     for (int t = 0; t < 256; t++) ticket_open[t] = t == 0;
     #2.3;
@@ -779,6 +792,16 @@ module eca_tb;
     $display("FIGURE write_latency_cycles %0d", overall);
     $display("FIGURE write_latency_spread_cycles %0d", overall - best_of_worst);
     if (overall - best_of_worst > 0) fail("write latency differs between banks");
+
+    // a quiet drain of four rows leaves at the egress port's full rate, one beat every cycle
+    open_slot(s, 16'h0001, 4'hF, 1);
+    send(1, s, 0, 4 * 9 + 1);
+    wait_ports_empty(1000);
+    wait_drained(2000);
+    $display("FIGURE quiet_drain_cycles %0d", egress_last_cycle[s] - egress_first_cycle[s] + 1);
+    if (egress_last_cycle[s] - egress_first_cycle[s] + 1 != 4 * OFFSETS)
+      fail($sformatf("%0d beats of slot %0d took %0d cycles with dma_ready high", 4 * OFFSETS, s,
+                     egress_last_cycle[s] - egress_first_cycle[s] + 1));
   endtask
 
   // beats that meet on one partial-sum word
@@ -841,6 +864,30 @@ module eca_tb;
     settle();
     wait_drained(4000);
     check_slot_registers(0);
+
+    // Beats of slot 2 on every port keep bank 0 reading in every slot, each beat to a different word from the one
+    // before, so no read edge is spare. Slot 3 completes at the start and must drain while that lasts.
+    for (int s = 2; s < 4; s++) program_buffer(s, 0, 4);
+    open_slot(2, 16'h000F, 4'h1, 32 + 1600);
+    for (int k = 0; k < 32; k++) send(k % 4, 2, k % 4, 4 * k);
+    open_slot(3, 16'h000F, 4'hF, 32);
+    for (int k = 0; k < 31; k++) send(k % 4, 3, k % 4, k);
+    settle();
+    send(0, 3, 2, 97);
+    for (int k = 0; k < 1600; k++) send(k % 4, 2, (k / 4) % 4, 4 * ((k / 4 + 8 * (k % 4)) % 32));
+    while (model.slot[3].state != STATE_FREE) begin
+      @(negedge clk);
+      if (port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size() == 0) begin
+        fail("slot 3 did not drain while bank 0 was busy");
+        break;
+      end
+    end
+    $display("slot 3 drained with %0d beats of slot 2 still waiting", port_queue[0].size() + port_queue[1].size() +
+             port_queue[2].size() + port_queue[3].size());
+    settle();
+    wait_drained(4000);
+    check_slot_registers(2);
+    check_slot_registers(3);
   endtask
 
   // coefficient writes while lookups wait on a busy bank
@@ -1130,6 +1177,48 @@ module eca_tb;
     for (int round = 0; round < 10; round++) stray_round(round, 1'b0);
     for (int round = 0; round < 10; round++) stray_round(round, 1'b1);
     reg_check(ADDR_IRQ_STATUS);
+
+    // an abort and a drain of other slots while a correction rewrites every word of every bank
+    beside_correction(2, 1, 0);
+    reg_check(ADDR_IRQ_STATUS);
+  endtask
+
+  // The abort of one slot must leave the correction of another running, and the drain of a third goes on beside
+  // it, so with dma_ready high its egress never pauses for long. The rewrite of 32 words per bank outlasts both
+  // the abort's handshake and the pause bound.
+  task automatic beside_correction(input int corrected, input int aborted, input int drained);
+    logic [31:0] matrix [4];
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(corrected, matrix, 8);
+    open_slot(corrected, 16'h00FF, 4'hF, OFFSETS + 32);
+    for (int k = 0; k < OFFSETS; k++) send(k % 4, corrected, k % 8, k);
+    open_slot(aborted, 16'h00FF, 4'hF, 1024);
+    for (int k = 0; k < 16; k++) send(k % 4, aborted, k % 8, 3 * k);
+    open_slot(drained, 16'h00FF, 4'hF, 64);
+    for (int k = 0; k < 63; k++) send(k % 4, drained, k % 8, (2 * k + 1) % OFFSETS);
+    settle();
+    set_arg(16'h00FF, 4'hF, 0);
+    command_expect(corrected, CMD_CORRECT, 1'b1);
+    send(2, drained, 5, 6);
+    command_expect(aborted, CMD_ABORT, 1'b1);
+    wait_corrected(corrected);
+    wait_slot_free(drained, 4000);
+    $display("slot %0d drained beside the correction, longest egress pause %0d cycles", drained,
+             egress_longest_pause[drained]);
+    if (egress_longest_pause[drained] > 64)
+      fail($sformatf("the drain of slot %0d paused %0d cycles beside the correction of slot %0d",
+                     drained, egress_longest_pause[drained], corrected));
+
+    // the corrected slot completes with beats of its new coefficients, and the aborted one reopens
+    for (int k = 0; k < 32; k++) send(k % 4, corrected, (k + 1) % 8, (5 * k + 2) % OFFSETS);
+    settle();
+    wait_closed(aborted);
+    command_expect(aborted, CMD_RELEASE, 1'b1);
+    wait_drained(4000);
+    check_slot_registers(corrected);
+    check_slot_registers(aborted);
+    check_slot_registers(drained);
   endtask
 
   // bank 0 is kept busy by both slots, so that the abort may wait for it; the lock is free once the abort is
@@ -1409,6 +1498,30 @@ module eca_tb;
     wait_closed(2);
     command_expect(2, CMD_RELEASE, 1'b1);
     for (int s = 0; s < 8; s++) check_slot_registers(s);
+
+    // An open of slot 3 is held by a steady stream of its stray beats for far longer than a handshake takes.
+    // The refused release ahead of it leaves pslverr high in the response, so an answer given before the open
+    // was carried out shows as a refusal.
+    for (int k = 0; k < 600; k++) send(0, 3, k % 4, k % OFFSETS, 0, 50);
+    ticket_open[50] = 1'b1;
+    wait_cycles(20);
+    command(3, CMD_RELEASE, taken);
+    set_arg(16'h000F, 4'h3, 16);
+    fork
+      command_expect(3, CMD_OPEN, 1'b1);
+      begin
+        @(negedge clk);
+        while (apb_psel !== 1'b1) @(negedge clk);
+        repeat (200) @(negedge clk);
+        if (port_queue[0].size() == 0) fail("the stray beats of slot 3 ran out before the open");
+        withdraw_ticket(50);
+      end
+    join
+    check_slot_registers(3);
+    for (int k = 0; k < 16; k++) send(k % 4, 3, k % 4, 8 * k + 3);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(3);
   endtask
 
   // drains under random egress backpressure and register programming
