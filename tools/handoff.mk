@@ -1,0 +1,99 @@
+# hand-off views of the routed top for chip integration, and the full sign-off of both levels
+# views by laypnr, sign-off by the signoff command; include after tools/flow.mk and tools/top.mk
+
+ECA_VIEWS = $(ECA_BUILD)/views
+ECA_CORNERS ?= SS TT FF
+HANDOFF ?= build/handoff
+SIGNOFF_BUILD ?= build/signoff
+
+.PHONY: eca-views handoff signoff
+
+# by-products of the bank's final stage and its slow view session
+$(BANK_FINAL_NETLIST): $(BANK_BUILD)/final.odb ;
+$(BANK_VIEWS)/eca_bank.lef: $(BANK_VIEWS)/eca_bank_SS.lib ;
+
+# timing views and abstract of the routed top, one corner a session, clock port without a driver
+$(ECA_VIEWS)/eca_views.sdc: $(ECA_SDC)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+define eca_view_session
+	ECA_CORNER=$(1) ECA_VIEWS=$(ECA_VIEWS) ECA_VIEWS_SDC=$(ECA_VIEWS)/eca_views.sdc \
+	  ECA_BANK_VIEW=$(BANK_VIEWS)/eca_bank_$(1).lib \
+	  $(ECA_PNR) -log $(ECA_VIEWS)/views_$(1).log flow/top/views.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECA_VIEWS)/views_$(1).log; exit 1)
+endef
+
+$(ECA_VIEWS)/eca_%.lib: $(ECA_BUILD)/final.odb $(ECA_VIEWS)/eca_views.sdc flow/top/views.tcl $(BANK_VIEWS)/eca_bank_%.lib
+	$(call eca_view_session,$*)
+
+# the slow session writes the abstract too; this reruns it where the abstract alone is gone
+$(ECA_VIEWS)/eca.lef: $(ECA_VIEWS)/eca_SS.lib
+	test -s $@ || { $(call eca_view_session,SS); }
+
+eca-views: $(ECA_VIEWS)/eca.lef $(foreach corner,$(ECA_CORNERS),$(ECA_VIEWS)/eca_$(corner).lib)
+
+# hand-off folder: name in the folder, then the file it is copied from
+HANDOFF_FILES = \
+  eca.gds:$(ECA_BUILD)/final.gds \
+  eca.lef:$(ECA_VIEWS)/eca.lef \
+  $(foreach corner,$(ECA_CORNERS),eca_$(corner).lib:$(ECA_VIEWS)/eca_$(corner).lib) \
+  eca.v:$(ECA_BUILD)/final.v \
+  eca.spef:$(ECA_FLAT)/eca.spef \
+  eca.sdc:$(ECA_SDC) \
+  eca_bank.gds:$(BANK_BUILD)/final.gds \
+  eca_bank.lef:$(BANK_VIEWS)/eca_bank.lef \
+  $(foreach corner,$(BANK_CORNERS),eca_bank_$(corner).lib:$(BANK_VIEWS)/eca_bank_$(corner).lib) \
+  eca_bank.v:$(BANK_FINAL_NETLIST) \
+  eca_bank.spef:$(ECA_FLAT)/eca_bank.spef \
+  eca_bank.sdc:$(BANK_SDC)
+
+handoff_name = $(word 1,$(subst :, ,$(1)))
+handoff_source = $(word 2,$(subst :, ,$(1)))
+
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $(HANDOFF)
+	cp $(2) $$@
+endef
+$(foreach pair,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(call handoff_name,$(pair)),$(call handoff_source,$(pair)))))
+
+# the manifest is rewritten on every run, and the target fails on a missing or empty file
+handoff: $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(call handoff_name,$(pair)))
+	@failed=""; \
+	{ printf '%-18s %12s  %s\n' file bytes source; \
+	  for pair in $(HANDOFF_FILES); do \
+	    name=$${pair%%:*}; \
+	    size=$$(stat -c %s $(HANDOFF)/$$name 2>/dev/null || echo 0); \
+	    test "$$size" -gt 0 || failed="$$failed $$name"; \
+	    printf '%-18s %12s  %s\n' $$name $$size $${pair#*:}; \
+	  done; } > $(HANDOFF)/MANIFEST.txt; \
+	cat $(HANDOFF)/MANIFEST.txt; \
+	if [ -n "$$failed" ]; then echo "handoff: missing or empty:$$failed"; exit 1; fi
+
+# full sign-off: every level rebuilt to GDS, then the signoff command on each level, one run at a
+# time, then the own checks with their bad inputs; every step runs, and the target fails if any
+# step failed (an open verdict exits 0)
+SIGNOFF_LEVELS = eca_bank eca
+SIGNOFF_OWN = own-checks eca-flat-timing eca-flat-clock scan-flush-bad reset-x-bad vt-share-bad utilization-bad
+SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
+
+# make -n still runs the own checks' sub-makes, as dry runs, which must leave the summary alone
+dry_run = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
+
+signoff: bank-final bank-views eca-final
+	@mkdir -p $(SIGNOFF_BUILD)
+	@rm -f $(SIGNOFF_SUMMARY)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/$$level 2>&1 \
+	    | tee $(SIGNOFF_BUILD)/$$level.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  verdict=$$(grep -v '^\s*$$' $(SIGNOFF_BUILD)/$$level.log | tail -n 1); \
+	  if [ $$status -ne 0 ]; then verdict="$$verdict (exit $$status)"; fi; \
+	  printf '%-18s %s\n' $$level "$$verdict" >> $(SIGNOFF_SUMMARY); \
+	done
+	@for target in $(SIGNOFF_OWN); do \
+	  if $(MAKE) --no-print-directory $$target; then result=pass; else result="FAIL (exit $$?)"; fi; \
+	  printf '%-18s %s\n' $$target "$$result" >> $(if $(dry_run),/dev/null,$(SIGNOFF_SUMMARY)); \
+	done
+	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY); ! grep -q '(exit' $(SIGNOFF_SUMMARY)
