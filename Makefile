@@ -9,6 +9,7 @@ include tools/top.mk
 include tools/ci.mk
 include tools/eqcheck.mk
 include tools/checks.mk
+include tools/handoff.mk
 -include model/model.mk
 
 .PHONY: help bench ci early check signoff-bank signoff-top
