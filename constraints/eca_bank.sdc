@@ -37,7 +37,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # crossbar transfers
-set in_ports [get_ports {in_valid in_kind* in_stripe* in_word* in_data* in_coef* in_rows* in_drain*}]
+set in_ports [get_ports {in_valid in_kind* in_stripe* in_word* in_data* in_coef* in_drain*}]
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $in_ports
 set_input_delay {*}$outside -min 50 $in_ports
 set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports in_hold]

@@ -110,7 +110,6 @@ port                             dir   meaning
 `in_data`                        in    beat data, or the matrix of a correct (byte `4i+j`
                                        is `M[i][j]`)
 `in_coef`                        in    coefficient of row `r` in byte `r`
-`in_rows`                        in    new row mask of a correct, not used by the bank
 `in_hold`                        out   no transfer at the next edge, high at least every
                                        other cycle
 `in_drain`                       in    drain start, a one-cycle pulse taken at any edge

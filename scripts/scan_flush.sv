@@ -60,7 +60,6 @@ module scan_flush_bank_tb;
     .in_drain(1'b0),
     .in_kind(2'b0),
     .in_stripe(3'b0),
-    .in_rows(4'b0),
     .in_word(5'b0),
     .in_coef(32'b0),
     .in_data(256'b0),

@@ -11,7 +11,6 @@ module eca_bank
   input  logic [4:0]   in_word,
   input  logic [255:0] in_data,
   input  logic [31:0]  in_coef,
-  input  logic [3:0]   in_rows,
   output logic         in_hold,
 
   // drain start, side-band of the transfer group

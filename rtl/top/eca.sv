@@ -105,7 +105,6 @@ module eca
   logic [3:0]            abort_taken;
   logic [3:0]            correct_pending;
   logic [2:0]            correct_slot;
-  logic [3:0]            correct_rows;
   logic [127:0]          correct_matrix;
   logic [3:0]            correct_taken;
   logic                  drain_send;
@@ -120,7 +119,6 @@ module eca
   logic [3:0][4:0]       in_word;
   logic [3:0][255:0]     in_data;
   logic [3:0][31:0]      in_coef;
-  logic [3:0][3:0]       in_rows;
   logic [3:0]            in_hold;
   logic [3:0]            out_valid;
   logic [3:0]            out_ready;
@@ -259,7 +257,6 @@ module eca
     .abort_taken     (abort_taken),
     .correct_pending (correct_pending),
     .correct_slot    (correct_slot),
-    .correct_rows    (correct_rows),
     .correct_matrix  (correct_matrix),
     .correct_taken   (correct_taken),
     .bank_valid      (in_valid),
@@ -268,7 +265,6 @@ module eca
     .bank_word       (in_word),
     .bank_data       (in_data),
     .bank_coef       (in_coef),
-    .bank_rows       (in_rows),
     .bank_hold       (in_hold)
   );
 
@@ -310,7 +306,6 @@ module eca
     .abort_taken     (abort_taken),
     .correct_pending (correct_pending),
     .correct_slot    (correct_slot),
-    .correct_rows    (correct_rows),
     .correct_matrix  (correct_matrix),
     .correct_taken   (correct_taken),
     .drain_send      (drain_send),
@@ -353,7 +348,6 @@ module eca
     .in_word            (in_word[0]),
     .in_data            (in_data[0]),
     .in_coef            (in_coef[0]),
-    .in_rows            (in_rows[0]),
     .in_drain           (drain_send),
     .in_drain_stripe    (drain_slot),
     .in_drain_rows      (drain_rows),
@@ -382,7 +376,6 @@ module eca
     .in_word            (in_word[1]),
     .in_data            (in_data[1]),
     .in_coef            (in_coef[1]),
-    .in_rows            (in_rows[1]),
     .in_drain           (drain_send),
     .in_drain_stripe    (drain_slot),
     .in_drain_rows      (drain_rows),
@@ -411,7 +404,6 @@ module eca
     .in_word            (in_word[2]),
     .in_data            (in_data[2]),
     .in_coef            (in_coef[2]),
-    .in_rows            (in_rows[2]),
     .in_drain           (drain_send),
     .in_drain_stripe    (drain_slot),
     .in_drain_rows      (drain_rows),
@@ -440,7 +432,6 @@ module eca
     .in_word            (in_word[3]),
     .in_data            (in_data[3]),
     .in_coef            (in_coef[3]),
-    .in_rows            (in_rows[3]),
     .in_drain           (drain_send),
     .in_drain_stripe    (drain_slot),
     .in_drain_rows      (drain_rows),

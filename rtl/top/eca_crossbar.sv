@@ -36,7 +36,6 @@ module eca_crossbar
   output logic [3:0]            abort_taken,
   input  logic [3:0]            correct_pending,
   input  logic [2:0]            correct_slot,
-  input  logic [3:0]            correct_rows,
   input  logic [127:0]          correct_matrix,
   output logic [3:0]            correct_taken,
 
@@ -47,7 +46,6 @@ module eca_crossbar
   output logic [3:0][4:0]       bank_word,
   output logic [3:0][255:0]     bank_data,
   output logic [3:0][31:0]      bank_coef,
-  output logic [3:0][3:0]       bank_rows,
   input  logic [3:0]            bank_hold
 );
 
@@ -180,7 +178,6 @@ module eca_crossbar
       bank_word[b] = '0;
       bank_data[b] = '0;
       bank_coef[b] = '0;
-      bank_rows[b] = '0;
       for (int p = 0; p < 4; p++) begin
         if (choice[b][p]) begin
           bank_stripe[b] = bank_stripe[b] | lookup_stripe[p];
@@ -196,7 +193,6 @@ module eca_crossbar
         bank_kind[b] = KIND_CORRECT;
         bank_stripe[b] = correct_slot;
         bank_data[b][127:0] = correct_matrix;
-        bank_rows[b] = correct_rows;
       end
     end
   end

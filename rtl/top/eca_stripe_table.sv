@@ -50,7 +50,6 @@ module eca_stripe_table
   input  logic [3:0]            abort_taken,
   output logic [3:0]            correct_pending,
   output logic [2:0]            correct_slot,
-  output logic [3:0]            correct_rows,
   output logic [127:0]          correct_matrix,
   input  logic [3:0]            correct_taken,
   output logic                  drain_send,
@@ -390,7 +389,6 @@ module eca_stripe_table
     correct_matrix <= matrix;
   end
 
-  assign correct_rows = rows_q[correct_slot];
 
   // abort, sent to every bank, lowest slot first
   always_comb begin
