@@ -8,15 +8,59 @@ corrections over APB. The block is built in ASAP7 for 1.0 GHz: a top level with 
 coefficient lookup, crossbar, stripe table, egress and APB logic, and four placements of one
 hardened bank partition `eca_bank`, each with eight 256x128 partial-sum SRAMs.
 
-![placed top level](doc/images/eca_small.png)
+![routed top level: four banks beside the spine, ingress pins north, egress and APB south](doc/images/eca_routed.png)
 
 ## Targets and results
 
-FIGURES
+Figures come from the layout built from commit `0c053c4` unless the row says otherwise.
+Sign-off figures are from `signoff run`; flat figures from the project's own scripts
+(`runs/reports/`). Bench figures are from the workload and latency runs of `eca_tb`.
+
+| target | required | measured | where |
+|---|---|---|---|
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +67.2 ps flat (func, SS); bank alone +80.4 ps | flat timing; bank sign-off |
+| hold | met at SS and FF | +7.5 ps flat (func, FF); bank alone +15.7 ps | flat timing; bank sign-off |
+| clock insertion, flat | at most 595 ps | 430.0 ps | flat clock report |
+| clock skew, flat | at most 100 ps | 46.4 ps (14.2 inside a bank, 18.3 between banks) | flat clock report |
+| ingress throughput | 64 bytes per cycle | 64.00 | bench `workload` |
+| ingress to partial-sum write | at most 10 cycles, equal for all banks | 9 cycles, spread 0 | bench `latency` |
+| bank utilization | 52% | 52.2% placed, 53.5% routed | `make utilization`; bank sign-off |
+| channels between banks | at most 12 um, plain | 2.16 um | floorplan |
+| SLVT share | at most 35% at each level | bank 0.1%, top 11.1% | `make vt-share` |
+| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.49% (sign-off, commit `7c79d40`); top not yet run | sign-off `ir` |
+| cells | about 112,000 and 36 SRAMs | 4 x 21,602 + 20,823 = 107,231 synthesized, 36 SRAMs | synthesis |
+| port budgets | ingress 450 ps, egress 500 ps, APB 4 ns | in the SDC, met in flat timing | constraints |
 
 ## Status
 
-STATUS
+The design is at full size and laid out at both levels to GDS. It is not signed off.
+
+Closed:
+- RTL of both levels, the reference model and the self-checking bench (twelve runs, all pass in
+  both simulators), the protocol models (`make model`), and the design review table
+  (`doc/design_review.rst`).
+- The bank partition from synthesis to routed GDS with its views. Its whole sign-off passed every
+  check but two on the layout of commit `7c79d40`: the mutation bar of the bank's own modules
+  (23 of 30 caught, 85% needed) and the structure check, which found the unread bank input
+  `in_rows`. That input was removed in `0c053c4`, and the sign-off is being repeated.
+- The top level from synthesis to routed GDS with the banks merged, flat timing and the flat clock
+  report over both levels, and the hand-off views (`make handoff`).
+- The project's own checks: scan flush through all 41 chains, the four-state reset check, the SLVT
+  share and the bank utilization (`make own-checks`).
+
+Open (each miss is listed with its figure in `signoff/pending`):
+- Whole sign-off of the top level has not been run yet.
+- Drains take beat slots when each port sends its stripe fragment after fragment (61.17 bytes
+  per cycle), and a correction slows the other stripes of its banks (9.67 bytes per cycle).
+- Three mutants of the top's sign-off change nothing seen at the ports and stay survivors.
+
+RTL freeze is declared in `doc/plan.rst` with the outlines below. After freeze an RTL change needs
+a reason from a report, a review or a failing test, given in its commit and in `runs/`.
+
+| level | die (um) | core (um) | core area (um2) |
+|---|---|---|---|
+| `eca_bank` | 141.048 x 212.22 | 139.968 x 211.14 | 29,553 |
+| `eca` | 342.144 x 467.1 | 342.144 x 467.1 | 159,815 |
 
 ## Layout of the repository
 
@@ -45,4 +89,7 @@ The tools are the synthesis, layout, simulation and equivalence tools listed in
 | `make bench` | the twelve testbench runs in both simulators |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make eca-place` | each level from synthesis to repaired placement |
-| `make bank-final` | the bank to routed GDS |
+| `make bank-final`, `make eca-final` | each level to routed GDS |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off of each, and the own checks |
+| `make own-checks`, `make eca-flat-timing`, `make eca-flat-clock` | the project's own checks |
