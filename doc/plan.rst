@@ -300,3 +300,18 @@ the floorplan and stitched by location after global placement. Each bank has 8 c
 top 8 core chains and 1 APB chain in `pclk`, all at top-level ports. A chain never ends on a
 synchronizer's first stage. Scan ports are declared in the RTL with outputs tied low until
 stitched.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit `0c053c4`, with `LANES = 16` and the outlines below. Placed
+with scan flops, the bank's cells, taps and macros take 52.2% of its core, and the two SRAM
+bands with their 2.16 um halos leave a middle band of 43.1 um. After freeze an RTL change needs
+a reason from a report, a review or a failing test, given in its commit and in runs/.
+
+========== ==================== ==================== ================= =====================
+level      die (um)             core (um)            core area (um2)   channels
+========== ==================== ==================== ================= =====================
+`eca_bank` 141.048 x 212.22     139.968 x 211.14     29,553            \-
+`eca`      342.144 x 467.1      342.144 x 467.1      159,815           2.16 um, plain
+========== ==================== ==================== ================= =====================
