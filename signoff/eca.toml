@@ -81,6 +81,11 @@ mode = "func"
 sources.VDD = [["M9", 8.2, 8.2], ["M9", 8.2, 58.2], ["M9", 8.2, 108.2], ["M9", 8.2, 158.2], ["M9", 8.2, 208.2], ["M9", 8.2, 258.2], ["M9", 8.2, 308.2], ["M9", 8.2, 358.2], ["M9", 8.2, 408.2], ["M9", 8.2, 458.2], ["M9", 58.2, 8.2], ["M9", 58.2, 58.2], ["M9", 58.2, 108.2], ["M9", 58.2, 158.2], ["M9", 58.2, 208.2], ["M9", 58.2, 258.2], ["M9", 58.2, 308.2], ["M9", 58.2, 358.2], ["M9", 58.2, 408.2], ["M9", 58.2, 458.2], ["M9", 108.2, 8.2], ["M9", 108.2, 58.2], ["M9", 108.2, 108.2], ["M9", 108.2, 158.2], ["M9", 108.2, 208.2], ["M9", 108.2, 258.2], ["M9", 108.2, 308.2], ["M9", 108.2, 358.2], ["M9", 108.2, 408.2], ["M9", 108.2, 458.2], ["M9", 158.2, 8.2], ["M9", 158.2, 58.2], ["M9", 158.2, 108.2], ["M9", 158.2, 158.2], ["M9", 158.2, 208.2], ["M9", 158.2, 258.2], ["M9", 158.2, 308.2], ["M9", 158.2, 358.2], ["M9", 158.2, 408.2], ["M9", 158.2, 458.2], ["M9", 208.2, 8.2], ["M9", 208.2, 58.2], ["M9", 208.2, 108.2], ["M9", 208.2, 158.2], ["M9", 208.2, 208.2], ["M9", 208.2, 258.2], ["M9", 208.2, 308.2], ["M9", 208.2, 358.2], ["M9", 208.2, 408.2], ["M9", 208.2, 458.2], ["M9", 258.2, 8.2], ["M9", 258.2, 58.2], ["M9", 258.2, 108.2], ["M9", 258.2, 158.2], ["M9", 258.2, 208.2], ["M9", 258.2, 258.2], ["M9", 258.2, 308.2], ["M9", 258.2, 358.2], ["M9", 258.2, 408.2], ["M9", 258.2, 458.2], ["M9", 308.2, 8.2], ["M9", 308.2, 58.2], ["M9", 308.2, 108.2], ["M9", 308.2, 158.2], ["M9", 308.2, 208.2], ["M9", 308.2, 258.2], ["M9", 308.2, 308.2], ["M9", 308.2, 358.2], ["M9", 308.2, 408.2], ["M9", 308.2, 458.2]]
 sources.VSS = [["M9", 30.0, 30.0], ["M9", 30.0, 80.0], ["M9", 30.0, 130.0], ["M9", 30.0, 180.0], ["M9", 30.0, 230.0], ["M9", 30.0, 280.0], ["M9", 30.0, 330.0], ["M9", 30.0, 380.0], ["M9", 30.0, 430.0], ["M9", 80.0, 30.0], ["M9", 80.0, 80.0], ["M9", 80.0, 130.0], ["M9", 80.0, 180.0], ["M9", 80.0, 230.0], ["M9", 80.0, 280.0], ["M9", 80.0, 330.0], ["M9", 80.0, 380.0], ["M9", 80.0, 430.0], ["M9", 130.0, 30.0], ["M9", 130.0, 80.0], ["M9", 130.0, 130.0], ["M9", 130.0, 180.0], ["M9", 130.0, 230.0], ["M9", 130.0, 280.0], ["M9", 130.0, 330.0], ["M9", 130.0, 380.0], ["M9", 130.0, 430.0], ["M9", 180.0, 30.0], ["M9", 180.0, 80.0], ["M9", 180.0, 130.0], ["M9", 180.0, 180.0], ["M9", 180.0, 230.0], ["M9", 180.0, 280.0], ["M9", 180.0, 330.0], ["M9", 180.0, 380.0], ["M9", 180.0, 430.0], ["M9", 230.0, 30.0], ["M9", 230.0, 80.0], ["M9", 230.0, 130.0], ["M9", 230.0, 180.0], ["M9", 230.0, 230.0], ["M9", 230.0, 280.0], ["M9", 230.0, 330.0], ["M9", 230.0, 380.0], ["M9", 230.0, 430.0], ["M9", 280.0, 30.0], ["M9", 280.0, 80.0], ["M9", 280.0, 130.0], ["M9", 280.0, 180.0], ["M9", 280.0, 230.0], ["M9", 280.0, 280.0], ["M9", 280.0, 330.0], ["M9", 280.0, 380.0], ["M9", 280.0, 430.0], ["M9", 330.0, 30.0], ["M9", 330.0, 80.0], ["M9", 330.0, 130.0], ["M9", 330.0, 180.0], ["M9", 330.0, 230.0], ["M9", 330.0, 280.0], ["M9", 330.0, 330.0], ["M9", 330.0, 380.0], ["M9", 330.0, 430.0]]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the 32-bit register word, which the specification ignores"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
