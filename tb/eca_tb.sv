@@ -1165,6 +1165,7 @@ module eca_tb;
       settle();
       wait_drained(4000);
       check_slot_registers(5);
+      correct_uneven(6);
     end
     reg_check(ADDR_IRQ_STATUS);
 
@@ -1183,9 +1184,28 @@ module eca_tb;
     reg_check(ADDR_IRQ_STATUS);
   endtask
 
+  // Bank 3 holds 32 written words of the slot and the other banks one each, and the command lowers the expected
+  // count to the written count. The drain must wait for the long rewrite in bank 3 and then leave one beat every
+  // cycle. An abort that stopped a rewrite may leave a bank's sequencer mid-word, which must not end this
+  // correction early.
+  task automatic correct_uneven(input int s);
+    program_mapped(s, model.matrix, 4);
+    open_slot(s, 16'h000F, 4'hF, 64);
+    for (int k = 0; k < 32; k++) send(k % 4, s, k % 4, 4 * k + 3);
+    for (int b = 0; b < 3; b++) send(b, s, b, 5 * b);
+    settle();
+    set_arg(16'h000F, 4'hF, 35);
+    command_expect(s, CMD_CORRECT, 1'b1);
+    wait_corrected(s);
+    wait_slot_free(s, 4000);
+    if (egress_last_cycle[s] - egress_first_cycle[s] + 1 != 4 * OFFSETS)
+      fail($sformatf("%0d beats of slot %0d took %0d cycles after its correction with dma_ready high", 4 * OFFSETS, s,
+                     egress_last_cycle[s] - egress_first_cycle[s] + 1));
+  endtask
+
   // The abort of one slot must leave the correction of another running, and the drain of a third goes on beside
-  // it, so with dma_ready high its egress never pauses for long. The rewrite of 32 words per bank outlasts both
-  // the abort's handshake and the pause bound.
+  // it, so with dma_ready high its egress starts soon after its last beat and never pauses for long. The rewrite
+  // of 32 words per bank outlasts the abort's handshake and both bounds.
   task automatic beside_correction(input int corrected, input int aborted, input int drained);
     logic [31:0] matrix [4];
     random_matrix(matrix);
@@ -1204,8 +1224,11 @@ module eca_tb;
     command_expect(aborted, CMD_ABORT, 1'b1);
     wait_corrected(corrected);
     wait_slot_free(drained, 4000);
-    $display("slot %0d drained beside the correction, longest egress pause %0d cycles", drained,
-             egress_longest_pause[drained]);
+    $display("slot %0d drained beside the correction, egress from %0d cycles after its last beat, longest pause %0d",
+             drained, egress_first_cycle[drained] - last_accept_of_slot[drained], egress_longest_pause[drained]);
+    if (egress_first_cycle[drained] - last_accept_of_slot[drained] > 64)
+      fail($sformatf("the drain of slot %0d started %0d cycles after its last beat, beside the correction of slot %0d",
+                     drained, egress_first_cycle[drained] - last_accept_of_slot[drained], corrected));
     if (egress_longest_pause[drained] > 64)
       fail($sformatf("the drain of slot %0d paused %0d cycles beside the correction of slot %0d",
                      drained, egress_longest_pause[drained], corrected));
