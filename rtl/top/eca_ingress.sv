@@ -72,7 +72,9 @@ module eca_ingress (
 
   // skid register, two entries so that ready can come from a flop
   assign incoming = {rx_stripe, rx_frag, rx_offset, rx_data};
-  assign push = rx_valid & rx_ready;
+  // the reset pin gates only the port's ready, so that the raw reset reaches no register and
+  // no clock gate; a beat taken in the cycles before the synchronized reset acts is cleared by it
+  assign push = rx_valid & ready_q;
   assign head = read_ptr ? skid_entry1 : skid_entry0;
   assign head_valid = skid_valid[read_ptr];
   assign head_stripe = read_ptr_addr ? skid_entry1[269:267] : skid_entry0[269:267];
