@@ -118,12 +118,34 @@ proc ram_arrival {inst} {
   clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/clk] SS
 }
 
+# a ram is hung only on a branch that reaches the clock port through buffers alone, never
+# behind a clock gate, which would stop the ram's clock with the gate's enable
+proc ungated {net} {
+  global clock_net
+  while {$net ne "NULL"} {
+    if {$net eq $clock_net} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set target [flop_mean SS]
 set flop_pins {}
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
   if {[string match SDFH* [get_property [get_property $pin instance] ref_name]]} {
-    lappend flop_pins $pin
+    if {[ungated [[sta::sta_to_db_pin $pin] getNet]]} {
+      lappend flop_pins $pin
+    }
   }
+}
+if {[llength $flop_pins] == 0} {
+  error "cts: no flop on an ungated branch of clk"
 }
 set ram_width [[master BUFx8_ASAP7_75t_L] getWidth]
 foreach inst $rams {
