@@ -105,10 +105,10 @@ reason = "each domain sees the other's synchronized reset through a synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb_bridge.acknowledge", "u_irq_sync.async_in"]
+from = ["u_apb.request", "u_apb_bridge.acknowledge", "u_stripe_table.irq_level"]
 reason = "toggle request and acknowledge of the register handshake, and the interrupt level"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata", "u_apb.arg", "u_apb.matrix", "u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
+from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata", "u_apb.arg", "u_apb.g_matrix[*].row", "u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
 reason = "request payload and pclk registers held stable while a request is open, and the response held until the next request"
