@@ -12,21 +12,22 @@ hardened bank partition `eca_bank`, each with eight 256x128 partial-sum SRAMs.
 
 ## Targets and results
 
-Figures come from the layout built from commit `0c053c4` unless the row says otherwise.
+Figures come from the layout built from commit `f9d6ddf` (RTL of `7156b12`) unless the row says
+otherwise.
 Sign-off figures are from `signoff run`; flat figures from the project's own scripts
 (`runs/reports/`). Bench figures are from the workload and latency runs of `eca_tb`.
 
 | target | required | measured | where |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +67.2 ps flat (func, SS); bank alone +80.4 ps | flat timing; bank sign-off |
-| hold | met at SS and FF | +7.5 ps flat (func, FF); bank alone +15.7 ps | flat timing; bank sign-off |
-| clock insertion, flat | at most 595 ps | 430.0 ps | flat clock report |
-| clock skew, flat | at most 100 ps | 46.4 ps (14.2 inside a bank, 18.3 between banks) | flat clock report |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +58.9 ps flat (func, SS); bank alone +80.4 ps | flat timing; bank sign-off |
+| hold | met at SS and FF | +11.8 ps flat (func and shift, FF); bank alone +15.7 ps | flat timing; bank sign-off |
+| clock insertion, flat | at most 595 ps | 423.4 ps | flat clock report |
+| clock skew, flat | at most 100 ps | 54.2 ps (14.2 inside a bank, 9.9 between banks, 52.6 over the top's flops) | flat clock report |
 | ingress throughput | 64 bytes per cycle | 64.00 | bench `workload` |
 | ingress to partial-sum write | at most 10 cycles, equal for all banks | 9 cycles, spread 0 | bench `latency` |
 | bank utilization | 52% | 52.2% placed, 53.5% routed | `make utilization`; bank sign-off |
 | channels between banks | at most 12 um, plain | 2.16 um | floorplan |
-| SLVT share | at most 35% at each level | bank 0.1%, top 11.1% | `make vt-share` |
+| SLVT share | at most 35% at each level | bank 0.1%, top 4.8% | `make vt-share` |
 | static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.49% (sign-off, commit `7c79d40`); top not yet run | sign-off `ir` |
 | cells | about 112,000 and 36 SRAMs | 4 x 21,602 + 20,823 = 107,231 synthesized, 36 SRAMs | synthesis |
 | port budgets | ingress 450 ps, egress 500 ps, APB 4 ns | in the SDC, met in flat timing | constraints |
