@@ -19,8 +19,8 @@ Sign-off figures are from `signoff run`; flat figures from the project's own scr
 
 | target | required | measured | where |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +58.9 ps flat (func, SS); bank alone +80.4 ps | flat timing; bank sign-off |
-| hold | met at SS and FF | +11.8 ps flat (func and shift, FF); bank alone +15.7 ps | flat timing; bank sign-off |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +58.9 ps flat (func, SS); bank alone +88.4 ps | flat timing; bank sign-off |
+| hold | met at SS and FF | +11.8 ps flat (func and shift, FF); bank alone +13.6 ps | flat timing; bank sign-off |
 | clock insertion, flat | at most 595 ps | 423.4 ps | flat clock report |
 | clock skew, flat | at most 100 ps | 54.2 ps (14.2 inside a bank, 9.9 between banks, 52.6 over the top's flops) | flat clock report |
 | ingress throughput | 64 bytes per cycle | 64.00 | bench `workload` |
@@ -28,7 +28,7 @@ Sign-off figures are from `signoff run`; flat figures from the project's own scr
 | bank utilization | 52% | 52.2% placed, 53.5% routed | `make utilization`; bank sign-off |
 | channels between banks | at most 12 um, plain | 2.16 um | floorplan |
 | SLVT share | at most 35% at each level | bank 0.1%, top 4.8% | `make vt-share` |
-| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.49% (sign-off, commit `7c79d40`); top not yet run | sign-off `ir` |
+| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.558% on VSS, 0.49% on VDD (missed, see Status); top not yet run | sign-off `ir` |
 | cells | about 112,000 and 36 SRAMs | 4 x 21,602 + 20,823 = 107,231 synthesized, 36 SRAMs | synthesis |
 | port budgets | ingress 450 ps, egress 500 ps, APB 4 ns | in the SDC, met in flat timing | constraints |
 
@@ -40,20 +40,28 @@ Closed:
 - RTL of both levels, the reference model and the self-checking bench (twelve runs, all pass in
   both simulators), the protocol models (`make model`), and the design review table
   (`doc/design_review.rst`).
-- The bank partition from synthesis to routed GDS with its views. Its whole sign-off passed every
-  check but two on the layout of commit `7c79d40`: the mutation bar of the bank's own modules
-  (23 of 30 caught, 85% needed) and the structure check, which found the unread bank input
-  `in_rows`. That input was removed in `0c053c4`, and the sign-off is being repeated.
-- The top level from synthesis to routed GDS with the banks merged, flat timing and the flat clock
-  report over both levels, and the hand-off views (`make handoff`).
+- Both levels from synthesis to routed GDS, flat timing and the flat clock report over both
+  levels, and the hand-off views (`make handoff`).
 - The project's own checks: scan flush through all 41 chains, the four-state reset check, the SLVT
   share and the bank utilization (`make own-checks`).
+- CI (`bash .ci/run`) passes from a clean clone of commit `aa2c28d`: 9 passed, 0 failed.
+
+Sign-off (`runs/reports/`):
+- `eca_bank`, layout of `f9d6ddf`: SIGNOFF FAIL with 25 checks passed. Two misses, both in
+  `signoff/pending`: the mutation bar over the bank's modules (24 of 30 caught, 85% needed, with
+  each survivor traced in `runs/r07_bank_mutants.rst`) and static IR drop on VSS (0.558% against
+  the bank's 0.5% share).
+- `eca`, layout of `f9d6ddf`: the whole run did not finish in this session. Lock, size,
+  structure, design, equivalence, crossings, LVS, RTL and placement passed; timing, layout, power,
+  IR, DRC, bench, gate simulation, coverage and mutants have no verdict yet. An earlier run of the
+  source groups (CI) passed bench and mutants.
 
 Open (each miss is listed with its figure in `signoff/pending`):
-- Whole sign-off of the top level has not been run yet.
+- The top's whole sign-off, and the bank's VSS grid and mutation bar as above.
 - Drains take beat slots when each port sends its stripe fragment after fragment (61.17 bytes
   per cycle), and a correction slows the other stripes of its banks (9.67 bytes per cycle).
-- Three mutants of the top's sign-off change nothing seen at the ports and stay survivors.
+- Three mutants of the top's sign-off (27, 97, 108) change nothing seen at the ports and stay
+  survivors; the top's mutation bars pass.
 
 RTL freeze is declared in `doc/plan.rst` with the outlines below. After freeze an RTL change needs
 a reason from a report, a review or a failing test, given in its commit and in `runs/`.
