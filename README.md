@@ -28,7 +28,7 @@ Sign-off figures are from `signoff run`; flat figures from the project's own scr
 | bank utilization | 52% | 52.2% placed, 53.5% routed | `make utilization`; bank sign-off |
 | channels between banks | at most 12 um, plain | 2.16 um | floorplan |
 | SLVT share | at most 35% at each level | bank 0.1%, top 4.8% | `make vt-share` |
-| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.558% on VSS, 0.49% on VDD (missed, see Status); top not yet run | sign-off `ir` |
+| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.558% on VSS (missed, see Status), VDD within; top not yet run | sign-off `ir` |
 | cells | about 112,000 and 36 SRAMs | 4 x 21,602 + 20,823 = 107,231 synthesized, 36 SRAMs | synthesis |
 | port budgets | ingress 450 ps, egress 500 ps, APB 4 ns | in the SDC, met in flat timing | constraints |
 
