@@ -18,5 +18,5 @@ r08   eca_bank   routed       d3aedee    +96.2 0       +16.5 FF   1        0    
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Row r08 gives sign-off's
-slack, and row r05 gives the flat
-figures over both levels, read with each level's extracted parasitics.
+slack, and row r05 gives the flat figures over both levels, read with each level's extracted
+parasitics.
