@@ -144,6 +144,11 @@ or in a slot taken through `in_hold` after a wait of 16 slots, sends the rows of
 `out_`, clears the slot's valid bits and reports the drain on `out_done` when it has read its
 last word.
 
+From two cycles after `rst_n` falls until the first transfer or drain start, `in_hold` is high
+at least every other cycle and `out_valid`, `out_written`, `out_done`, `out_row`,
+`out_word_last`, `out_done_kind` and `out_done_stripe` are zero, as is `out_written_stripe` up
+to the fourth cycle after `rst_n` rises.
+
 Throughput
 ----------
 
