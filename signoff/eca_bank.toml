@@ -41,6 +41,13 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# the bank driven at its own ports, which checks reports, reset values and drain data that the
+# top's bench sees only through the stripe table
+[[extra_bench]]
+top = "eca_bank_tb"
+files = ["model/eca_ref_pkg.sv", "tb/eca_bank_tb.sv"]
+plusargs = ["+test=reset", "+test=traffic", "+test=backpressure", "+test=correct", "+test=drain", "+test=hazard"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
