@@ -78,7 +78,7 @@ load_ff = 10
 # bumps on M9, 50 um apart for each rail
 [power]
 mode = "func"
-sources.VDD = [["M9", 8.2, 8.2], ["M9", 8.2, 58.2], ["M9", 8.2, 108.2], ["M9", 8.2, 158.2], ["M9", 8.2, 208.2], ["M9", 8.2, 258.2], ["M9", 8.2, 308.2], ["M9", 8.2, 358.2], ["M9", 8.2, 408.2], ["M9", 8.2, 458.2], ["M9", 58.2, 8.2], ["M9", 58.2, 58.2], ["M9", 58.2, 108.2], ["M9", 58.2, 158.2], ["M9", 58.2, 208.2], ["M9", 58.2, 258.2], ["M9", 58.2, 308.2], ["M9", 58.2, 358.2], ["M9", 58.2, 408.2], ["M9", 58.2, 458.2], ["M9", 108.2, 8.2], ["M9", 108.2, 58.2], ["M9", 108.2, 108.2], ["M9", 108.2, 158.2], ["M9", 108.2, 208.2], ["M9", 108.2, 258.2], ["M9", 108.2, 308.2], ["M9", 108.2, 358.2], ["M9", 108.2, 408.2], ["M9", 108.2, 458.2], ["M9", 158.2, 8.2], ["M9", 158.2, 58.2], ["M9", 158.2, 108.2], ["M9", 158.2, 158.2], ["M9", 158.2, 208.2], ["M9", 158.2, 258.2], ["M9", 158.2, 308.2], ["M9", 158.2, 358.2], ["M9", 158.2, 408.2], ["M9", 158.2, 458.2], ["M9", 208.2, 8.2], ["M9", 208.2, 58.2], ["M9", 208.2, 108.2], ["M9", 208.2, 158.2], ["M9", 208.2, 208.2], ["M9", 208.2, 258.2], ["M9", 208.2, 308.2], ["M9", 208.2, 358.2], ["M9", 208.2, 408.2], ["M9", 208.2, 458.2], ["M9", 258.2, 8.2], ["M9", 258.2, 58.2], ["M9", 258.2, 108.2], ["M9", 258.2, 158.2], ["M9", 258.2, 208.2], ["M9", 258.2, 258.2], ["M9", 258.2, 308.2], ["M9", 258.2, 358.2], ["M9", 258.2, 408.2], ["M9", 258.2, 458.2], ["M9", 308.2, 8.2], ["M9", 308.2, 58.2], ["M9", 308.2, 108.2], ["M9", 308.2, 158.2], ["M9", 308.2, 208.2], ["M9", 308.2, 258.2], ["M9", 308.2, 308.2], ["M9", 308.2, 358.2], ["M9", 308.2, 408.2], ["M9", 308.2, 458.2]]
+sources.VDD = [["M9", 8.125, 8.125], ["M9", 8.125, 58.125], ["M9", 8.125, 108.125], ["M9", 8.125, 158.125], ["M9", 8.125, 208.125], ["M9", 8.125, 258.125], ["M9", 8.125, 308.125], ["M9", 8.125, 358.125], ["M9", 8.125, 408.125], ["M9", 8.125, 458.125], ["M9", 58.125, 8.125], ["M9", 58.125, 58.125], ["M9", 58.125, 108.125], ["M9", 58.125, 158.125], ["M9", 58.125, 208.125], ["M9", 58.125, 258.125], ["M9", 58.125, 308.125], ["M9", 58.125, 358.125], ["M9", 58.125, 408.125], ["M9", 58.125, 458.125], ["M9", 108.125, 8.125], ["M9", 108.125, 58.125], ["M9", 108.125, 108.125], ["M9", 108.125, 158.125], ["M9", 108.125, 208.125], ["M9", 108.125, 258.125], ["M9", 108.125, 308.125], ["M9", 108.125, 358.125], ["M9", 108.125, 408.125], ["M9", 108.125, 458.125], ["M9", 158.125, 8.125], ["M9", 158.125, 58.125], ["M9", 158.125, 108.125], ["M9", 158.125, 158.125], ["M9", 158.125, 208.125], ["M9", 158.125, 258.125], ["M9", 158.125, 308.125], ["M9", 158.125, 358.125], ["M9", 158.125, 408.125], ["M9", 158.125, 458.125], ["M9", 208.125, 8.125], ["M9", 208.125, 58.125], ["M9", 208.125, 108.125], ["M9", 208.125, 158.125], ["M9", 208.125, 208.125], ["M9", 208.125, 258.125], ["M9", 208.125, 308.125], ["M9", 208.125, 358.125], ["M9", 208.125, 408.125], ["M9", 208.125, 458.125], ["M9", 258.125, 8.125], ["M9", 258.125, 58.125], ["M9", 258.125, 108.125], ["M9", 258.125, 158.125], ["M9", 258.125, 208.125], ["M9", 258.125, 258.125], ["M9", 258.125, 308.125], ["M9", 258.125, 358.125], ["M9", 258.125, 408.125], ["M9", 258.125, 458.125], ["M9", 308.125, 8.125], ["M9", 308.125, 58.125], ["M9", 308.125, 108.125], ["M9", 308.125, 158.125], ["M9", 308.125, 208.125], ["M9", 308.125, 258.125], ["M9", 308.125, 308.125], ["M9", 308.125, 358.125], ["M9", 308.125, 408.125], ["M9", 308.125, 458.125]]
 sources.VSS = [["M9", 30.0, 30.0], ["M9", 30.0, 80.0], ["M9", 30.0, 130.0], ["M9", 30.0, 180.0], ["M9", 30.0, 230.0], ["M9", 30.0, 280.0], ["M9", 30.0, 330.0], ["M9", 30.0, 380.0], ["M9", 30.0, 430.0], ["M9", 80.0, 30.0], ["M9", 80.0, 80.0], ["M9", 80.0, 130.0], ["M9", 80.0, 180.0], ["M9", 80.0, 230.0], ["M9", 80.0, 280.0], ["M9", 80.0, 330.0], ["M9", 80.0, 380.0], ["M9", 80.0, 430.0], ["M9", 130.0, 30.0], ["M9", 130.0, 80.0], ["M9", 130.0, 130.0], ["M9", 130.0, 180.0], ["M9", 130.0, 230.0], ["M9", 130.0, 280.0], ["M9", 130.0, 330.0], ["M9", 130.0, 380.0], ["M9", 130.0, 430.0], ["M9", 180.0, 30.0], ["M9", 180.0, 80.0], ["M9", 180.0, 130.0], ["M9", 180.0, 180.0], ["M9", 180.0, 230.0], ["M9", 180.0, 280.0], ["M9", 180.0, 330.0], ["M9", 180.0, 380.0], ["M9", 180.0, 430.0], ["M9", 230.0, 30.0], ["M9", 230.0, 80.0], ["M9", 230.0, 130.0], ["M9", 230.0, 180.0], ["M9", 230.0, 230.0], ["M9", 230.0, 280.0], ["M9", 230.0, 330.0], ["M9", 230.0, 380.0], ["M9", 230.0, 430.0], ["M9", 280.0, 30.0], ["M9", 280.0, 80.0], ["M9", 280.0, 130.0], ["M9", 280.0, 180.0], ["M9", 280.0, 230.0], ["M9", 280.0, 280.0], ["M9", 280.0, 330.0], ["M9", 280.0, 380.0], ["M9", 280.0, 430.0], ["M9", 330.0, 30.0], ["M9", 330.0, 80.0], ["M9", 330.0, 130.0], ["M9", 330.0, 180.0], ["M9", 330.0, 230.0], ["M9", 330.0, 280.0], ["M9", 330.0, 330.0], ["M9", 330.0, 380.0], ["M9", 330.0, 430.0]]
 
 [[allow]]
