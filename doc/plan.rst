@@ -293,9 +293,21 @@ Power grid
 
 Static IR drop is at most 2% of the supply on each rail, split as 1.5% for the top grid and
 0.5% inside a bank, because the drops of the two levels add. Each `fakeram_256x128` is counted
-at 3 mW and each `fakeram7_256x32` at 1 mW. The bank grid runs M1 rails and straps up to M6.
-The top adds M7 straps over its own logic and joins the banks' M6 straps from M7, and an M8
-and M9 mesh fed from bumps, each rail's bumps 50 um apart.
+at 3 mW and each `fakeram7_256x32` at 1 mW. The bank grid runs M1 and M2 rails, M5 straps
+every 2.7 um and M6 straps every 5.4 um, which are its supply pins. The M5 pitch is half the M6
+pitch because each rail reaches M5 through a single-cut via stack, and a clock buffer's current
+through one such stack broke the bank's share at 5.4 um. The top adds M5 and M6 straps at
+5.4 um and M7 straps at 10.8 um over its own logic, joins the banks' M6 straps from M7, and
+carries an M8 and M9 mesh of 2 um straps every 6.25 um, the layers' widest, fed from bumps.
+Each rail's bumps are 50 um apart, VDD at 8.125 um plus multiples of 50 um in both axes and
+VSS at 30 um plus multiples of 50 um.
+
+================ ========== ==============================================
+rail             limit      measured
+================ ========== ==============================================
+bank VDD, VSS    0.5%       0.39%, 0.32% (bank sign-off, layout d3aedee)
+top VDD, VSS     1.5%       0.94%, 0.99% (top sign-off, layout 242ae2b)
+================ ========== ==============================================
 
 Scan
 ----
