@@ -15,6 +15,7 @@ r03   eca        placed       6747c68    +66.8 0       +25.4 SS   2        \-   
 r04   eca_bank   routed       5302fcd    +62.1 0       +16.0 FF   0        0     53.4%   routed bank
 r05   eca        routed       6928d08    +21.6 0       +2.2 FF    28       0     \-      routed top
 r08   eca_bank   routed       d3aedee    +96.2 0       +16.5 FF   1        0     \-      bank grid
+r09   eca        routed       242ae2b    +39.0 0       +10.1 FF   8        0     \-      top grid
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Row r08 gives sign-off's
