@@ -87,8 +87,9 @@ First round
      - Budget of 40 ps inside a bank (SRAM clock pins included), 40 ps between banks and top,
        20 ps reserve. LVT clock buffers, a bank tree of at most 200 ps, added delay in the
        trunk ahead of the centre branch.
-     - flat clock report (runs/reports/flat_clock.txt): 14.2 ps inside a bank, 9.9 ps
-       between banks, 54.2 ps over all sinks
+     - flat clock report (runs/reports/flat_clock.txt, layout d3aedee): 25.1 ps inside a
+       bank, 3.7 ps between the bank means, 15.2 ps between banks and the top's flops, 38.0 ps
+       over all sinks
    * - R10
      - The outline of 140 x 210 um at 52% leaves 2 um beside the macro stack, and a placed
        bank with scan and repair reaches 53 to 57%.
