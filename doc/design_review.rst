@@ -87,8 +87,8 @@ First round
      - Budget of 40 ps inside a bank (SRAM clock pins included), 40 ps between banks and top,
        20 ps reserve. LVT clock buffers, a bank tree of at most 200 ps, added delay in the
        trunk ahead of the centre branch.
-     - flat clock report (runs/reports/flat_clock.txt, layout d3aedee): 25.1 ps inside a
-       bank, 3.7 ps between the bank means, 15.2 ps between banks and the top's flops, 38.0 ps
+     - flat clock report (runs/reports/flat_clock.txt, layout 242ae2b): 25.1 ps inside a
+       bank, 2.3 ps between the bank means, 14.7 ps between banks and the top's flops, 38.0 ps
        over all sinks
    * - R10
      - The outline of 140 x 210 um at 52% leaves 2 um beside the macro stack, and a placed
