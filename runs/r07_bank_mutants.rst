@@ -35,4 +35,20 @@ they would have announced has happened anyway: a drain start never arrives durin
 next drain also waits for the last egress beat, and a reused slot needs three APB handshakes
 after an abort.
 
-The all-modules figure is 24 of 30, below the bar, and stands in signoff/pending.
+The all-modules figure was 24 of 30, below the bar.
+
+The bank's own bench (`tb/eca_bank_tb.sv`) then joined the bank's sign-off as an extra bench.
+The whole sign-off on the layout of commit 242ae2b (`runs/reports/signoff_eca_bank.txt`)
+caught 26 of 30 over all modules (86.7%, bar 85%) and 18 of 20 control mutants (two more
+proved equivalent, bar 70%), so the check passes. By the top's bench alone the figure stays at
+80%, and that is the figure a release binds, so the bank bench has to stay in the sign-off.
+
+Mutants 10, 12, 20 and 29 (all modules) and 92 and 98 (control) survive both benches. Each was
+applied again to a copy of the RTL and run through every run of the bank bench: none changes
+the bank's ports, for the reasons above. Mutant 92 moves the correction report one cycle
+earlier, into the cycle where a written pulse would stand; the interface gives no latency for
+that report, so no check of the bench can tell it from the design. A counter of forced slots,
+added to a copy of the RTL, showed that no bank run ever reached the forced drain slot (a drain read that has waited 16 slots and takes
+a whole slot through the bank hold), so the bench got a run `forced` (three stripes, six words,
+full offer, frequent drains) in which the forced slot fires 14 to 33 times over seeds 1 to 5.
+It catches none of the six survivors.

@@ -46,7 +46,7 @@ model = ["sim/fakeram7_256x32.sv"]
 [[extra_bench]]
 top = "eca_bank_tb"
 files = ["model/eca_ref_pkg.sv", "tb/eca_bank_tb.sv"]
-plusargs = ["+test=reset", "+test=traffic", "+test=backpressure", "+test=correct", "+test=drain", "+test=hazard"]
+plusargs = ["+test=reset", "+test=traffic", "+test=backpressure", "+test=correct", "+test=drain", "+test=hazard", "+test=forced"]
 
 [[inserted]]
 hold = { scan_en = 0 }

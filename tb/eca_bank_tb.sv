@@ -117,6 +117,7 @@ module eca_bank_tb;
   int hot_percent = 20;
   int stripes_used = 8;
   int words_used = 32;
+  int stripe_tries = 1;
 
   // reference partial sums and stripe state
   logic [255:0] psum [SLOTS][WORDS][ROWS];
@@ -494,6 +495,7 @@ module eca_bank_tb;
     if (in_hold === 1'b0 && chance(offer_percent)) begin
       pick = below(100);
       s = below(stripes_used);
+      for (int i = 1; i < stripe_tries && state[s] != OPEN; i++) s = below(stripes_used);
       if (pick < correct_percent) begin
         if (correcting < 0 && state[s] == OPEN) send_correct(s);
       end else if (pick < correct_percent + abort_percent) begin
@@ -629,6 +631,17 @@ module eca_bank_tb;
         correct_percent = 3;
         abort_percent = 1;
         drain_percent = 1;
+      end
+      "forced": begin
+        stripes_used = 3;
+        words_used = 6;
+        stripe_tries = 8;
+        offer_percent = 100;
+        hot_percent = 0;
+        correct_percent = 2;
+        abort_percent = 0;
+        drain_percent = 10;
+        ready_percent = 90;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
