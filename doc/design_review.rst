@@ -26,7 +26,7 @@ First round
        not yet valid, or forwarded) or of an idle slot. A drain read that has waited 16 slots
        takes a whole slot through the bank's hold.
      - `workload`, which completes and drains more than eight stripes and prints
-       `ingress_bytes_per_cycle`
+       `ingress_bytes_per_cycle`; the bank bench's `forced`, in which the forced slot fires
    * - R2
      - A firmware write cycle between a beat's RAM read and its lookup register load gives the
        beat the RAM output of the write cycle.
