@@ -12,56 +12,63 @@ hardened bank partition `eca_bank`, each with eight 256x128 partial-sum SRAMs.
 
 ## Targets and results
 
-Figures come from the layout built from commit `f9d6ddf` (RTL of `7156b12`) unless the row says
-otherwise.
+Figures come from the layout built from commit `242ae2b` (the bank's layout is unchanged since
+`d3aedee`; RTL of `7156b12`) unless the row says otherwise.
 Sign-off figures are from `signoff run`; flat figures from the project's own scripts
 (`runs/reports/`). Bench figures are from the workload and latency runs of `eca_tb`.
 
 | target | required | measured | where |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +58.9 ps flat (func, SS); bank alone +88.4 ps | flat timing; bank sign-off |
-| hold | met at SS and FF | +11.8 ps flat (func and shift, FF); bank alone +13.6 ps | flat timing; bank sign-off |
-| clock insertion, flat | at most 595 ps | 423.4 ps | flat clock report |
-| clock skew, flat | at most 100 ps | 54.2 ps (14.2 inside a bank, 9.9 between banks, 52.6 over the top's flops) | flat clock report |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +49.0 ps flat (func, SS); bank alone +96.2 ps | flat timing; bank sign-off |
+| hold | met at SS and FF | +10.1 ps flat (func and shift, FF); bank alone +16.5 ps | flat timing; bank sign-off |
+| clock insertion, flat | at most 595 ps | 432.5 ps | flat clock report |
+| clock skew, flat | at most 100 ps | 38.0 ps (25.1 inside a bank, 2.3 between bank means, 14.7 between banks and the top's flops) | flat clock report |
 | ingress throughput | 64 bytes per cycle | 64.00 | bench `workload` |
 | ingress to partial-sum write | at most 10 cycles, equal for all banks | 9 cycles, spread 0 | bench `latency` |
-| bank utilization | 52% | 52.2% placed, 53.5% routed | `make utilization`; bank sign-off |
+| bank utilization | 52% | 52.2% placed | `make utilization` |
 | channels between banks | at most 12 um, plain | 2.16 um | floorplan |
-| SLVT share | at most 35% at each level | bank 0.1%, top 4.8% | `make vt-share` |
-| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.558% on VSS (missed, see Status), VDD within; top not yet run | sign-off `ir` |
-| cells | about 112,000 and 36 SRAMs | 4 x 21,602 + 20,823 = 107,231 synthesized, 36 SRAMs | synthesis |
+| SLVT share | at most 35% at each level | bank 0.1%, top 7.1% | `make vt-share` |
+| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.39% VDD, 0.32% VSS (`d3aedee`); top 0.94% VDD, 0.99% VSS | sign-off `ir` |
+| cells | about 112,000 and 36 SRAMs | 4 x 21,602 + 20,498 = 106,906 synthesized, 36 SRAMs | synthesis |
 | port budgets | ingress 450 ps, egress 500 ps, APB 4 ns | in the SDC, met in flat timing | constraints |
 
 ## Status
 
-The design is at full size and laid out at both levels to GDS. It is not signed off.
+The design is at full size and laid out at both levels to GDS. The bank is signed off; the top is not.
 
 Closed:
-- RTL of both levels, the reference model and the self-checking bench (twelve runs, all pass in
-  both simulators), the protocol models (`make model`), and the design review table
-  (`doc/design_review.rst`).
+- RTL of both levels, the reference model and the self-checking benches (twelve runs of the top's
+  bench and seven of the bank's, 38 passed and 0 failed in both simulators on commit `8a52f0c`),
+  the protocol models (`make model`), and the design review table (`doc/design_review.rst`).
 - Both levels from synthesis to routed GDS, flat timing and the flat clock report over both
   levels, and the hand-off views (`make handoff`).
-- The project's own checks: scan flush through all 41 chains, the four-state reset check, the SLVT
-  share and the bank utilization (`make own-checks`).
-- CI (`bash .ci/run`) passes from a clean clone of commit `aa2c28d`: 9 passed, 0 failed.
+- The project's own checks on the layout of `242ae2b`: scan flush through all 41 chains, the
+  four-state reset check (0 of 25 control outputs unknown), the SLVT share and the bank
+  utilization (`make own-checks`, pass).
+- CI (`bash .ci/run`) passes from a clean clone of commit `e3d7dc8`: 9 passed, 0 failed.
 
-Sign-off (`runs/reports/`):
-- `eca_bank`, layout of `f9d6ddf`: SIGNOFF FAIL with 25 checks passed. Two misses, both in
-  `signoff/pending`: the mutation bar over the bank's modules (24 of 30 caught, 85% needed, with
-  each survivor traced in `runs/r07_bank_mutants.rst`) and static IR drop on VSS (0.558% against
-  the bank's 0.5% share).
-- `eca`, layout of `f9d6ddf`: the whole run did not finish in this session. Lock, size,
-  structure, design, equivalence, crossings, LVS, RTL and placement passed; timing, layout, power,
-  IR, DRC, bench, gate simulation, coverage and mutants have no verdict yet. An earlier run of the
-  source groups (CI) passed bench and mutants.
+Sign-off (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`):
+- `eca_bank`, layout of `242ae2b` (unchanged since `d3aedee`), bench of `f04cd49`: SIGNOFF PASS, 27 checks passed,
+  none failed. Setup +96.2 ps, hold +16.5 ps, static drop 0.39% (VDD) and 0.32% (VSS), mutants
+  86.7% of all modules with the bank bench and 90% of control.
+- `eca`, layout of `242ae2b`: SIGNOFF FAIL, 28 checks passed, one failed: `levels`, because the
+  bank's bench file changed (commit `8a52f0c`) while the run went on, so the bank's report no
+  longer matched its inputs. Setup +37.8 ps and hold +9.0 ps (the banks timed by their Liberty
+  views), static drop 0.94% (VDD) and 0.99% (VSS), DRC on 329 of 1645 windows, mutants 96.7%.
+  The bank's whole run is being repeated on the new bench so that `levels` can judge again.
 
-Open (each miss is listed with its figure in `signoff/pending`):
-- The top's whole sign-off, and the bank's VSS grid and mutation bar as above.
-- Drains take beat slots when each port sends its stripe fragment after fragment (61.17 bytes
-  per cycle), and a correction slows the other stripes of its banks (9.67 bytes per cycle).
-- Three mutants of the top's sign-off (27, 97, 108) change nothing seen at the ports and stay
-  survivors; the top's mutation bars pass.
+Open:
+- Two bench figures stand in `signoff/pending` though the bench check passes: drains take beat
+  slots when each port sends its stripe fragment after fragment (61.17 bytes per cycle against
+  64), and a correction slows the other stripes of its bank (9.67 bytes per cycle).
+- The bank's mutation bar is met only with the bank's own bench: by the top's bench alone it is
+  80% (85% needed), the figure a release binds. Six bank mutants survive both benches (10, 12,
+  20, 29, 92, 98) and three of the top's run survive (27, 96, 107); none changes what the bank's
+  ports show (`runs/r07_bank_mutants.rst`), except that mutant 92 moves the correction report
+  one cycle earlier, which the interface gives no latency for.
+- The top's whole sign-off verdict, until `levels` passes on a current bank report.
+- The top's DRC is judged on windows drawn by the sign-off (329 of 1645 in its whole run),
+  not on the whole die; the bank's on 66 of 330.
 
 RTL freeze is declared in `doc/plan.rst` with the outlines below. After freeze an RTL change needs
 a reason from a report, a review or a failing test, given in its commit and in `runs/`.
@@ -95,7 +102,7 @@ The tools are the synthesis, layout, simulation and equivalence tools listed in
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the continuous-integration test: bench, sign-off groups lock, design and bench of both levels, the bank through placement with its gates, equivalence and early sign-off |
-| `make bench` | the twelve testbench runs in both simulators |
+| `make bench` | the twelve runs of the top's bench and the six of the bank's bench, in both simulators |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make eca-place` | each level from synthesis to repaired placement |
 | `make bank-final`, `make eca-final` | each level to routed GDS |
