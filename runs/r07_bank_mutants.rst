@@ -52,3 +52,15 @@ added to a copy of the RTL, showed that no bank run ever reached the forced drai
 a whole slot through the bank hold), so the bench got a run `forced` (three stripes, six words,
 full offer, frequent drains) in which the forced slot fires 14 to 33 times over seeds 1 to 5.
 It catches none of the six survivors.
+
+The top's whole sign-off on the same layout (`runs/reports/signoff_eca.txt`) draws its own
+mutants, each applied to one bank copy, and left three survivors. Mutant 107 is `slot_forced`
+inverted, as mutant 10 above. Mutant 27 holds `corr_active` at 1 in `corr_active &
+~rewrite_busy`: in every reachable state `corr_active` equals a non-zero pending mask, which the
+same term already requires, so no signal changes; the bank bench passes all seven runs with it
+applied. Mutant 96 inverts the slot-edge term of the drain report, so a bank reports its drain
+on several cycles before it reads its last word. The bank bench catches it in every run (the
+interface reports a drain once), but the top only uses that report to allow the next drain
+start, which also waits for the last egress beat, so nothing changes at the top's ports.
+Catching it from the top's bench would need a monitor on internal nets; the bank bench is what
+catches it.
