@@ -63,9 +63,10 @@ Open:
   64), and a correction slows the other stripes of its bank (9.67 bytes per cycle).
 - The bank's mutation bar is met only with the bank's own bench: by the top's bench alone it is
   80% (85% needed), the figure a release binds. Six bank mutants survive both benches (10, 12,
-  20, 29, 92, 98) and three of the top's run survive (27, 96, 107); none changes what the bank's
-  ports show (`runs/r07_bank_mutants.rst`), except that mutant 92 moves the correction report
-  one cycle earlier, which the interface gives no latency for.
+  20, 29, 92, 98); none changes what the bank's ports show, except that mutant 92 moves the
+  correction report one cycle earlier, which the interface gives no latency for. Three of the
+  top's run survive (27, 96, 107): 96 is caught by the bank bench but changes nothing at the
+  top's ports, and 27 and 107 change nothing at either level (`runs/r07_bank_mutants.rst`).
 - The top's whole sign-off verdict, until `levels` passes on a current bank report.
 - The top's DRC is judged on windows drawn by the sign-off (329 of 1645 in its whole run),
   not on the whole die; the bank's on 66 of 330.
