@@ -48,14 +48,15 @@ Closed:
 - CI (`bash .ci/run`) passes from a clean clone of commit `e3d7dc8`: 9 passed, 0 failed.
 
 Sign-off (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`):
-- `eca_bank`, layout of `242ae2b` (unchanged since `d3aedee`), bench of `f04cd49`: SIGNOFF PASS, 27 checks passed,
+- `eca_bank`, layout of `242ae2b` (unchanged since `d3aedee`), bench of `8a52f0c`: SIGNOFF PASS, 27 checks passed,
   none failed. Setup +96.2 ps, hold +16.5 ps, static drop 0.39% (VDD) and 0.32% (VSS), mutants
   86.7% of all modules with the bank bench and 90% of control.
 - `eca`, layout of `242ae2b`: SIGNOFF FAIL, 28 checks passed, one failed: `levels`, because the
   bank's bench file changed (commit `8a52f0c`) while the run went on, so the bank's report no
   longer matched its inputs. Setup +37.8 ps and hold +9.0 ps (the banks timed by their Liberty
   views), static drop 0.94% (VDD) and 0.99% (VSS), DRC on 329 of 1645 windows, mutants 96.7%.
-  The bank's whole run is being repeated on the new bench so that `levels` can judge again.
+  After the bank's whole run was repeated on the new bench (SIGNOFF PASS), `levels` alone
+  passed on the same layout. The top has no single whole run that reads SIGNOFF PASS yet.
 
 Open:
 - Two bench figures stand in `signoff/pending` though the bench check passes: drains take beat
@@ -67,7 +68,8 @@ Open:
   correction report one cycle earlier, which the interface gives no latency for. Three of the
   top's run survive (27, 96, 107): 96 is caught by the bank bench but changes nothing at the
   top's ports, and 27 and 107 change nothing at either level (`runs/r07_bank_mutants.rst`).
-- The top's whole sign-off verdict, until `levels` passes on a current bank report.
+- A whole run of the top on the current bank report, which the top needs to be signed off;
+  every check has passed on layout `242ae2b`, `levels` in a run of its own.
 - The top's DRC is judged on windows drawn by the sign-off (329 of 1645 in its whole run),
   not on the whole die; the bank's on 66 of 330.
 
