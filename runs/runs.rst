@@ -16,8 +16,9 @@ r04   eca_bank   routed       5302fcd    +62.1 0       +16.0 FF   0        0    
 r05   eca        routed       6928d08    +21.6 0       +2.2 FF    28       0     \-      routed top
 r08   eca_bank   routed       d3aedee    +96.2 0       +16.5 FF   1        0     \-      bank grid
 r09   eca        routed       242ae2b    +39.0 0       +10.1 FF   8        0     \-      top grid
+r10   both       sign-off     242ae2b    +37.8 0       +9.0 FF    8        0     52.2%   whole sign-off
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
-Area is the bank's utilization (cells, taps and macros over the core). Row r08 gives sign-off's
-slack, and row r05 gives the flat figures over both levels, read with each level's extracted
-parasitics.
+Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give
+sign-off's slack (r10 the top's), and row r05 gives the flat figures over both levels, read with
+each level's extracted parasitics.
