@@ -65,3 +65,7 @@ max = 10
 [[goal]]
 figure = "bench_write_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 159816   # outline fixed at RTL freeze: 342.144 x 467.1 um

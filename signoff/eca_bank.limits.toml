@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0   # per partial-sum ram
+
+[[goal]]
+figure = "die_area_um2"
+max = 29934   # outline fixed at RTL freeze: 141.048 x 212.22 um
