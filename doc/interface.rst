@@ -129,7 +129,8 @@ in the seen mask. Beats of one slot that leave in the same cycle are counted in 
 0 to 3, so that the expected count is never passed and the written count cannot exceed it.
 
 Each bank takes at most one beat every two cycles. Ports that wait for one bank are served
-round robin. A beat that waits for its bank holds its port.
+round robin. A beat that waits for its bank holds its port. A beat of a slot under correction
+can also wait as given in Correction.
 
 Latency
 ~~~~~~~
@@ -174,6 +175,45 @@ coefficients then go through `M`. Only one correction runs at a time. When every
 finished, `correcting` clears in `STRIPE_STATE` and `IRQ_STATUS.corrected` is set. An ABORT
 of a slot under correction ends the correction without setting `corrected`. A drain
 of the slot starts only after its correction has finished.
+
+The correction stalls only the corrected slot. Each bank rewrites the slot's partial sums in
+beat slots that no beat of another slot was granted, so beats of other slots are granted as
+they would be without the correction. A beat of the corrected slot whose partial sum the
+bank has not yet rewritten waits inside the bank, and the bank rewrites that partial sum next.
+While such a beat waits in a bank, the next beat of the corrected slot for the same bank waits
+in its port, and the beats behind it in that port wait with it. No other port waits for it.
+
+Correction timing
+~~~~~~~~~~~~~~~~~
+
+The rewrite takes five beat slots (ten cycles) for each offset that the bank holds for the
+slot: one read and four steps, one for each old row. A bank rewrites in slots in which no beat
+is granted to it. After eight slots without one, it takes the next slot for itself, so it
+never gets less than one slot in nine. A bank therefore reports the end of its rewrite within
+3,269 cycles of taking the command, whatever the other traffic is (the derivation is in the
+plan). `correcting` clears at most 3,280 cycles after it was set, plus the time the command
+waits for beats of the slot looked up in the old buffer.
+
+The rates below are measured from the cycle in which `correcting` is set until it clears, with
+`dma_ready` toggling. Before the correction each slot holds a partial sum at every offset.
+
+============== ================================================= ============================
+traffic        pattern                                           other slots' rate
+============== ================================================= ============================
+mix A          each port sends fragment after fragment of its    at least 95% of the rate of
+               own slot; the slot of port 0 is corrected         the same traffic with no
+                                                                 correction
+mix B          every port sends beats of the same four slots in  at least 16 bytes per cycle
+               turn, one beat of each slot per offset, the ports
+               starting at offsets 0, 33, 66 and 99; one of the
+               four slots is corrected
+============== ================================================= ============================
+
+At the ports of the bank partition (see the bank interface in the plan), a bank that receives
+no other transfer and no drain while it rewrites reports the end of its correction on
+`out_done` exactly 10n + 5 cycles after the cycle in which `in_valid` carried the command,
+where n is the number of words of the slot that the bank holds. A correction report waits one
+cycle behind an abort report of the same bank.
 
 A CORRECT is refused, and changes nothing, when
 
@@ -239,6 +279,13 @@ case                                         outcome
 two beats to one partial-sum word, any gap   both are added, in any order (XOR commutes)
 beats of a slot and its CORRECT              beats granted before the command are mapped by `M`,
                                              later ones are not, see Correction
+a beat of the corrected slot at a bank that  the beat waits in the bank until that partial sum
+has not yet rewritten its partial sum        is rewritten, then is added unchanged; other
+                                             slots' beats are granted meanwhile
+two beats of the corrected slot for one      the first waits in the bank, the second waits in
+bank, both unrewritten                       its port until the first has been added
+ABORT while a beat of the slot waits in a    the waiting beat is discarded with the slot's
+bank                                         partial sums
 new-buffer beat and CORRECT at one bank      the bank takes the command before any beat of the
                                              slot looked up in the new buffer
 drain and correction in one bank             the drain of a slot waits for its correction;

@@ -34,6 +34,7 @@ unit                         level  function
                                     registers with forwarding
 `eca_bank_drain`             bank   1024-bit drain buffer, row-by-row output
 `eca_bank_correct`           bank   1024-bit correction buffer
+`eca_bank_wait`              bank   wait register for one beat of the corrected slot
 wrappers                     both   SRAMs, clock gate, synchronizer, reset synchronizer
 ============================ ====== =========================================================
 
@@ -93,7 +94,8 @@ staging register carries half 1.
 A drain or correction read takes the read edge of a slot whose beat needs no SRAM read (its
 word is not yet valid, or it takes the forward), or of an idle slot. Each stripe brings
 exactly 32 first writes per bank, as many as its drain needs. A drain read that has waited
-16 slots takes a whole slot through the bank's hold.
+16 slots takes a whole slot through the bank's hold. The correction's own slots are given
+under Correction.
 
 Bank interface
 --------------
@@ -112,6 +114,8 @@ port                             dir   meaning
 `in_coef`                        in    coefficient of row `r` in byte `r`
 `in_hold`                        out   no transfer at the next edge, high at least every
                                        other cycle
+`in_wait_full`                   out   a beat of the slot under correction waits in the
+                                       bank; no beat of that slot may be sent
 `in_drain`                       in    drain start, a one-cycle pulse taken at any edge
 `in_drain_stripe`                in    slot to drain, with `in_drain`
 `in_drain_rows`                  in    row mask of the drain, with `in_drain`
@@ -130,7 +134,8 @@ port                             dir   meaning
 
 A correct is sent to a bank once no beat of its stripe looked up in the old buffer and bound
 for that bank remains ahead of it, and beats of the stripe looked up in the new buffer are
-not granted to that bank until it has taken the correct. An abort is sent once the slot has
+not granted to that bank until it has taken the correct. While `in_wait_full` is high, no beat
+of the slot under correction is granted to that bank. An abort is sent once the slot has
 left OPEN.
 
 A drain is signalled on the `in_drain` side-band and takes no transfer slot, so a stripe
@@ -168,9 +173,84 @@ length in cycles.
 
 When each port sends its own stripe fragment after fragment, spare read edges occur only
 during first fragments and the drain takes beat slots. The rate is then below 64 bytes per
-cycle, and a correction that takes rewrite slots through the bank's hold also slows the other
-stripes in that bank. Both are open items with their measured figures in
-`signoff/pending`.
+cycle, an open item with its measured figure in `signoff/pending`.
+
+Correction
+----------
+
+A bank rewrites each word of the corrected slot that it holds in five slots. The first reads
+the old word into the correction buffer at a spare read edge. Then four steps `j = 0` to 3
+pass through the datapath like beats, with old row `j` as the data and column `j` of `M` as
+the coefficients, so that row `r` adds `M[r][j] * P[j]`. Step 0 starts from zero and steps 1
+to 3 read or forward the word like any beat. The words are taken in ascending order, except
+that a word for which a beat waits is taken next.
+
+A beat of the slot under correction whose word is still to be rewritten must not be added
+before the rewrite, and must not wait in the input register either, where it would block the
+bank for every port. When such a beat reaches the slot edge in the input register, it moves
+into the wait register, which holds one beat (word, data and coefficients). The slot it would
+have used is left to the correction. The bank raises `in_wait_full` from the next cycle, and
+the crossbar grants no beat of that slot to the bank while it is high, so the wait register
+can never be needed twice. The next beat of the slot for that bank waits in its own port's
+lookup register. The waiting beat issues in the first slot after the last step of its word,
+ahead of the input register, which then waits one slot. It takes the forward from that step.
+An abort of the slot empties the wait register.
+
+At each slot edge the bank issues, in this order of priority:
+
+1. the waiting beat, once its word has been rewritten,
+2. the input register (a beat, a command, or the move of a beat into the wait register),
+3. a correction step, unless the slot was forced for a drain read.
+
+The read edge goes to the issued beat or step if it reads, otherwise to a drain read forced
+after 16 slots, otherwise to the correction's read, otherwise to a drain read. The correction
+counts the slots in which it had work (a read or a step) and got no slot. After eight such
+slots it raises `in_hold` for the next slot, which then carries no transfer, as the drain does
+after 16. The rewrite therefore takes only slots in which no beat was granted, or one slot in
+nine when it starves.
+
+=========================================== ======================= ====================
+item                                        derivation              value
+=========================================== ======================= ====================
+correction slots per bank, 32 words         32 x 5                  160 slots
+longest wait for one correction slot        8 waiting, 1 taken by   10 slots
+                                            a drain's forced slot,
+                                            1 forced
+slots lost to waiting beats                 one per word            32 slots
+longest rewrite                             160 x 10 + 32           1,632 slots
+report after the last step                  pipeline and report     5 cycles
+longest correction in a bank                2 x 1,632 + 5           3,269 cycles
+idle bank, n words                          10n + 5                 10n + 5 cycles
+=========================================== ======================= ====================
+
+The wait register holds 5 + 256 + 32 = 293 bits. With scan flops (1.35 x 0.27 um) and a 2:1
+select into the operand stage for each bit (an AO22 cell, 0.486 x 0.27 um) it takes about
+150 um2 with its control, 0.5% of the bank's core, so placed utilization rises from 52.2% to
+about 52.7% and the outline stays. One entry is enough because a bank rewrites one word at a
+time: a second waiting beat could issue no earlier than the rewrite of the first beat's word
+and its own, and until then it waits in its port at no cost to other ports.
+
+Mix A (interface, correction timing) gives each port its own slot. Without a correction each
+port's beats spread evenly over the banks, so each port takes a quarter of every bank's
+slots. During the correction, beats of ports 1 to 3 are granted as before, because the
+rewrite takes only slots that no beat was granted, and the forced slot. A bank where port 0
+waits leaves port 0's turns empty for the rewrite, so ports 1 to 3 keep their three quarters
+there. A bank where port 0 does not wait loses at most one slot in nine to the forced slot,
+and gives ports 1 to 3 the quarter that port 0 does not use. Ports 1 to 3 therefore keep at
+least their share without the correction, and the bench checks 95% of it to allow for the
+round robin's phase.
+
+Mix B sends, on each port, one beat of each of the four slots at an offset before moving to
+the next offset, so four beats in a row go to one bank. While the corrected slot's words are
+still to be rewritten, such a group costs its bank three slots for the other slots' beats, one
+for the corrected beat (which moves into the wait register, and whose read edge goes to the
+correction), four steps and the waiting beat's issue: nine slots for three beats of other
+slots. Over the four banks that gives 4 x 3 x 32 bytes in 18 cycles, 21.3 bytes per cycle,
+against 48 without the correction. A port whose next corrected beat meets a full wait register
+waits, with its other beats, for one word's rewrite. Counting a quarter of the time lost to such
+waits, the bound is 16 bytes per cycle. Once every word has been rewritten the other slots run
+at their full rate again. In both mixes the corrected slot's own beats are slowed by the
+rewrite instead.
 
 Floorplan
 ---------
