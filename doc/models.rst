@@ -141,28 +141,73 @@ write from the accumulate register (edges 7 and 8), which lands before the read 
 after next. A beat to the same word in the next slot takes the previous accumulate register.
 Every other beat reads the SRAM, or accumulates onto zero when the word's valid bit is clear.
 `in_hold` is a register and predicts the next slot. The crossbar may offer a transfer only
-while it is low.
+while it is low. Slot 0 takes beats, one CORRECT, an ABORT and a DRAIN. Slot 1 takes beats,
+and while the correction runs it can also be sent untracked beats to words 0 and 1 in every
+slot, so that other traffic never runs out.
 
-A CORRECT of slot 0 sets the corrected bits from the valid bits. Each rewrite reads the word
-into the correction buffer in a spare read edge, once neither stage holds a beat of the word,
-and then runs its pseudo-beats in consecutive slots, the first onto zero and each later one
-onto the previous through the forward. A beat of slot 0 that reaches a word not yet rewritten
-waits in the input register, with `in_hold` high, until the word has been rewritten. A DRAIN
-of slot 0 follows the last write and the end of the correction, as the stripe table sends it,
-while beats of slot 1 keep flowing. Its reads take spare read edges. After `DRAIN_WAIT` slots
-of waiting, a read takes a whole slot through `in_hold`.
+A CORRECT of slot 0 sets the corrected bits from the valid bits. At each slot edge the bank
+issues the waiting beat once its word has been rewritten, else the input register, else a
+rewrite step. A beat of slot 0 whose word is still to be rewritten moves from the input
+register into the one-beat wait register instead of issuing, and leaves the slot to the
+correction. `in_wait_full` is the valid bit of the wait register, and while it is high the
+crossbar offers no beat of slot 0. The word of the waiting beat is rewritten next, and the
+beat issues in the first slot after the word's last step, taking the forward from it. The
+input register then keeps its content for one slot through `in_hold`.
+
+Each rewrite reads the word into the correction buffer in a spare read edge, once neither
+stage holds a beat of the word. Its steps then take slots in which nothing else issued. Step
+0 accumulates onto zero, and each later step reads the word or takes the forward like a
+beat. A slot in which the correction had a step or a buffer read to do and got neither is
+counted. After `CORRECT_WAIT` such slots `in_hold` is raised, and in the next slot a beat in
+the input register does not issue, so the correction gets the slot unless the waiting beat
+takes it. An ABORT of slot 0 ends the correction, clears the valid bits of the slot and
+empties the wait register.
+
+A DRAIN of slot 0 follows the last write and the end of the correction, as the stripe table
+sends it, while beats of slot 1 keep flowing. Its reads take spare read edges. After
+`DRAIN_WAIT` slots of waiting, a read takes a whole slot through `in_hold`.
 
 Each word holds the set of beats added and, for each pseudo-beat, the set of beats mapped into
 its row. A shadow of every word is advanced in program order as each operation enters the
-read stage. Checks are made as follows:
+read stage. The checks are:
 
-* the operand of every accumulate, whether read data, zero or the forward, equals the shadow,
-* the correction buffer reads the shadow value,
-* a drain read sees the final value given by the specification and no write of the word in
-  flight,
-* with the pipeline empty every word equals the specification,
-* the input register never overruns while `in_hold` is low,
-* liveness: the pipeline empties, the correction ends and the drain finishes.
+===================================== ====================================================
+check                                 where
+===================================== ====================================================
+data, operand                         every accumulate, whether onto read data, zero or the
+                                      forward, starts from the shadow
+data, correction buffer               the buffer reads the shadow value
+data, drain                           a drain read sees the final value given by the
+                                      specification and no write of the word in flight
+data, final                           with the pipeline empty, every word equals the
+                                      specification: beats granted before the CORRECT
+                                      mapped by `M`, later ones added unchanged
+order, waiting beat                   it issues with the forward from its word's last step
+order, abort                          no beat of slot 0 is added after its ABORT
+wait register                         a beat never has to move while the register is full
+other slots                           an offered beat of slot 1 is refused only in a slot
+                                      forced for the correction or the drain, or in the
+                                      slot of the waiting beat's issue
+input register                        no overrun while `in_hold` is low
+correction length                     the correction ends within `CORRECT_BOUND` slots of
+                                      the CORRECT
+deadlock                              liveness: the pipeline and the wait register empty,
+                                      the correction ends, the drain or the abort finishes
+===================================== ====================================================
+
+The waiting beat's issue is allowed to refuse a beat of another slot because its move had
+left a slot to the correction, so the other slots lose no slot overall. The liveness check of
+the model checker only asks that an end state stays reachable, which an endless run of other
+traffic does not violate. The correction length is therefore bounded by a counter of the
+slots since the CORRECT was taken. Each of the `WORDS x (1 + PSEUDO_BEATS)` reads and steps
+waits at most `CORRECT_WAIT` slots and then gets its forced slot. A waiting beat can take one
+forced slot per word, and a word in flight holds back its buffer read for up to two slots per
+word. With the CORRECT's own slot and two slots of margin this gives
+
+    CORRECT_BOUND = WORDS x (1 + PSEUDO_BEATS) x (CORRECT_WAIT + 1) + 2 x WORDS + 3 = 36
+
+The longest correction reached is 17 slots: a run with the bound set to 17 finds no error,
+and one with 16 fails.
 
 Size
 ~~~~
@@ -171,13 +216,19 @@ Size
 item                               size
 ================================== =================================================
 words per slot                     3
-slots                              2 (slot 0 beats, correction and drain, slot 1 beats)
-beats                              5 in all
+slots                              2 (slot 0 beats, correction, abort and drain,
+                                   slot 1 beats)
+tracked beats                      3 in all
+untracked beats of slot 1          any number, to words 0 and 1, while the
+                                   correction runs
 pseudo-beats per rewrite           2 (one per abstract row)
+wait before a forced correction    2 slots (8 in the design)
+slot
 drain wait before `in_hold`        2 slots (16 in the design)
 ================================== =================================================
 
-Result: 1,096,797 states, 2,001,676 rules fired, 17 s, no error.
+Result: 420,680 states, 1,546,640 rules fired, 23 s, no error (`make model`, two threads).
+The whole `make model` took 3 min 21 s.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -185,10 +236,17 @@ What it leaves out
 * The two halves of a beat and the off phase. Both halves follow the same schedule one cycle
   apart, so one slot stands for both.
 * Four pseudo-beats, modelled as two. The forward chain between them is the same.
-* ABORT, out_written and out_done timing, the drain output stage and `out_ready`, which are
+* The data of untracked beats, which add nothing. They take slots and read edges as beats do.
+* Four and five tracked beats. With four tracked beats and the untracked traffic the run
+  passed five minutes in the liveness pass, and the model was cut down to three. Three are
+  enough for a beat before the CORRECT, a waiting beat and a second beat of its word. The
+  previous model, without untracked traffic and the wait register, ran five beats.
+* Untracked beats to word 2 and outside the correction.
+* `out_written` and `out_done` timing, the drain output stage and `out_ready`, which are
   covered by the stripe protocol model and the testbench.
-* The drain wait of 16 slots, modelled as 2. Only the bound matters to the schedule.
-* Corrections of slot 1 and a drain of slot 1.
+* The waits of 8 and 16 slots, modelled as 2. Only the bound matters to the schedule.
+* Corrections of slot 1, a drain of slot 1, and so a drain's forced slot during a correction.
+* Reuse of slot 0 after its ABORT.
 
 Rules decided for the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,11 +257,17 @@ Rules decided for the model
    by a beat after the command is never rewritten.
 3. A pseudo-beat carries its copy of the old word, so the correction buffer may be loaded for
    the next word once the last pseudo-beat of the previous one has been issued.
-4. The pseudo-beats of one word run in consecutive slots, so that each takes the forward.
-5. The background rewrite order is the lowest word that is neither corrected nor in flight,
-   and a beat that waits on a word moves that word to the front.
-6. A read edge goes first to a beat that needs it, then to the correction buffer, then to the
-   drain.
+4. The background rewrite order is the lowest word that is neither corrected nor in flight.
+   While a beat waits, only its word is taken next, and the buffer read waits for that word
+   to leave the pipeline.
+5. A read edge goes first to a beat or step that needs it, then to the correction buffer,
+   then to the drain.
+6. `in_wait_full` is the valid bit of the wait register. It gates the transfer taken at the
+   edge after the move, in the same slot (counterexample 5).
+7. A move, a forced correction slot and a slot without any transfer leave the slot to the
+   correction. In a forced slot the input register keeps a beat, and a command still issues.
+8. The count toward a forced correction slot restarts whenever the correction gets a read or
+   a step. A slot in which the only word left is in flight does not count.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -213,3 +277,32 @@ Counterexamples
    taken, the beat has not yet written, so word 0 is not valid and is marked corrected. The
    beat's term is never mapped by `M`. Testbench case: a beat followed directly by the
    slot's CORRECT, with the beat's word not written before.
+5. Second waiting beat (3,071 states, with the crossbar reading `in_wait_full` one slot
+   late). A beat of slot 0 word 0, then CORRECT, then two more beats of slot 0 word 0 in
+   consecutive slots. The second moves into the wait register at the slot edge at which the
+   third is taken, so the third reaches the slot edge with the register full. Testbench
+   case: back-to-back beats of the corrected slot to one bank and one unrewritten word,
+   checking that the second is held at its port.
+
+Checks shown to fail
+~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once against a broken copy of the model, with one thread.
+
+================================== ============================================ ===========
+change                             error                                        states
+================================== ============================================ ===========
+crossbar ignores `in_wait_full`    wait register needed for a second beat       3,071
+waiting beat issues once its       waiting beat issued without the forward      8,562
+word's rewrite has started         from its last step
+the same, without that check       accumulate onto a stale value                24,928
+steps ahead of the input register  beat of another slot refused by the          8,249
+with `in_hold` high while a        correction
+rewrite runs (the previous design)
+no forced correction slot          correction not finished within its bound     3,284,455
+ABORT keeps the waiting beat       beat of an aborted slot added                10,468
+================================== ============================================ ===========
+
+The trace without a forced slot has a beat of slot 0, CORRECT, two beats of slot 1 and then
+an untracked beat of slot 1 in every slot, so the steps of word 0 never get a slot. The trace of the previous design's hold has a beat of slot 0, CORRECT, a beat of slot
+0 and a beat of slot 1, which is refused while the rewrite runs.
