@@ -13,6 +13,7 @@
     "rtl/bank/eca_bank_row.sv",
     "rtl/bank/eca_bank_drain.sv",
     "rtl/bank/eca_bank_correct.sv",
+    "rtl/bank/eca_bank_wait.sv",
     "rtl/bank/eca_bank_control.sv",
     "rtl/bank/eca_bank.sv",
     "rtl/top/eca_ingress.sv",

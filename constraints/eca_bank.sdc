@@ -40,8 +40,8 @@ set outside [at_mean_arrival clk]
 set in_ports [get_ports {in_valid in_kind* in_stripe* in_word* in_data* in_coef* in_drain*}]
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $in_ports
 set_input_delay {*}$outside -min 50 $in_ports
-set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports in_hold]
-set_output_delay {*}$outside -min 0 [get_ports in_hold]
+set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {in_hold in_wait_full}]
+set_output_delay {*}$outside -min 0 [get_ports {in_hold in_wait_full}]
 
 # drain stream to the egress
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports out_ready]

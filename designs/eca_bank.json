@@ -10,6 +10,7 @@
     "rtl/bank/eca_bank_row.sv",
     "rtl/bank/eca_bank_drain.sv",
     "rtl/bank/eca_bank_correct.sv",
+    "rtl/bank/eca_bank_wait.sv",
     "rtl/bank/eca_bank_control.sv",
     "rtl/bank/eca_bank.sv"
   ],

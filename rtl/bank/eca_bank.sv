@@ -12,6 +12,7 @@ module eca_bank
   input  logic [255:0] in_data,
   input  logic [31:0]  in_coef,
   output logic         in_hold,
+  output logic         in_wait_full,
 
   // drain start, side-band of the transfer group
   input  logic         in_drain,
@@ -86,6 +87,8 @@ module eca_bank
   logic [1:0] ram_ce;
   logic [1:0] ram_we;
   logic [1:0][7:0] ram_addr;
+  logic wait_load;
+  logic wait_select;
   logic matrix_load;
   logic old_load_half0;
   logic old_load_half1;
@@ -104,6 +107,7 @@ module eca_bank
     .in_stripe          (stripe),
     .in_word            (word),
     .in_hold            (in_hold),
+    .in_wait_full       (in_wait_full),
     .take               (take),
     .in_drain           (in_drain),
     .in_drain_stripe    (in_drain_stripe),
@@ -122,6 +126,8 @@ module eca_bank
     .ram_ce             (ram_ce),
     .ram_we             (ram_we),
     .ram_addr           (ram_addr),
+    .wait_load          (wait_load),
+    .wait_select        (wait_select),
     .matrix_load        (matrix_load),
     .old_load_half0     (old_load_half0),
     .old_load_half1     (old_load_half1),
@@ -136,6 +142,21 @@ module eca_bank
     .out_done           (out_done),
     .out_done_kind      (out_done_kind),
     .out_done_stripe    (out_done_stripe)
+  );
+
+  // wait register for a beat of the corrected stripe
+  logic [255:0] beat_data;
+  logic [31:0] beat_coef;
+
+  eca_bank_wait u_wait (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (wait_load),
+    .in_data   (data),
+    .in_coef   (coef),
+    .select    (wait_select),
+    .beat_data (beat_data),
+    .beat_coef (beat_coef)
   );
 
   // correction buffer and matrix
@@ -167,8 +188,8 @@ module eca_bank
     .half       (stage_half),
     .source_row (stage_row),
     .pass       (1'b0),
-    .beat_data  (data),
-    .beat_coef  (coef),
+    .beat_data  (beat_data),
+    .beat_coef  (beat_coef),
     .old_word   (old_word),
     .matrix     (matrix),
     .operand    (operand),

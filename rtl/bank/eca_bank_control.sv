@@ -10,6 +10,7 @@ module eca_bank_control
   input  logic [2:0]   in_stripe,
   input  logic [4:0]   in_word,
   output logic         in_hold,
+  output logic         in_wait_full,
   output logic         take,
 
   // drain side-band, straight from the pins
@@ -36,6 +37,10 @@ module eca_bank_control
   output logic [1:0]   ram_ce,
   output logic [1:0]   ram_we,
   output logic [1:0][7:0] ram_addr,
+
+  // wait register
+  output logic         wait_load,
+  output logic         wait_select,
 
   // correction buffer
   output logic         matrix_load,
@@ -86,7 +91,11 @@ module eca_bank_control
   logic rewrite_busy;
   logic [1:0] rewrite_step;
   logic [4:0] rewrite_word;
-  logic rewrite_held;
+  logic [2:0] corr_wait;
+
+  // wait register
+  logic wait_valid;
+  logic [4:0] wait_word;
 
   // drain
   logic drain_active;
@@ -99,6 +108,7 @@ module eca_bank_control
   // slot pipeline, first and second stage
   logic s1_write;
   logic s1_beat;
+  logic s1_wait;
   logic s1_pseudo;
   logic [1:0] s1_step;
   logic [1:0] s1_source;
@@ -130,34 +140,50 @@ module eca_bank_control
   assign in_addr = {in_stripe, in_word};
   assign in_beat = in_full & (in_kind == KIND_BEAT);
 
-  // stall of the input register
+  // the waiting beat goes first once its word is rewritten, and takes the forward from the last step
+  logic wait_go;
+  logic [7:0] wait_addr;
+
+  assign wait_go = wait_valid & ~pending[wait_word];
+  assign wait_addr = {corr_stripe, wait_word};
+
+  // A beat of the corrected stripe whose word is still to be rewritten moves into the wait
+  // register, so that it never blocks the input register for the other stripes.
   logic demand;
   logic in_stall;
   logic in_go;
+  logic in_move;
+  logic in_issue;
 
   assign demand = in_beat & corr_active & (in_stripe == corr_stripe) & pending[in_word];
 
   always_comb begin
     in_stall = 1'b0;
     case (in_kind)
-      KIND_BEAT: in_stall = demand;
+      KIND_BEAT: in_stall = demand & wait_valid;
       KIND_CORRECT: in_stall = corr_active;
       default: in_stall = 1'b0;
     endcase
   end
 
-  assign in_go = in_full & ~in_stall;
+  assign in_go = in_full & ~in_stall & ~wait_go;
+  assign in_move = in_go & demand;
+  assign in_issue = in_go & (in_kind == KIND_BEAT) & ~demand;
 
-  // slot issue: the input register, or a pseudo-beat of the rewrite in a slot it leaves free
+  // slot issue: the waiting beat, the input register, or a pseudo-beat of the rewrite in a slot they leave free
   logic pseudo_go;
   logic issue_write;
+  logic issue_beat;
   logic [7:0] rewrite_addr;
+  logic [7:0] beat_addr;
   logic [7:0] issue_addr;
 
-  assign pseudo_go = rewrite_busy & ~in_go & ~slot_forced;
-  assign issue_write = (in_go & (in_kind == KIND_BEAT)) | pseudo_go;
+  assign pseudo_go = rewrite_busy & ~wait_go & ~(in_go & ~in_move) & ~slot_forced;
+  assign issue_beat = wait_go | in_issue;
+  assign issue_write = issue_beat | pseudo_go;
   assign rewrite_addr = {corr_stripe, rewrite_word};
-  assign issue_addr = pseudo_go ? rewrite_addr : in_addr;
+  assign beat_addr = wait_go ? wait_addr : in_addr;
+  assign issue_addr = pseudo_go ? rewrite_addr : beat_addr;
 
   // hazard compare and forward select
   logic beat_forward;
@@ -168,8 +194,8 @@ module eca_bank_control
   logic [1:0] issue_source;
   logic issue_read;
 
-  assign beat_forward = s1_write & (s1_addr == in_addr);
-  assign beat_valid = word_valid[in_stripe][in_word];
+  assign beat_forward = s1_write & (s1_addr == beat_addr);
+  assign beat_valid = word_valid[beat_addr[7:5]][beat_addr[4:0]];
   assign pseudo_forward = s1_write & (s1_addr == rewrite_addr);
 
   always_comb begin
@@ -209,8 +235,12 @@ module eca_bank_control
   logic drain_go;
   logic corr_go;
 
-  // the rewrite read always comes a slot or more after its command, behind every earlier beat
-  assign corr_word = demand ? in_word : next_word;
+  // the rewrite read always comes a slot or more after its command, behind every earlier beat;
+  // a word for which a beat waits goes first
+  logic wait_demand;
+
+  assign wait_demand = wait_valid & pending[wait_word];
+  assign corr_word = in_move ? in_word : (wait_demand ? wait_word : next_word);
   assign corr_addr = {corr_stripe, corr_word};
   assign corr_want = corr_active & ~rewrite_busy & (pending != '0);
 
@@ -247,18 +277,20 @@ module eca_bank_control
     end
   end
 
-  // hold requests for the next slot
+  // hold requests for the next slot; the rewrite takes a slot of its own after eight without one
   logic in_keep;
   logic drain_force;
-  logic rewrite_hold;
+  logic corr_served;
+  logic corr_force;
   logic hold_want;
   logic rewrite_last;
   logic [WORDS_PER_STRIPE-1:0] pending_after;
 
   assign in_keep = in_full & ~in_go;
   assign drain_force = drain_read_want & ~drain_go & (drain_wait == 4'd15);
-  assign rewrite_hold = corr_active & (rewrite_busy | (pending != '0)) & ~rewrite_held;
-  assign hold_want = in_keep | drain_force | rewrite_hold;
+  assign corr_served = pseudo_go | corr_go;
+  assign corr_force = corr_active & ~corr_served & (corr_wait == 3'd7);
+  assign hold_want = in_keep | drain_force | corr_force;
   assign pending_after = pending & ~(32'b1 << rewrite_word);
   assign rewrite_last = pseudo_go & (rewrite_step == 2'd3) & (pending_after == '0);
 
@@ -269,14 +301,12 @@ module eca_bank_control
       in_hold <= 1'b1;
       hold <= 1'b1;
       in_full <= 1'b0;
-      rewrite_held <= 1'b0;
       slot_forced <= 1'b0;
     end else begin
       phase <= ~phase;
       if (slot_edge) begin
         in_hold <= hold_want;
         hold <= hold_want;
-        rewrite_held <= rewrite_hold;
         slot_forced <= drain_force;
         if (in_go) begin
           in_full <= 1'b0;
@@ -302,8 +332,8 @@ module eca_bank_control
       if (drain_go) begin
         word_valid[drain_stripe][drain_word] <= 1'b0;
       end
-      if (in_go & (in_kind == KIND_BEAT)) begin
-        word_valid[in_stripe][in_word] <= 1'b1;
+      if (issue_beat) begin
+        word_valid[beat_addr[7:5]][beat_addr[4:0]] <= 1'b1;
       end
     end
   end
@@ -318,6 +348,35 @@ module eca_bank_control
         if (pending[w]) begin
           next_word <= 5'(w);
         end
+      end
+    end
+  end
+
+  // wait register, emptied by an abort of its stripe
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+      wait_word <= '0;
+    end else if (slot_edge) begin
+      if (in_go & (in_kind == KIND_ABORT) & (in_stripe == corr_stripe)) begin
+        wait_valid <= 1'b0;
+      end else if (in_move) begin
+        wait_valid <= 1'b1;
+        wait_word <= in_word;
+      end else if (wait_go) begin
+        wait_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corr_wait <= '0;
+    end else if (slot_edge) begin
+      if (~corr_active | corr_served) begin
+        corr_wait <= '0;
+      end else if (corr_wait != 3'd7) begin
+        corr_wait <= corr_wait + 3'd1;
       end
     end
   end
@@ -427,6 +486,7 @@ module eca_bank_control
     if (!rst_n) begin
       s1_write <= 1'b0;
       s1_beat <= 1'b0;
+      s1_wait <= 1'b0;
       s1_pseudo <= 1'b0;
       s1_step <= '0;
       s1_source <= '0;
@@ -446,7 +506,8 @@ module eca_bank_control
       s2_corr_last <= 1'b0;
     end else if (slot_edge) begin
       s1_write <= issue_write;
-      s1_beat <= in_go & (in_kind == KIND_BEAT);
+      s1_beat <= issue_beat;
+      s1_wait <= wait_go;
       s1_pseudo <= pseudo_go;
       s1_step <= rewrite_step;
       s1_source <= issue_source;
@@ -490,6 +551,11 @@ module eca_bank_control
   assign ram_ce[1] = phase ? s1_read : s2_write;
   assign ram_we[1] = ~phase;
   assign ram_addr[1] = phase ? s1_read_addr : s2_addr;
+
+  // wait register, read for both halves of the waiting beat
+  assign wait_load = slot_edge & in_move;
+  assign wait_select = phase ? s1_wait : wait_go;
+  assign in_wait_full = wait_valid;
 
   // correction buffer
   assign matrix_load = slot_edge & in_go & (in_kind == KIND_CORRECT);

@@ -106,6 +106,7 @@ module eca
   logic [3:0]            correct_pending;
   logic [2:0]            correct_slot;
   logic [127:0]          correct_matrix;
+  logic [15:0]           correct_old_mask;
   logic [3:0]            correct_taken;
   logic                  drain_send;
   logic [2:0]            drain_slot;
@@ -120,6 +121,7 @@ module eca
   logic [3:0][255:0]     in_data;
   logic [3:0][31:0]      in_coef;
   logic [3:0]            in_hold;
+  logic [3:0]            in_wait_full;
   logic [3:0]            out_valid;
   logic [3:0]            out_ready;
   logic [3:0][255:0]     out_data;
@@ -258,6 +260,7 @@ module eca
     .correct_pending (correct_pending),
     .correct_slot    (correct_slot),
     .correct_matrix  (correct_matrix),
+    .correct_old_mask (correct_old_mask),
     .correct_taken   (correct_taken),
     .bank_valid      (in_valid),
     .bank_kind       (in_kind),
@@ -265,7 +268,8 @@ module eca
     .bank_word       (in_word),
     .bank_data       (in_data),
     .bank_coef       (in_coef),
-    .bank_hold       (in_hold)
+    .bank_hold       (in_hold),
+    .bank_wait_full  (in_wait_full)
   );
 
   eca_stripe_table u_stripe_table (
@@ -307,6 +311,7 @@ module eca
     .correct_pending (correct_pending),
     .correct_slot    (correct_slot),
     .correct_matrix  (correct_matrix),
+    .correct_old_mask (correct_old_mask),
     .correct_taken   (correct_taken),
     .drain_send      (drain_send),
     .drain_slot      (drain_slot),
@@ -352,6 +357,7 @@ module eca
     .in_drain_stripe    (drain_slot),
     .in_drain_rows      (drain_rows),
     .in_hold            (in_hold[0]),
+    .in_wait_full       (in_wait_full[0]),
     .out_valid          (out_valid[0]),
     .out_ready          (out_ready[0]),
     .out_data           (out_data[0]),
@@ -380,6 +386,7 @@ module eca
     .in_drain_stripe    (drain_slot),
     .in_drain_rows      (drain_rows),
     .in_hold            (in_hold[1]),
+    .in_wait_full       (in_wait_full[1]),
     .out_valid          (out_valid[1]),
     .out_ready          (out_ready[1]),
     .out_data           (out_data[1]),
@@ -408,6 +415,7 @@ module eca
     .in_drain_stripe    (drain_slot),
     .in_drain_rows      (drain_rows),
     .in_hold            (in_hold[2]),
+    .in_wait_full       (in_wait_full[2]),
     .out_valid          (out_valid[2]),
     .out_ready          (out_ready[2]),
     .out_data           (out_data[2]),
@@ -436,6 +444,7 @@ module eca
     .in_drain_stripe    (drain_slot),
     .in_drain_rows      (drain_rows),
     .in_hold            (in_hold[3]),
+    .in_wait_full       (in_wait_full[3]),
     .out_valid          (out_valid[3]),
     .out_ready          (out_ready[3]),
     .out_data           (out_data[3]),

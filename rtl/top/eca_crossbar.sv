@@ -37,6 +37,7 @@ module eca_crossbar
   input  logic [3:0]            correct_pending,
   input  logic [2:0]            correct_slot,
   input  logic [127:0]          correct_matrix,
+  input  logic [15:0]           correct_old_mask,
   output logic [3:0]            correct_taken,
 
   // bank inputs
@@ -46,7 +47,8 @@ module eca_crossbar
   output logic [3:0][4:0]       bank_word,
   output logic [3:0][255:0]     bank_data,
   output logic [3:0][31:0]      bank_coef,
-  input  logic [3:0]            bank_hold
+  input  logic [3:0]            bank_hold,
+  input  logic [3:0]            bank_wait_full
 );
 
   logic [3:0]       passes;
@@ -65,10 +67,13 @@ module eca_crossbar
   logic [3:0][1:0]  last_port;
   logic [3:0][1:0]  next_port;
 
-  // slot checks, same-slot beats counted in port order
+  // Slot checks, same-slot beats counted in port order. Only a correction flips a buffer, so a
+  // beat looked up in the idle buffer belongs to the slot under correction and was looked up
+  // before the flip; a fragment that the correction added has no old coefficients.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      passes[p] = lookup_valid[p] & slot_open[lookup_stripe[p]] & frag_mask[lookup_stripe[p]][lookup_frag[p]];
+      passes[p] = lookup_valid[p] & slot_open[lookup_stripe[p]] & frag_mask[lookup_stripe[p]][lookup_frag[p]]
+                & ((lookup_buffer[p] == active_buffer[lookup_stripe[p]]) | correct_old_mask[lookup_frag[p]]);
     end
     for (int p = 0; p < 4; p++) begin
       ahead[p] = 2'd0;
@@ -84,12 +89,13 @@ module eca_crossbar
     end
   end
 
-  // beats looked up in the new buffer wait behind their bank's correct
+  // Beats looked up in the new buffer wait behind their bank's correct. A beat of the stripe
+  // under correction also waits while its bank's wait register holds one, so it stops only its own port.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      held[p] = correct_pending[lookup_offset[p][1:0]]
-              & (lookup_stripe[p] == correct_slot)
-              & (lookup_buffer[p] == active_buffer[correct_slot]);
+      held[p] = (lookup_stripe[p] == correct_slot)
+              & ((correct_pending[lookup_offset[p][1:0]] & (lookup_buffer[p] == active_buffer[correct_slot]))
+                 | bank_wait_full[lookup_offset[p][1:0]]);
       ready[p] = eligible[p] & ~held[p] & ~slot_hold[lookup_stripe[p]];
     end
     for (int b = 0; b < 4; b++) begin

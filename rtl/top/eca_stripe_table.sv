@@ -51,6 +51,7 @@ module eca_stripe_table
   output logic [3:0]            correct_pending,
   output logic [2:0]            correct_slot,
   output logic [127:0]          correct_matrix,
+  output logic [15:0]           correct_old_mask,
   input  logic [3:0]            correct_taken,
   output logic                  drain_send,
   output logic [2:0]            drain_slot,
@@ -385,8 +386,10 @@ module eca_stripe_table
     .gated_clk   (correct_clk)
   );
 
+  // beats looked up in the old buffer are still checked against the old fragment mask
   always_ff @(posedge correct_clk) begin
     correct_matrix <= matrix;
+    correct_old_mask <= mask_q[cmd_slot];
   end
 
 
