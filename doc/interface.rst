@@ -176,12 +176,19 @@ finished, `correcting` clears in `STRIPE_STATE` and `IRQ_STATUS.corrected` is se
 of a slot under correction ends the correction without setting `corrected`. A drain
 of the slot starts only after its correction has finished.
 
-The correction stalls only the corrected slot. Each bank rewrites the slot's partial sums in
-beat slots that no beat of another slot was granted, so beats of other slots are granted as
-they would be without the correction. A beat of the corrected slot whose partial sum the
-bank has not yet rewritten waits inside the bank, and the bank rewrites that partial sum next.
-While such a beat waits in a bank, the next beat of the corrected slot for the same bank waits
-in its port, and the beats behind it in that port wait with it. No other port waits for it.
+The banks stall only the corrected slot. Each bank rewrites the slot's partial sums in beat
+slots in which no beat was granted to it, and takes one slot in nine for itself only when it
+has had none for eight. A beat of the corrected slot whose partial sum the bank has not yet
+rewritten waits inside the bank, and the bank rewrites that partial sum next. While such a
+beat waits in a bank, the next beat of the corrected slot for the same bank waits in its port,
+and, because a port keeps its order, the beats of other slots behind it in that port wait with
+it. No other port waits for it.
+
+A beat of the slot that was looked up in the old buffer is checked against the fragment mask
+of before the command, and against the new one, so a fragment that the correction adds is
+dropped from such a beat and counted as an error. Firmware requests the beats of an added
+fragment after the write to `CMD`. An ABORT of a slot under correction clears `correcting` at
+once, and no bank reports the stopped correction.
 
 Correction timing
 ~~~~~~~~~~~~~~~~~
@@ -190,7 +197,7 @@ The rewrite takes five beat slots (ten cycles) for each offset that the bank hol
 slot: one read and four steps, one for each old row. A bank rewrites in slots in which no beat
 is granted to it. After eight slots without one, it takes the next slot for itself, so it
 never gets less than one slot in nine. A bank therefore reports the end of its rewrite within
-3,269 cycles of taking the command, whatever the other traffic is (the derivation is in the
+3,271 cycles of taking the command, whatever the other traffic is (the derivation is in the
 plan). `correcting` clears at most 3,280 cycles after it was set, plus the time the command
 waits for beats of the slot looked up in the old buffer.
 
@@ -211,8 +218,9 @@ mix B          every port sends beats of the same four slots in  at least 16 byt
 
 At the ports of the bank partition (see the bank interface in the plan), a bank that receives
 no other transfer and no drain while it rewrites reports the end of its correction on
-`out_done` exactly 10n + 5 cycles after the cycle in which `in_valid` carried the command,
-where n is the number of words of the slot that the bank holds. A correction report waits one
+`out_done` exactly 10n + 7 cycles after the cycle in which `in_valid` carried the command,
+where n is the number of the slot's words whose valid bit is set in that bank when it takes
+the command. A correction report waits one
 cycle behind an abort report of the same bank.
 
 A CORRECT is refused, and changes nothing, when
@@ -286,6 +294,9 @@ two beats of the corrected slot for one      the first waits in the bank, the se
 bank, both unrewritten                       its port until the first has been added
 ABORT while a beat of the slot waits in a    the waiting beat is discarded with the slot's
 bank                                         partial sums
+command and a beat of its slot in one cycle  the beat waits one cycle, so that refusal checks
+                                             and counts see every beat granted before the
+                                             command
 new-buffer beat and CORRECT at one bank      the bank takes the command before any beat of the
                                              slot looked up in the new buffer
 drain and correction in one bank             the drain of a slot waits for its correction;

@@ -88,7 +88,9 @@ A beat to the same word in the next slot reads before the previous write lands, 
 accumulate takes the previous accumulate register instead of the read data. This forward
 is a single-cycle path (accumulate register, select, XOR, accumulate register) and has no
 multicycle exception. Beats two or more slots apart read the written value. A word whose
-valid bit is clear accumulates onto zero. The bank input register reloads every slot, so a
+valid bit is clear accumulates onto zero. A word's valid bit is set at the slot edge at which
+its beat issues, and an abort clears the slot's bits at its own slot edge, so a write still in
+flight after an abort lands in a word that reads as zero. The bank input register reloads every slot, so a
 staging register carries half 1.
 
 A drain or correction read takes the read edge of a slot whose beat needs no SRAM read (its
@@ -183,15 +185,19 @@ the old word into the correction buffer at a spare read edge. Then four steps `j
 pass through the datapath like beats, with old row `j` as the data and column `j` of `M` as
 the coefficients, so that row `r` adds `M[r][j] * P[j]`. Step 0 starts from zero and steps 1
 to 3 read or forward the word like any beat. The words are taken in ascending order, except
-that a word for which a beat waits is taken next.
+that a word for which a beat waits is taken next. The first read comes in the slot after the
+command's own, so every beat issued before the command has written (a write lands before the
+read of the slot after next). The next word's read waits for the slot after the last step,
+because the correction buffer holds one word.
 
 A beat of the slot under correction whose word is still to be rewritten must not be added
 before the rewrite, and must not wait in the input register either, where it would block the
 bank for every port. When such a beat reaches the slot edge in the input register, it moves
 into the wait register, which holds one beat (word, data and coefficients). The slot it would
-have used is left to the correction. The bank raises `in_wait_full` from the next cycle, and
-the crossbar grants no beat of that slot to the bank while it is high, so the wait register
-can never be needed twice. The next beat of the slot for that bank waits in its own port's
+have used is left to the correction. `in_wait_full` is registered at that slot edge and is high in
+the next cycle, the one in which the crossbar grants the bank's next transfer. The crossbar
+reads it there without a register between, and grants no beat of that slot to the bank while
+it is high, so the wait register can never be needed twice. The next beat of the slot for that bank waits in its own port's
 lookup register. The waiting beat issues in the first slot after the last step of its word,
 ahead of the input register, which then waits one slot. It takes the forward from that step.
 An abort of the slot empties the wait register.
@@ -207,7 +213,14 @@ after 16 slots, otherwise to the correction's read, otherwise to a drain read. T
 counts the slots in which it had work (a read or a step) and got no slot. After eight such
 slots it raises `in_hold` for the next slot, which then carries no transfer, as the drain does
 after 16. The rewrite therefore takes only slots in which no beat was granted, or one slot in
-nine when it starves.
+nine when it starves. The waiting beat's issue follows a step of the correction, when its count
+is zero, so it never meets a forced slot.
+
+From the cycle in which `correcting` is set, the crossbar sends the correct within five cycles
+when no beat looked up in the old buffer remains (one registered check, a phase wait and one
+slot of a kept beat or a drain's forced slot), commands going ahead of beats. The bank's report
+reaches the stripe table one cycle later, so `correcting` clears at most 5 + 3,271 + 1 = 3,277
+cycles after it was set, within the 3,280 given in the interface.
 
 =========================================== ======================= ====================
 item                                        derivation              value
@@ -218,9 +231,9 @@ longest wait for one correction slot        8 waiting, 1 taken by   10 slots
                                             1 forced
 slots lost to waiting beats                 one per word            32 slots
 longest rewrite                             160 x 10 + 32           1,632 slots
-report after the last step                  pipeline and report     5 cycles
-longest correction in a bank                2 x 1,632 + 5           3,269 cycles
-idle bank, n words                          10n + 5                 10n + 5 cycles
+report after the last step                  pipeline and report     7 cycles
+longest correction in a bank                2 x 1,632 + 7           3,271 cycles
+idle bank, n words                          10n + 7                 10n + 7 cycles
 =========================================== ======================= ====================
 
 The wait register holds 5 + 256 + 32 = 293 bits. With scan flops (1.35 x 0.27 um) and a 2:1
@@ -228,7 +241,10 @@ select into the operand stage for each bit (an AO22 cell, 0.486 x 0.27 um) it ta
 150 um2 with its control, 0.5% of the bank's core, so placed utilization rises from 52.2% to
 about 52.7% and the outline stays. One entry is enough because a bank rewrites one word at a
 time: a second waiting beat could issue no earlier than the rewrite of the first beat's word
-and its own, and until then it waits in its port at no cost to other ports.
+and its own, and until then it waits in its own port. A deeper buffer in each port would let
+other slots' beats pass it, but not for long: in mix B the corrected slot brings one beat in
+four, and with the other slots saturating a bank each of its words needs up to 5 x 9 slots, so
+any finite buffer fills and the port waits again.
 
 Mix A (interface, correction timing) gives each port its own slot. Without a correction each
 port's beats spread evenly over the banks, so each port takes a quarter of every bank's
@@ -358,7 +374,9 @@ input register. The bank's port budgets share each cycle with the top:
 bank port           budget            reason
 =================== ================= ============================================================
 `in_*` inputs       60% of the period the top's lookup register, grant, select and spine wire
-`in_hold` output    75% of the period leaves the crossbar's grant logic 750 ps in the same cycle
+`in_hold`,          75% of the period leaves the crossbar's grant logic 750 ps in the same cycle
+`in_wait_full`
+output
 `out_*` outputs     70% of the period the drain stream and reports run to the egress and stripe table
 `out_ready` input   50% of the period it comes from an egress register down the spine
 `rst_n`, `scan_*`   50% of the period registered on both sides
