@@ -156,6 +156,9 @@ read_constraints
 clock_wires
 estimate_parasitics -placement
 
+# tree database for hold reports before repair
+write_db $build/11_1_tree.odb
+
 # setup at SS, hold at both corners with room for the ram inputs; no cell moves, which would shift
 # clock buffers too
 repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_cell_moves

@@ -232,6 +232,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# tree database for hold reports before repair
+write_db $build/4_1_tree.odb
+
 # setup at SS, hold at both corners with room for the ram inputs; no cell moves, which would
 # shift clock buffers too
 repair_timing -setup -setup_margin 30 -skip_cell_moves
