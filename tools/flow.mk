@@ -148,3 +148,20 @@ bank-signoff-layout: $(BANK_BUILD)/final.gds
 
 bank-signoff-decks: $(BANK_BUILD)/final.gds
 	$(SIGNOFF) run signoff/eca_bank.toml -j 4 --only drc,lvs --out build/signoff/bank_decks
+
+# cells of the routed bank by class, and hold by class on the tree database before repair, one
+# session a mode
+.PHONY: bank-classes bank-hold-tree
+
+$(BANK_BUILD)/cell_classes.txt: $(BANK_BUILD)/final.odb scripts/cell_classes.tcl
+	CLASSES_DB=$< CLASSES_OUT=$@ $(PNR) $(PNR_FLAGS) -log $(BANK_BUILD)/cell_classes.log scripts/cell_classes.tcl \
+	  > /dev/null 2>&1 || (tail -20 $(BANK_BUILD)/cell_classes.log; exit 1)
+	@cat $@
+
+$(BANK_BUILD)/hold_tree_%.log: $(BANK_BUILD)/11_cts.odb flow/bank/hold_report.tcl flow/common/hold.tcl $(BANK_LOAD)
+	HOLD_STAGE=11_1_tree SIGNOFF_MODE=$* $(PNR) $(PNR_FLAGS) -log $@ flow/bank/hold_report.tcl > /dev/null 2>&1 \
+	  || (tail -30 $@; exit 1)
+	@grep -E '^hold' $@
+
+bank-classes: $(BANK_BUILD)/cell_classes.txt
+bank-hold-tree: $(BANK_BUILD)/hold_tree_func.log $(BANK_BUILD)/hold_tree_shift.log

@@ -166,3 +166,25 @@ doc/images/eca_routed.png: $(ECA_BUILD)/final.odb flow/common/picture.tcl
 	  || (tail -20 $(ECA_BUILD)/picture_routed.log; exit 1)
 
 eca-picture-routed: doc/images/eca_routed.png
+
+# cells of the routed top by class, hold by class on the tree database before repair, and the
+# earliest arrival at each bank input from the top's registers
+.PHONY: eca-classes eca-hold-tree eca-bank-inputs
+
+$(ECA_BUILD)/cell_classes.txt: $(ECA_BUILD)/final.odb scripts/cell_classes.tcl
+	CLASSES_DB=$< CLASSES_OUT=$@ $(ECA_PNR) -log $(ECA_BUILD)/cell_classes.log scripts/cell_classes.tcl \
+	  > /dev/null 2>&1 || (tail -20 $(ECA_BUILD)/cell_classes.log; exit 1)
+	@cat $@
+
+$(ECA_BUILD)/hold_tree_%.log: $(ECA_BUILD)/4_cts.odb flow/top/hold_report.tcl flow/common/hold.tcl $(ECA_LOAD)
+	HOLD_STAGE=4_1_tree SIGNOFF_MODE=$* $(ECA_PNR) -log $@ flow/top/hold_report.tcl > /dev/null 2>&1 \
+	  || (tail -30 $@; exit 1)
+	@grep -E '^hold' $@
+
+$(ECA_BUILD)/bank_inputs.log: $(ECA_BUILD)/final.odb flow/top/bank_inputs.tcl $(ECA_LOAD)
+	$(ECA_PNR) -log $@ flow/top/bank_inputs.tcl > /dev/null 2>&1 || (tail -30 $@; exit 1)
+	@grep -E '^bank input' $@
+
+eca-classes: $(ECA_BUILD)/cell_classes.txt
+eca-hold-tree: $(ECA_BUILD)/hold_tree_func.log $(ECA_BUILD)/hold_tree_shift.log
+eca-bank-inputs: $(ECA_BUILD)/bank_inputs.log
