@@ -1,6 +1,7 @@
 set corners {SS FF}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/../common/scan.tcl
 open_stage 10_placed
 
 set block [ord::get_db_block]
@@ -34,6 +35,16 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_slew 55 -max_skew 25 -apply_ndr half
 estimate_parasitics -placement
 report_clock_spread "tree SS" SS
+
+# scan chains by clock leaf
+set scan_insts {}
+foreach inst [$block getInsts] {
+  if {[string match $scan_family [[$inst getMaster] getName]]} {
+    lappend scan_insts $inst
+  }
+}
+scan_stitch_by_leaf $scan_insts $scan_chains $scan_in_port $scan_out_port \
+  [scan_first_stages $block $scan_family $sync_ports]
 
 # ram branches
 proc driver_of {net} {

@@ -192,3 +192,134 @@ proc scan_drop_unused_tie {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# clock port behind a clock pin, through buffers and clock gates
+proc scan_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set source $candidate
+      }
+    }
+    if {$source eq "NULL"} break
+    set inst [$source getInst]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $pin] getNet]
+  }
+  return ""
+}
+
+# net that feeds a chain from its scan input port, behind the port buffer where there is one
+proc scan_chain_head {block port} {
+  set net [port_net $block $port]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# buffers and inverters left without a load once the chains moved
+proc scan_drop_dead_buffers {block} {
+  set dropped 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads} continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && ![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+      }
+      incr dropped
+      set again 1
+    }
+  }
+  return $dropped
+}
+
+# Stitch again once the clock tree stands: every chain walks the flops of one clock leaf before the
+# next, with the leaves in a serpentine over bands of rows, so a hop crosses between two branches of
+# the tree only where its chain leaves a leaf. Stitched by location alone, about half of the hops
+# crossed, and the skew between gated branches ate the hold of a hop that has no logic on it.
+proc scan_stitch_by_leaf {insts chains in_port out_port firsts {band_um 4.32}} {
+  set block [ord::get_db_block]
+  set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
+  set leaves {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $band}]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $row [expr {$row % 2 ? -$x : $x}] $inst $x $y]
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 3]}]
+      set sum_y [expr {$sum_y + [lindex $member 4]}]
+    }
+    set row [expr {round($sum_y / [llength $members]) / $band}]
+    set x [expr {round($sum_x / [llength $members])}]
+    lappend groups [list $row [expr {$row % 2 ? -$x : $x}] [lsort -command scan_key_compare $members]]
+  }
+  set ordered {}
+  foreach group [lsort -command scan_key_compare $groups] {
+    foreach member [lindex $group 2] {
+      lappend ordered [lindex $member 2]
+    }
+  }
+
+  set count [llength $ordered]
+  set stitched {}
+  set crossings 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lrange $ordered [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    while {[[lindex $members end] getName] in $firsts} {
+      set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+    }
+    set previous [scan_chain_head $block "$in_port\[$chain\]"]
+    set leaf ""
+    foreach inst $members {
+      set clock [[$inst findITerm CLK] getNet]
+      if {$leaf ne "" && $clock ne $leaf} {
+        incr crossings
+      }
+      set leaf $clock
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    scan_drive_port $block "$out_port\[$chain\]" $previous
+    lappend stitched $members
+  }
+  set dropped [scan_drop_dead_buffers $block]
+  puts "scan: $count flops of [dict size $leaves] clock leaves in $chains chains, $crossings hops between leaves, $dropped buffers dropped"
+  return $stitched
+}

@@ -7,15 +7,6 @@ set band [expr {round(5.4 * $dbu)}]
 set core_chains 8
 set apb_chain 8
 
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc output_net {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -23,22 +14,6 @@ proc output_net {iterm} {
     $iterm connect $net
   }
   return $net
-}
-
-# clock port behind a register, through clock gates and buffers
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set source [driver $net]
-    if {$source eq "NULL"} break
-    set inst [$source getInst]
-    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$inst findITerm $pin] getNet]
-  }
-  return ""
 }
 
 # A first synchronizer stage never ends a chain, since its output may still be settling.
@@ -50,7 +25,7 @@ proc first_stage {inst} {
 set by_clock {clk {} pclk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set root [clock_root [$inst findITerm CLK]]
+  set root [scan_clock_root [$inst findITerm CLK]]
   if {![dict exists $by_clock $root]} {
     error "scan flop [$inst getName] is clocked from '$root'"
   }
