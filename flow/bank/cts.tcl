@@ -86,14 +86,53 @@ proc ram_buffer {block master name x y} {
   return $inst
 }
 
+# flops whose outputs reach a net through a few gates
+proc driver_flops {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match $::scan_family [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[driver_flops [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The write data reaches a ram from its accumulate registers through one inverter, about 58 ps at
+# FF against the ram's 50 ps hold time and 10 ps of uncertainty, so each ram's clock aims ahead of
+# the mean arrival at those registers by ram_clock_lead instead of at the mean of every flop.
+proc writer_target {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match wd_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      foreach flop [driver_flops [$iterm getNet] 3] {
+        lappend pins [get_full_name [get_pins [$flop getName]/CLK]]
+      }
+    }
+  }
+  set arrivals [clock_arrivals SS]
+  set times [lmap pin [lsort -unique $pins] {dict get $arrivals $pin}]
+  if {![llength $times]} {
+    return [expr {[mean_of [dict values $arrivals]] - $::ram_clock_lead}]
+  }
+  expr {[mean_of $times] - $::ram_clock_lead}
+}
+
 # each ram gets a leaf buffer of its own beside its clock pin, fed by a buffer that stands beside the
 # tree net it taps, so the long wire loads neither; the tap climbs from the nearest flop leaf until the
-# ram comes closest to the flops' mean arrival at SS
+# ram comes closest to its target at SS
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set hung {}
 foreach {inst flops} $rams {
-  set target [mean_of [dict values [clock_arrivals SS]]]
+  set target [writer_target $inst]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set leaf ""
@@ -131,14 +170,14 @@ foreach {inst flops} $rams {
   $feed_buffer setLocation [expr {round($x)}] [expr {round($y)}]
   [$feed_buffer findITerm A] connect $feed
   lappend hung $inst $feed_buffer $leaf_buffer
-  puts [format "cts: %s on %s, %.1f ps off the mean" [$inst getName] [$feed getName] $gap]
+  puts [format "cts: %s on %s, %.1f ps off its target" [$inst getName] [$feed getName] $gap]
 }
 
-# buffer sizes trim what is left, against the mean once every ram hangs
+# buffer sizes trim what is left, against the target once every ram hangs
 set feed_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 foreach {inst feed_buffer leaf_buffer} $hung {
-  set target [mean_of [dict values [clock_arrivals SS]]]
+  set target [writer_target $inst]
   set best ""
   foreach feed_size $feed_sizes {
     $feed_buffer swapMaster [[ord::get_db] findMaster $feed_size]
@@ -153,7 +192,7 @@ foreach {inst feed_buffer leaf_buffer} $hung {
   lassign $best feed_size leaf_size gap
   $feed_buffer swapMaster [[ord::get_db] findMaster $feed_size]
   $leaf_buffer swapMaster [[ord::get_db] findMaster $leaf_size]
-  puts [format "cts: %s through %s and %s, %.1f ps off the mean" [$inst getName] $feed_size $leaf_size $gap]
+  puts [format "cts: %s through %s and %s, %.1f ps off its target" [$inst getName] $feed_size $leaf_size $gap]
 }
 
 global_connect
@@ -170,10 +209,10 @@ estimate_parasitics -placement
 # tree database for hold reports before repair
 write_db $build/11_1_tree.odb
 
-# setup at SS, hold at both corners with room for the ram inputs; no cell moves, which would shift
-# clock buffers too
+# setup at SS, hold at both corners with 10 ps for what routing changes; no cell moves, which would
+# shift clock buffers too
 repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin 20 -skip_pin_swap -skip_cell_moves
+repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_cell_moves
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,7 @@ report_tns
 # repair on the routes, then put the changed nets back on them
 global_route -start_incremental
 repair_timing -setup -setup_margin 30 -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin 15 -skip_pin_swap -skip_cell_moves
+repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_cell_moves
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/12_grt_incremental.rpt
 check_placement -verbose

@@ -11,6 +11,8 @@ set ram_pattern {*u_*}
 set ram_halo 2.16
 set ram_spine_gap 1.08
 set ram_back_gap 1.296
+# ram clocks lead their write-data registers at SS, within the bank's 40 ps spread budget
+set ram_clock_lead 15
 
 # pins
 set pin_side left
