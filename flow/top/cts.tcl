@@ -1,4 +1,5 @@
 source flow/top/load.tcl
+source flow/common/scan.tcl
 open_stage 3_place
 
 set block [ord::get_db_block]
@@ -96,6 +97,29 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_slew 55 -max_skew 25 -apply_ndr half
 estimate_parasitics -placement
 report_clock_spread "tree" SS
+
+# core scan chains by clock leaf; the apb chain and the banks' chains stay as stitched
+set core_flops {}
+set firsts {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [scan_clock_root [$inst findITerm CLK]] ne "clk"} continue
+  lappend core_flops $inst
+  if {[regexp {(^|[./])stage1($|[^0-9A-Za-z_])} [$inst getName]]} {
+    lappend firsts [$inst getName]
+  }
+}
+set core_chains [scan_stitch_by_leaf $core_flops 8 scan_in scan_out $firsts 5.4]
+set chain_file [open $build/scan_chains.txt r]
+set kept [lrange [split [string trim [read $chain_file]] \n] [llength $core_chains] end]
+close $chain_file
+set chain_file [open $build/scan_chains.txt w]
+set chain 0
+foreach members $core_chains {
+  puts $chain_file "$chain [llength $members] [join [lmap inst $members {$inst getName}]]"
+  incr chain
+}
+puts $chain_file [join $kept \n]
+close $chain_file
 
 # ram branches
 # Each ram gets a buffer beside its clock pin, fed from the tree net, among the nearest flop's
