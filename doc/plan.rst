@@ -243,7 +243,9 @@ spine to the centre and branches to the four bank clock pins, at the middle of e
 spine edge, and to the spine logic. Clock buffers are LVT. Any delay that the banks need is
 added in the trunk ahead of the centre branch, so that the part of a top-to-bank path that is
 not common stays short. Inside a bank the SRAM clock pins are taken off before the tree is
-built and hung on leaf buffers of the register tree after it.
+built and hung on leaf buffers of the register tree after it. Each SRAM is hung 15 ps at SS
+ahead of the mean arrival at the accumulate registers that write it, because the write data
+leaves them through a single inverter and the SRAM model asks for 50 ps of hold.
 
 Insertion is the propagated arrival at SS from the `clk` port to every flop and SRAM clock pin
 of the top and all four banks, read flat over both levels, and skew is the spread of those
@@ -255,7 +257,7 @@ part                                       budget     measured
 insertion, port to every sink              595 ps     flat clock report
 skew over every sink                       100 ps     flat clock report
 bank tree, bank pin to its sinks           200 ps     183.1 ps (bank alone, SS)
-spread inside a bank, SRAM pins included   40 ps      22.1 ps (bank alone, SS)
+spread inside a bank, SRAM pins included   40 ps      36.8 ps (bank alone, SS, run r11)
 spread between banks and the top's flops   40 ps      flat clock report
 reserve                                    20 ps
 ========================================== ========== ===============================
@@ -313,8 +315,10 @@ Scan
 ----
 
 Full mux-D scan with `SDFHx1`, whose single output inverts the chain. Flops are swapped after
-the floorplan and stitched by location after global placement. Each bank has 8 chains and the
-top 8 core chains and 1 APB chain in `pclk`, all at top-level ports. A chain never ends on a
+the floorplan and stitched by location after global placement. Once the clock tree is built,
+the bank's chains and the top's core chains are stitched again, one clock leaf after another,
+so that a chain crosses between branches of the tree only where it leaves a leaf. Each bank has
+8 chains and the top 8 core chains and 1 APB chain in `pclk`, all at top-level ports. A chain never ends on a
 synchronizer's first stage. Scan ports are declared in the RTL with outputs tied low until
 stitched.
 
