@@ -6,9 +6,10 @@ detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer M2 -top_
 check_wiring
 
 # hold at the ingress ports and the rams is close to its margin, so routed repair takes what
-# extraction shows
+# extraction shows; setup keeps 30 ps because the crossbar wires into the banks lost up to 27 ps
+# from the global routing estimate to extraction
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -setup_margin 10 -hold_margin 5 -extract_args $extraction \
+repair_routed_timing -setup_margin 30 -hold_margin 5 -extract_args $extraction \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 check_wiring
 
