@@ -17,6 +17,9 @@ r05   eca        routed       6928d08    +21.6 0       +2.2 FF    28       0    
 r08   eca_bank   routed       d3aedee    +96.2 0       +16.5 FF   1        0     \-      bank grid
 r09   eca        routed       242ae2b    +39.0 0       +10.1 FF   8        0     \-      top grid
 r10   both       sign-off     242ae2b    +37.8 0       +9.0 FF    8        0     52.2%   whole sign-off
+r11   eca_bank   routed       c43f547    +64.8 0       +13.2 FF   4        0     52.8%   hold buffers
+r11   eca        routed       01f0235    +33.9 0       +10.8 FF   3        0     \-      hold buffers
+r11   eca        routed       5877792    +40.9 0       +10.5 FF   35       0     \-      hold buffers
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give
