@@ -225,7 +225,7 @@ cycle behind an abort report of the same bank.
 
 A CORRECT is refused, and changes nothing, when
 
-* the slot is not OPEN, or another correction is running,
+* the slot is not OPEN, or any correction is running,
 * a fragment that leaves the mask (set in the old mask, clear in the new one) is in the
   seen mask,
 * the new fragment mask or row mask is zero, or

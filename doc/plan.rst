@@ -95,7 +95,8 @@ staging register carries half 1.
 
 A drain or correction read takes the read edge of a slot whose beat needs no SRAM read (its
 word is not yet valid, or it takes the forward), or of an idle slot. Each stripe brings
-exactly 32 first writes per bank, as many as its drain needs. A drain read that has waited
+one first write per word that it holds in a bank, and a word without one reads as zero at no
+cost, so a stripe's first writes are as many as its drain reads. A drain read that has waited
 16 slots takes a whole slot through the bank's hold. The correction's own slots are given
 under Correction.
 
@@ -127,8 +128,9 @@ port                             dir   meaning
 `out_word_last`
 `out_written`,                   out   a beat's last partial-sum write has taken place
 `out_written_stripe`
-`out_done`, `out_done_kind`,     out   a correct, abort or drain has finished in this bank
-`out_done_stripe`
+`out_done`, `out_done_kind`,     out   a correct, abort or drain has finished in this bank;
+`out_done_stripe`                      one report a cycle, aborts first, then corrections,
+                                       then drains
 `scan_en`, `scan_in`, `scan_out` in,   eight scan chains
                                  out
 `clk`, `rst_n`                   in    core clock, synchronized core reset
@@ -176,6 +178,180 @@ length in cycles.
 When each port sends its own stripe fragment after fragment, spare read edges occur only
 during first fragments and the drain takes beat slots. The rate is then below 64 bytes per
 cycle, an open item with its measured figure in `signoff/pending`.
+
+Partial-sum SRAM edge budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank slot is two cycles long. The four half-0 SRAMs and the four half-1 SRAMs share one
+address each, so the bank reads or writes one 1024-bit word per edge pair. Every SRAM has one
+read edge and one write edge in each slot.
+
+================ ============================================ ============================================
+edge of the slot half-0 SRAMs (`2r`)                          half-1 SRAMs (`2r+1`)
+================ ============================================ ============================================
+first            read, word of this slot                      write, half 1 of the word read two slots
+                                                              earlier
+second           write, half 0 of the word read one slot      read, half 1 of this slot's word
+                 earlier
+================ ============================================ ============================================
+
+A slot therefore offers one word read and one word write. At 64 bytes per cycle every slot of
+every bank carries a beat, and every beat writes, so all write edges are taken in either
+arrival order. A read edge is spare when its beat needs no read (a first write or a forward)
+or when the slot is idle. A drain read needs a read edge and no write edge.
+
+Edges per stripe and bank
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A stripe of `F` fragments brings `32F` beats to each bank, one per word and fragment. With
+fragments interleaved by offset, the `F` beats of a word reach the bank in consecutive slots,
+so the first one writes without a read and the other `F - 1` take the forward. With
+fragment-ordered arrival, consecutive beats of one stripe in a bank are different words and
+the slots between them belong to the other ports' stripes, so there is no forward and only
+the first fragment writes without a read.
+
+=================================== ============== ========== ========== ========== ==========
+use of the bank's edges             per stripe     F=12 (i)   F=16 (i)   F=12 (ii)  F=16 (ii)
+=================================== ============== ========== ========== ========== ==========
+slots, one read and one write each  `32F`          384        512        384        512
+beat writes                         `32F`          384        512        384        512
+first writes, no read               32             32         32         32         32
+forwards, no read                   `32(F-1)` (i)  352        480        0          0
+beat reads                          `32(F-1)` (ii) 0          0          352        480
+read edges left by the beats                       384        512        32         32
+drain reads                         32             32         32         32         32
+read edges left after the drain                    352        480        0          0
+=================================== ============== ========== ========== ========== ==========
+
+Interleaved arrival leaves more than ten times the drain's reads. Fragment-ordered arrival
+balances exactly, with 32 spare reads for 32 drain reads per stripe, and all 32 fall in the
+stripe's first fragment. A drain reads a stripe that is complete, so those 32 edges can only
+serve an earlier stripe, and any spare edge that finds no drain ready is lost for good.
+
+A correction rewrites each valid word as four pseudo-beats, one per source row `j`, after one
+read of the old word. The first pseudo-beat starts from zero and the other three read the
+previous one's result or take the forward.
+
+============================== ================= ============= ================================
+correction of a stripe         read edges        write edges   full stripe (32 words) per bank
+============================== ================= ============= ================================
+old word                       1 per word        0             32 reads
+pseudo-beats                   0 to 3 per word   4 per word    128 writes, 0 to 96 reads
+============================== ================= ============= ================================
+
+The 128 writes find no spare write edge at full rate in either order, so a correction always
+takes 128 beat slots of the bank, which come from slots in which no beat is granted (see
+Correction). The old-word read takes a spare edge, so a word costs four or five slots.
+
+Drain rate in the RTL
+^^^^^^^^^^^^^^^^^^^^^
+
+The drain buffer holds one word and sends one row per transfer, and the egress takes the
+banks in offset order at one beat per cycle. With four rows a bank's word therefore leaves
+every 16 cycles, and a drain reads at most one word per 8 slots even when every read edge is
+spare. When no spare edge comes, the wait of 16 slots starts once the buffer has emptied,
+which is 4 slots after the read, so a forced word comes every 20 slots. In the run below the
+forced words of bank 0 in round 1 came every 20.4 slots on average.
+
+A forced read holds one beat slot, which stalls the port whose beat was bound for that bank.
+The ports then meet on another bank and one bank idles a slot, where its own drain reads. The
+loss is shared in this way, and every bank loses one slot for each word read outside a first
+fragment. In the run, bank 0 had 81 forced slots and bank 2 only 4, yet each bank lost 210 or
+211 slots.
+
+Rate under fragment-ordered arrival
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the testbench the four ports run in step, so the four stripes of a round end together and
+the next round's first fragments take the same 128 slots of each bank. That window holds 128
+spare edges, one for every word of the previous round's four drains, but the drain can use
+only 16 of them. The other 112 words cost a slot each.
+
+================================= ================== ============================================
+case, F = 12, per bank            lost slots         rate (bytes per cycle)
+================================= ================== ============================================
+spare edges all used              0 of 1,536         64
+one-word buffer, drains keep up   112 of 1,648       59.65
+one-word buffer, 20-slot wait     about 167 of 1,703 about 58 (estimate)
+================================= ================== ============================================
+
+The last row holds for a long run. The four drains of a round need 16 x 8 + 112 x 20 = 2,368
+slots against a round of about 1,650, so they fall behind and ports wait for their slots.
+While one port waits, each bank idles one slot in four and the drain reads a word every
+8 slots. Balancing 1,536 beats a round between the two modes gives about 57 forced words and
+55 words in waiting ports per round. This row is a model only and was not run.
+
+The testbench window is shorter than that. It covers three rounds, the first with no drain,
+and ends before the drains of rounds 1 and 2 are done. The counts below come from the workload
+test (Verilator, seed 1, 61.17 bytes per cycle) with a monitor on the bank control that logged
+every slot. The monitor is not part of the repository. Figures are the mean of the four banks.
+
+================================ ======= ====== ============= ================ ===============
+part of the window               slots   lost   drain reads   in first writes  elsewhere
+================================ ======= ====== ============= ================ ===============
+round 0, slots 0 to 3            1,443   52.5   0             0                0
+round 1, slots 4 to 7            1,663   65     98            33.75            64.25
+round 2, slots 0 to 3            1,590   93     108.75        42.25            66.5
+window                           4,696   210.5  206.75        76               130.75
+================================ ======= ====== ============= ================ ===============
+
+The model loses one slot for each of the 130.75 words read elsewhere. The stripes of round 0
+are opened one after another over APB, so ports 1 to 3 start late and 52.5 slots are lost
+before any drain. In round 2 port 3 waits 26.5 slots for slot 3, whose drain is the last of
+round 0. These add to 209.75 lost slots, or 64 x (4,696 - 209.75) / 4,696 = 61.14 bytes per
+cycle, against 61.17 measured. The first-fragment windows were longer than 128 slots because
+the ports were out of step, so 34 and 42 words found spare edges instead of 16.
+
+Buffer that would restore 64 bytes per cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+To lose no slot, a bank must read one word in every spare edge of the first fragments and
+hold it until the egress takes it. The stripes end together at a round's close and the next
+round's first fragments start at once, so a drain need not wait for its window. It must finish
+reading inside the window, however. In 128 slots (256 cycles) the egress sends 256 beats, or
+16 words per bank, so 112 words remain in the bank at the end of the window. If the ports were
+spread evenly instead, each completed stripe would meet its own port's next first fragment,
+with 32 spare edges over 128 slots, and 16 words would remain. That case is the best any
+arrival pattern can give and is not what the testbench sends.
+
+Each word is 1024 flops. The area uses `DFFHQNx1` at 0.29 um2 and 50% more for the write
+select, the read multiplexer to the 256-bit output and the clock gates. Scan would add
+0.0729 um2 a flop on top and is left out.
+
+======================== ====== ========= ================ ================= ================
+arrival                  words  flops     flops (um2)      with logic (um2)  placed util.
+======================== ====== ========= ================ ================= ================
+ports in step            112    114,688   33,260           49,889            221%
+ports spread evenly      16     16,384    4,751            7,127             76.3%
+======================== ====== ========= ================ ================= ================
+
+The placed utilization starts from today's 52.2% of the 29,553 um2 core (15,427 um2 of cells,
+taps and SRAMs). Neither buffer fits the outline. The buffer for ports in step is larger than
+the whole bank, and even the 16-word buffer would need a core of about 43,400 um2 to stay at
+52%. Built from SRAM instead, a buffer that takes one 1024-bit word per slot needs eight
+macros beside the eight partial-sum SRAMs, which would put the bank at 90%.
+
+Cheaper alternatives
+^^^^^^^^^^^^^^^^^^^^
+
+None of the following removes the loss.
+
+* Forwarded beats leave no read edge to use, because fragment-ordered arrival has no forwards
+  (the run counted none).
+* A drain cannot read ahead of its stripe, because a word is final only after its last
+  fragment. Reading in another stripe's first fragment is what the RTL does already, and
+  reading more than one word per 8 slots there is the buffer above.
+* Taking the final sum from the accumulate register at the last beat's write saves the read,
+  but needs a last-beat tag from the top, and the last fragment runs at the same rate as the
+  first, so it needs the same 16 to 112 words.
+* A shorter forced wait keeps one slot per forced word, but lets a forced word come every
+  8 slots. The drains of a round would then finish within the next round and no port would
+  wait, so a long run would reach 59.65 bytes per cycle instead of about 58. The testbench
+  window would then take more drain words and read lower. Neither figure has been run.
+
+Fragment-ordered arrival therefore stays below 64 bytes per cycle with the one-word drain
+buffer. Its loss is one slot per word drained outside a first fragment, 112 of every 128
+words when the ports run in step.
 
 Correction
 ----------
