@@ -122,8 +122,9 @@ puts $chain_file [join $kept \n]
 close $chain_file
 
 # ram branches
-# Each ram gets a buffer beside its clock pin, fed from the tree net, among the nearest flop's
-# clock net and those above it, that brings the ram closest to the flops' mean arrival at SS.
+# Each ram gets a buffer beside its clock pin, fed from one of the ungated tree nets whose driver
+# stands nearest, and sized, so that the ram comes closest to the flops' mean arrival at SS. A
+# short feed keeps the estimate close to the routed delay, and no two rams share a net.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -137,9 +138,9 @@ proc flop_mean {scene} {
   mean_of [dict get [clock_groups $scene] flop]
 }
 
-proc ram_arrival {inst} {
+proc pin_arrival {name} {
   estimate_parasitics -placement
-  clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/clk] SS
+  clock_arrival [get_pins $name] SS
 }
 
 # a ram is hung only on a branch that reaches the clock port through buffers alone, never
@@ -160,54 +161,61 @@ proc ungated {net} {
 }
 
 set target [flop_mean SS]
-set flop_pins {}
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-  if {[string match SDFH* [get_property [get_property $pin instance] ref_name]]} {
-    if {[ungated [[sta::sta_to_db_pin $pin] getNet]]} {
-      lappend flop_pins $pin
-    }
-  }
+set ram_width [[master BUFx16f_ASAP7_75t_L] getWidth]
+set ram_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# ungated tree nets and where their drivers stand
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net eq $clock_net} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {![ungated $net]} continue
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  lappend tree_nets [list $net $x $y]
 }
-if {[llength $flop_pins] == 0} {
-  error "cts: no flop on an ungated branch of clk"
+if {[llength $tree_nets] == 0} {
+  error "cts: no ungated tree net of clk"
 }
-set ram_width [[master BUFx8_ASAP7_75t_L] getWidth]
+
+set used_nets {}
 foreach inst $rams {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set best 1e18
-  foreach flop_pin $flop_pins {
-    set iterm [sta::sta_to_db_pin $flop_pin]
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest [$iterm getNet]
-    }
-  }
+  set ram_pin [get_full_name [get_cells [$inst getName]]]/clk
   set west [expr {[$inst getOrient] eq "MY"}]
   set x [expr {$west ? $pin_x + $dbu : $pin_x - $dbu - $ram_width}]
-  set buffer [clock_buffer BUFx8_ASAP7_75t_L clock_ram_[$inst getId] $x $pin_y $nearest]
-  $pin connect [output_of $buffer]
 
-  set feed $nearest
+  # the twelve nearest free tree nets, so that no wire to the ram is long
+  set candidates {}
+  foreach entry $tree_nets {
+    lassign $entry net net_x net_y
+    if {[$net getName] in $used_nets} continue
+    lappend candidates [list [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}] $net]
+  }
+  set candidates [lrange [lsort -real -index 0 $candidates] 0 11]
+
+  set buffer [clock_buffer BUFx8_ASAP7_75t_L clock_ram_[$inst getId] $x $pin_y [lindex $candidates 0 1]]
+  $pin connect [output_of $buffer]
   set choice ""
-  while {$feed ne "NULL"} {
+  foreach candidate $candidates {
+    set feed [lindex $candidate 1]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
-    set gap [expr {abs([ram_arrival $inst] - $target)}]
-    if {$choice eq "" || $gap < [lindex $choice 1]} {
-      set choice [list $feed $gap]
+    foreach size $ram_sizes {
+      $buffer swapMaster [master $size]
+      set gap [expr {abs([pin_arrival $ram_pin] - $target)}]
+      if {$choice eq "" || $gap < [lindex $choice 2]} {
+        set choice [list $feed $size $gap [lindex $candidate 0]]
+      }
     }
-    set upper [driver_of $feed]
-    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]] || [$upper getName] eq "clock_core"} break
-    set feed [[$upper findITerm A] getNet]
   }
-  lassign $choice feed gap
+  lassign $choice feed size gap distance
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $feed
-  puts [format "cts: %s on %s, %.1f ps off the flop mean" [$inst getName] [$feed getName] $gap]
+  $buffer swapMaster [master $size]
+  lappend used_nets [$feed getName]
+  puts [format "cts: %s on %s through %s, %.1f ps off the flop mean, driver %.1f um away" [$inst getName] [$feed getName] $size $gap [expr {$distance / double($dbu)}]]
 }
 global_connect
 detailed_placement
