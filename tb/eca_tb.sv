@@ -13,6 +13,7 @@ module eca_tb;
   localparam real PCLK_PHASE_NS = 3.7071;
   localparam real CLK_SKEW = 0.1;
   localparam real APB_SKEW_NS = 1.0;
+  localparam int MIX_FRAGS = 16;
 
   typedef struct {
     int stripe;
@@ -132,6 +133,7 @@ module eca_tb;
   bit scan_noise = 1'b0;
   int valid_percent = 100;
   int ready_percent = 100;
+  bit ready_toggle = 1'b0;
   bit ticket_open [256];
   beat_t port_queue [4][$];
   int current_drain = -1;
@@ -266,7 +268,8 @@ module eca_tb;
         rx_offset[p] = 7'($urandom);
       end
     end
-    dma_ready = $urandom_range(99) < ready_percent;
+    if (ready_toggle) dma_ready = !dma_ready;
+    else dma_ready = $urandom_range(99) < ready_percent;
     if (scan_noise) scan_in = {$urandom, $urandom};
   end
 
@@ -1107,6 +1110,204 @@ module eca_tb;
     ready_percent = 100;
     wait_drained(10000);
     for (int s = 0; s < 4; s++) check_slot_registers(s);
+
+    // the two mixes and the longest correction, with dma_ready toggling
+    wait_all_free(40000);
+    mix_a();
+    mix_b();
+    ready_toggle = 1'b1;
+    correction_starved();
+    ready_toggle = 1'b0;
+  endtask
+
+  // The window of a correction runs from the end of the CMD write to the rise of apb_irq, with only corrected
+  // enabled. The command is taken beats_then the write completes and the interrupt is seen a synchronizer after the
+  // bit is set, so the two delays roughly cancel.
+  longint correction_start;
+  longint correction_end;
+
+  task automatic correct_timed(input int s);
+    int waited;
+    reg_write(ADDR_IRQ_ENABLE, 32'h0001_0000);
+    reg_write(ADDR_IRQ_STATUS, 32'h0001_0000);
+    waited = 0;
+    while (apb_irq !== 1'b0) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail("apb_irq still high after corrected was cleared");
+        finish_run();
+      end
+    end
+    command_expect(s, CMD_CORRECT, 1'b1);
+    correction_start = cycle;
+    while (apb_irq !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - correction_start > 20000) begin
+        fail($sformatf("no corrected interrupt for slot %0d", s));
+        finish_run();
+      end
+    end
+    correction_end = cycle;
+    wait_corrected(s);
+    reg_write(ADDR_IRQ_STATUS, 32'h0001_0000);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0000);
+  endtask
+
+  function automatic longint beats_on_ports(int first_port);
+    longint total;
+    total = 0;
+    for (int p = first_port; p < 4; p++) total += accepted_per_port[p];
+    return total;
+  endfunction
+
+  function automatic longint beats_of_other_slots(int s);
+    longint total;
+    total = 0;
+    for (int k = 0; k < 8; k++) if (k != s) total += accepted_per_slot[k];
+    return total;
+  endfunction
+
+  task automatic wait_all_free(input int limit);
+    wait_ports_empty(limit);
+    wait_drained(limit);
+    for (int s = 0; s < 8; s++) wait_slot_free(s, limit);
+  endtask
+
+  // Mix A: port p streams slot p fragment after fragment. The stream_start pass corrects slot 0 once every slot holds a
+  // partial sum at every offset; the second pass repeats the traffic without the correction and counts the beats
+  // of ports 1 to 3 over the same cycles of the stream.
+  task automatic mix_a_pass(input bit corrected, input int ticket, inout longint offset, inout longint length,
+                            output real rate);
+    logic [31:0] matrix [4];
+    longint stream_start;
+    longint beats_then;
+    longint start_beats;
+    longint at_start [4];
+    if (corrected) begin
+      random_matrix(matrix);
+      set_matrix(matrix);
+      program_mapped(0, matrix, MIX_FRAGS);
+    end
+    for (int p = 0; p < 4; p++) open_slot(p, 16'hFFFF, p == 0 ? 4'hF : 4'h1, MIX_FRAGS * OFFSETS);
+    for (int p = 0; p < 4; p++) queue_fragment_ordered(p, p, MIX_FRAGS, ticket);
+    for (int p = 0; p < 4; p++) at_start[p] = accepted_per_port[p];
+    beats_then = accepted_beats;
+    ticket_open[ticket] = 1'b1;
+    while (accepted_beats == beats_then) @(negedge clk);
+    stream_start = last_accept_cycle;
+
+    if (corrected) begin
+      for (int p = 0; p < 4; p++) while (accepted_per_port[p] - at_start[p] < OFFSETS) @(negedge clk);
+      wait_cycles(16);
+      set_arg(16'hFFFF, 4'hF, 0);
+      start_beats = beats_on_ports(1);
+      correct_timed(0);
+      offset = correction_start - stream_start;
+      length = correction_end - correction_start;
+      rate = 32.0 * (beats_on_ports(1) - start_beats) / length;
+    end else begin
+      while (cycle < stream_start + offset) @(posedge clk);
+      start_beats = beats_on_ports(1);
+      while (cycle < stream_start + offset + length) @(posedge clk);
+      rate = 32.0 * (beats_on_ports(1) - start_beats) / length;
+    end
+    for (int p = 1; p < 4; p++)
+      if (port_queue[p].size() == 0)
+        fail($sformatf("mix A: port %0d ran out of beats beats_then the end of the window", p));
+    wait_all_free(40000);
+    for (int p = 0; p < 4; p++) check_slot_registers(p);
+  endtask
+
+  task automatic mix_a();
+    longint offset;
+    longint length;
+    real corrected_rate;
+    real plain_rate;
+    for (int p = 0; p < 4; p++) program_buffer(p, model.slot[p].active_buffer, MIX_FRAGS);
+    ready_toggle = 1'b1;
+    mix_a_pass(1'b1, 60, offset, length, corrected_rate);
+    mix_a_pass(1'b0, 61, offset, length, plain_rate);
+    ready_toggle = 1'b0;
+    $display("mix A: correction of slot 0 over %0d cycles from cycle %0d of the stream", length, offset);
+    $display("FIGURE mix_a_other_bytes_per_cycle %0.2f", corrected_rate);
+    $display("FIGURE mix_a_plain_bytes_per_cycle %0.2f", plain_rate);
+    $display("FIGURE mix_a_ratio_percent %0.1f", 100.0 * corrected_rate / plain_rate);
+    if (corrected_rate < 0.95 * plain_rate)
+      fail($sformatf("mix A: ports 1 to 3 took %0.2f bytes per cycle during the correction, below 95%% of %0.2f",
+                     corrected_rate, plain_rate));
+  endtask
+
+  // Mix B: every port sends one beat of each of slots 0 to 3 per offset, the ports starting at offsets 0, 33, 66
+  // and 99, in three passes of four fragments each. Slot 2 is corrected after the stream_start pass.
+  task automatic mix_b();
+    logic [31:0] matrix [4];
+    longint at_start [4];
+    longint start_beats;
+    real rate;
+    int corrected;
+    corrected = 2;
+    for (int s = 0; s < 4; s++) program_buffer(s, model.slot[s].active_buffer, 12);
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(corrected, matrix, 12);
+    for (int s = 0; s < 4; s++) open_slot(s, 16'h0FFF, s == corrected ? 4'h3 : 4'h1, 3 * 4 * OFFSETS);
+    for (int pass = 0; pass < 3; pass++)
+      for (int i = 0; i < OFFSETS; i++)
+        for (int p = 0; p < 4; p++)
+          for (int s = 0; s < 4; s++) send(p, s, 4 * pass + p, (33 * p + i) % OFFSETS, 0, 62);
+    for (int p = 0; p < 4; p++) at_start[p] = accepted_per_port[p];
+    ready_toggle = 1'b1;
+    ticket_open[62] = 1'b1;
+    for (int p = 0; p < 4; p++) while (accepted_per_port[p] - at_start[p] < 4 * OFFSETS) @(negedge clk);
+    wait_cycles(16);
+    set_arg(16'h0FFF, 4'h3, 0);
+    start_beats = beats_of_other_slots(corrected);
+    correct_timed(corrected);
+    rate = 32.0 * (beats_of_other_slots(corrected) - start_beats) / (correction_end - correction_start);
+    for (int p = 0; p < 4; p++)
+      if (port_queue[p].size() == 0) fail($sformatf("mix B: port %0d ran out of beats beats_then the end of the window", p));
+    $display("mix B: correction of slot %0d over %0d cycles", corrected, correction_end - correction_start);
+    $display("FIGURE mix_b_other_bytes_per_cycle %0.2f", rate);
+    if (rate < 16.0)
+      fail($sformatf("mix B: the other slots took %0.2f bytes per cycle during the correction, below 16", rate));
+    wait_all_free(40000);
+    ready_toggle = 1'b0;
+    for (int s = 0; s < 4; s++) check_slot_registers(s);
+  endtask
+
+  // Slots 1 to 4 fill every bank in every slot, each beat reading a word that another beat wrote, while slot 0,
+  // which holds a partial sum at every offset and gets no beat, is corrected.
+  task automatic correction_starved();
+    logic [31:0] matrix [4];
+    longint beats_then;
+    longint cycles;
+    for (int s = 0; s < 5; s++) program_buffer(s, model.slot[s].active_buffer, 16);
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(0, matrix, 4);
+    open_slot(0, 16'h000F, 4'hF, 2 * OFFSETS);
+    for (int o = 0; o < OFFSETS; o++) send(o % 4, 0, o % 4, o);
+    settle();
+    for (int s = 1; s < 5; s++) open_slot(s, 16'hFFFF, 4'h1, 2048);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 2048; k++) send(p, 1 + k % 4, (k / OFFSETS) % 16, 4 * ((k / 4) % 32) + p, 0, 63);
+    beats_then = accepted_beats;
+    ticket_open[63] = 1'b1;
+    while (accepted_beats == beats_then) @(negedge clk);
+    wait_cycles(64);
+    set_arg(16'h000F, 4'hF, 0);
+    correct_timed(0);
+    cycles = correction_end - correction_start;
+    for (int p = 0; p < 4; p++)
+      if (port_queue[p].size() == 0) fail($sformatf("starved correction: port %0d ran out of beats", p));
+    $display("FIGURE correction_starved_cycles %0d", cycles);
+    if (cycles > 3280) fail($sformatf("the correction of slot 0 took %0d cycles against slots that fill every bank, above 3280",
+                                      cycles));
+
+    // the corrected slot completes with beats of its new coefficients
+    for (int o = 0; o < OFFSETS; o++) send((o + 1) % 4, 0, (o + 1) % 4, (5 * o) % OFFSETS);
+    wait_all_free(40000);
+    for (int s = 0; s < 5; s++) check_slot_registers(s);
   endtask
 
   // abort mid-correction, release and reopen at once
