@@ -5,11 +5,14 @@ module eca_bank_tb;
 
   localparam int WORDS = 32;
   localparam int REPORT_WINDOW = 64;
-  localparam int REWRITE_WINDOW = 24;
   localparam int STREAM_WINDOW = 128;
   localparam int IDLE_CYCLES = 40;
   localparam int RESET_CYCLES = 10;
   localparam int ABORT_REST = 8;
+  localparam int CORRECT_LIMIT = 3271;
+  localparam int REPORT_LATENCY = 7;
+  localparam int WAIT_RISE = 2;
+  localparam int ABORT_WAIT_LIMIT = 4;
   localparam longint NEVER = 64'h1000_0000_0000_0000;
 
   localparam int KIND_BEAT = 0;
@@ -24,6 +27,10 @@ module eca_bank_tb;
   typedef struct {
     int stripe;
     longint start;
+    longint deadline;
+    longint id;
+    bit waited;
+    bit optional;
   } written_t;
 
   typedef struct {
@@ -60,6 +67,7 @@ module eca_bank_tb;
   logic [255:0] in_data = '0;
   logic [31:0] in_coef = '0;
   wire in_hold;
+  wire in_wait_full;
   logic in_drain = 1'b0;
   logic [2:0] in_drain_stripe = '0;
   logic [3:0] in_drain_rows = '0;
@@ -87,6 +95,7 @@ module eca_bank_tb;
     .in_data(in_data),
     .in_coef(in_coef),
     .in_hold(in_hold),
+    .in_wait_full(in_wait_full),
     .in_drain(in_drain),
     .in_drain_stripe(in_drain_stripe),
     .in_drain_rows(in_drain_rows),
@@ -129,6 +138,17 @@ module eca_bank_tb;
   int rows_left [SLOTS];
   int correcting = -1;
   int draining = -1;
+  longint correct_deadline = 0;
+
+  // the beat that holds the wait register, and the last beat of the corrected stripe
+  longint waiting_id = -1;
+  longint waiting_since = 0;
+  longint corrected_beat_tick = -100;
+  longint corrected_beat_id = -1;
+  longint wait_abort_tick = -100;
+  bit wait_was_high = 1'b0;
+  longint wait_rises = 0;
+  longint longest_wait = 0;
 
   written_t written_queue [$];
   done_t done_list [$];
@@ -154,6 +174,8 @@ module eca_bank_tb;
   longint quiet_cycles = 0;
   longint longest_correct = 0;
   longint longest_written = 0;
+  longint last_done_tick [4];
+  int last_done_stripe [4];
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
@@ -210,6 +232,11 @@ module eca_bank_tb;
     end
     correcting = -1;
     draining = -1;
+    waiting_id = -1;
+    corrected_beat_tick = -100;
+    corrected_beat_id = -1;
+    wait_abort_tick = -100;
+    wait_was_high = 1'b0;
     written_queue.delete();
     done_list.delete();
     stream_queue.delete();
@@ -243,7 +270,18 @@ module eca_bank_tb;
     for (int r = 0; r < ROWS; r++) psum[s][w][r] ^= eca_gf::scale(data, coef[8*r +: 8]);
     touched[s][w] = 1'b1;
     in_flight[s]++;
-    written_queue.push_back('{stripe: s, start: cycle});
+
+    // a beat of the corrected stripe may wait for the rewrite of its word
+    if (s == correcting) begin
+      if (in_wait_full !== 1'b0) fail($sformatf("bench sent a beat of stripe %0d with in_wait_full high", s));
+      corrected_beat_tick = cycle;
+      corrected_beat_id = beats;
+      written_queue.push_back('{stripe: s, start: cycle, deadline: correct_deadline + REPORT_WINDOW, id: beats,
+                                waited: 1'b0, optional: 1'b0});
+    end else begin
+      written_queue.push_back('{stripe: s, start: cycle, deadline: cycle + REPORT_WINDOW, id: beats, waited: 1'b0,
+                                optional: 1'b0});
+    end
     last_stripe = s;
     last_word = w;
     quiet = 1'b0;
@@ -270,17 +308,14 @@ module eca_bank_tb;
 
   function automatic void send_correct(int s);
     logic [127:0] matrix;
-    int words;
     matrix = random_matrix();
-    words = 0;
-    for (int w = 0; w < WORDS; w++) words += touched[s][w];
     in_valid = 1'b1;
     in_kind = 2'(KIND_CORRECT);
     in_stripe = 3'(s);
     in_data[127:0] = matrix;
     apply_matrix(s, matrix);
-    done_list.push_back('{kind: KIND_CORRECT, stripe: s, optional: 1'b0, start: cycle,
-                          deadline: cycle + REPORT_WINDOW + REWRITE_WINDOW * words});
+    correct_deadline = cycle + CORRECT_LIMIT + 1;
+    done_list.push_back('{kind: KIND_CORRECT, stripe: s, optional: 1'b0, start: cycle, deadline: correct_deadline});
     correcting = s;
     quiet = 1'b0;
     corrects++;
@@ -294,12 +329,15 @@ module eca_bank_tb;
     state[s] = ABORTING;
     reported[s] = 1'b0;
 
-    // the report of a correction cut short may come or not
+    // A correction cut short is never reported, but one whose last step issued before the abort may still report
+    // in the cycles after it. The beat in the wait register is discarded, and its write report may never come.
     if (correcting == s) begin
+      foreach (written_queue[i]) if (written_queue[i].id == waiting_id) written_queue[i].optional = 1'b1;
+      if (waiting_id >= 0) wait_abort_tick = cycle;
       foreach (done_list[i]) begin
-        if (done_list[i].kind == KIND_CORRECT && done_list[i].stripe == s && !done_list[i].optional) begin
+        if (done_list[i].kind == KIND_CORRECT && done_list[i].stripe == s) begin
           done_list[i].optional = 1'b1;
-          done_list[i].deadline = NEVER;
+          done_list[i].deadline = cycle + REPORT_LATENCY + 1;
         end
       end
       correcting = -1;
@@ -338,14 +376,23 @@ module eca_bank_tb;
   endfunction
 
   // reports
+  // Reports come in the order of the beats, except that a beat that waited for its word's rewrite is overtaken by
+  // beats of other stripes.
   function automatic void take_written();
     int s;
+    int found;
     s = int'(out_written_stripe);
-    if (written_queue.size() == 0) fail($sformatf("out_written for stripe %0d with no beat outstanding", s));
-    if (written_queue[0].stripe != s)
-      fail($sformatf("out_written for stripe %0d, expected stripe %0d", s, written_queue[0].stripe));
-    if (cycle - written_queue[0].start > longest_written) longest_written = cycle - written_queue[0].start;
-    void'(written_queue.pop_front());
+    found = -1;
+    foreach (written_queue[i]) begin
+      if (found >= 0) break;
+      if (written_queue[i].stripe == s) found = i;
+      else if (!written_queue[i].waited)
+        fail($sformatf("out_written for stripe %0d, expected stripe %0d", s, written_queue[i].stripe));
+    end
+    if (found < 0) fail($sformatf("out_written for stripe %0d with no beat outstanding", s));
+    if (!written_queue[found].waited && cycle - written_queue[found].start > longest_written)
+      longest_written = cycle - written_queue[found].start;
+    written_queue.delete(found);
     in_flight[s]--;
   endfunction
 
@@ -359,9 +406,12 @@ module eca_bank_tb;
     foreach (done_list[i]) if (found < 0 && done_list[i].kind == kind && done_list[i].stripe == s) found = i;
     if (found < 0) fail($sformatf("out_done kind %0d stripe %0d that no command asked for", kind, s));
 
+    last_done_tick[kind] = cycle;
+    last_done_stripe[kind] = s;
     if (kind == KIND_CORRECT && !done_list[found].optional) begin
       correcting = -1;
       if (cycle - done_list[found].start > longest_correct) longest_correct = cycle - done_list[found].start;
+      if (in_wait_full !== 1'b0) fail($sformatf("in_wait_full high at the correction report of stripe %0d", s));
     end
     if (kind == KIND_ABORT) begin
       reported[s] = 1'b1;
@@ -391,9 +441,31 @@ module eca_bank_tb;
   endfunction
 
   // outputs after the last edge
+  function automatic void observe_wait();
+    if (in_wait_full !== 1'b0 && in_wait_full !== 1'b1) fail("in_wait_full unknown");
+    if (in_wait_full && !wait_was_high) begin
+      if (cycle - corrected_beat_tick != WAIT_RISE)
+        fail($sformatf("in_wait_full rose %0d cycles after the last beat of the corrected stripe, expected %0d",
+                       cycle - corrected_beat_tick, WAIT_RISE));
+      waiting_id = corrected_beat_id;
+      waiting_since = cycle;
+      wait_rises++;
+      foreach (written_queue[i]) if (written_queue[i].id == waiting_id) written_queue[i].waited = 1'b1;
+    end
+    if (in_wait_full) begin
+      if (cycle - waiting_since > longest_wait) longest_wait = cycle - waiting_since;
+      if (correcting < 0 && cycle - wait_abort_tick > ABORT_WAIT_LIMIT)
+        fail("in_wait_full high with no correction running");
+    end else begin
+      waiting_id = -1;
+    end
+    wait_was_high = in_wait_full;
+  endfunction
+
   function automatic void observe();
     if (in_hold !== 1'b1 && hold_was_low) fail("in_hold low in two cycles in a row");
     hold_was_low = in_hold !== 1'b1;
+    observe_wait();
 
     if (quiet) begin
       quiet_cycles++;
@@ -404,6 +476,7 @@ module eca_bank_tb;
       if (out_done !== 1'b0 || out_done_kind !== 2'd0 || out_done_stripe !== 3'd0)
         fail($sformatf("done report not zero after reset: %b kind %b stripe %b", out_done, out_done_kind,
                        out_done_stripe));
+      if (in_wait_full !== 1'b0) fail("in_wait_full high after reset");
     end
 
     if (out_written === 1'b1) take_written();
@@ -412,13 +485,16 @@ module eca_bank_tb;
     else if (out_done !== 1'b0) fail("out_done unknown");
     if (out_valid !== 1'b0 && out_valid !== 1'b1) fail("out_valid unknown");
 
-    if (written_queue.size() != 0 && cycle > written_queue[0].start + REPORT_WINDOW)
-      fail($sformatf("no out_written for a beat of stripe %0d within %0d cycles", written_queue[0].stripe,
-                     REPORT_WINDOW));
+    foreach (written_queue[i])
+      if (!written_queue[i].optional && cycle > written_queue[i].deadline)
+        fail($sformatf("no out_written for a beat of stripe %0d after %0d cycles", written_queue[i].stripe,
+                       cycle - written_queue[i].start));
     foreach (done_list[i])
       if (!done_list[i].optional && cycle > done_list[i].deadline)
         fail($sformatf("no out_done kind %0d for stripe %0d after %0d cycles", done_list[i].kind,
                        done_list[i].stripe, cycle - done_list[i].start));
+    for (int i = done_list.size() - 1; i >= 0; i--)
+      if (done_list[i].optional && cycle > done_list[i].deadline) done_list.delete(i);
   endfunction
 
   // An aborted stripe is taken up again a few cycles after its report, because the report of a
@@ -429,6 +505,11 @@ module eca_bank_tb;
         state[s] = OPEN;
         for (int i = done_list.size() - 1; i >= 0; i--)
           if (done_list[i].optional && done_list[i].stripe == s) done_list.delete(i);
+        for (int i = written_queue.size() - 1; i >= 0; i--)
+          if (written_queue[i].optional && written_queue[i].stripe == s) begin
+            written_queue.delete(i);
+            in_flight[s]--;
+          end
       end
       if (state[s] == DRAINING && reported[s] && rows_left[s] == 0) state[s] = OPEN;
     end
@@ -465,7 +546,7 @@ module eca_bank_tb;
   endtask
 
   // reset with the outputs checked through it and through an idle window after it
-  task automatic reset_bank(int cycles);
+  task automatic reset_bank(int cycles, int idle = IDLE_CYCLES);
     rst_n = 1'b0;
     checking = 1'b0;
     clear_reference();
@@ -482,7 +563,7 @@ module eca_bank_tb;
     // out_written_stripe shows the input register's stripe, which has no reset, from the fifth cycle on
     repeat (4) tick();
     stripe_quiet = 1'b0;
-    repeat (IDLE_CYCLES - 4) tick();
+    repeat (idle - 4) tick();
     if (!quiet) fail("bench offered a transfer in the idle window");
   endtask
 
@@ -508,7 +589,7 @@ module eca_bank_tb;
         end else begin
           w = below(words_used);
         end
-        if (state[s] == OPEN) send_beat(s, w);
+        if (state[s] == OPEN && !(s == correcting && in_wait_full !== 1'b0)) send_beat(s, w);
       end
     end
 
@@ -552,6 +633,298 @@ module eca_bank_tb;
     for (int s = 0; s < SLOTS; s++) if (state[s] != OPEN) fail($sformatf("stripe %0d still busy", s));
   endtask
 
+  // ticks until in_hold lets a transfer through at the next edge
+  task automatic tick_until_free();
+    tick();
+    while (in_hold !== 1'b0) tick();
+  endtask
+
+  function automatic bit all_open();
+    for (int s = 0; s < SLOTS; s++) if (state[s] != OPEN) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // waits, offering nothing, until every report and row is in and every stripe can be used again
+  task automatic wait_idle();
+    longint start;
+    start = cycle;
+    while (written_queue.size() != 0 || stream_queue.size() != 0 || draining >= 0 || correcting >= 0 ||
+           done_list.size() != 0 || !all_open()) begin
+      tick();
+      if (cycle - start > 20000) fail("bank never went idle");
+    end
+    repeat (4) tick();
+  endtask
+
+  task automatic fill_words(int s, logic [31:0] words);
+    for (int w = 0; w < WORDS; w++) begin
+      if (!words[w]) continue;
+      tick_until_free();
+      send_beat(s, w);
+    end
+  endtask
+
+  task automatic drain_stripe(int s, logic [3:0] rows);
+    longint start;
+    start = cycle;
+    tick();
+    while (!can_drain(s)) begin
+      tick();
+      if (cycle - start > 20000) fail($sformatf("stripe %0d never became free to drain", s));
+    end
+    start_drain(s, rows);
+    wait_idle();
+  endtask
+
+  function automatic logic [31:0] random_words(int n);
+    logic [31:0] words;
+    int w;
+    words = '0;
+    for (int i = 0; i < n; i++) begin
+      w = below(WORDS);
+      while (words[w]) w = (w + 1) % WORDS;
+      words[w] = 1'b1;
+    end
+    return words;
+  endfunction
+
+  // a beat of the corrected stripe, and whether it must wait for its word
+  task automatic corrected_beat(int s, int w, bit waits);
+    longint sent;
+    tick_until_free();
+    while (in_wait_full !== 1'b0) tick_until_free();
+    send_beat(s, w);
+    sent = cycle;
+    repeat (WAIT_RISE) tick();
+    if (in_wait_full !== waits)
+      fail($sformatf("in_wait_full %b after a beat of corrected stripe %0d to word %0d, expected %b", in_wait_full, s,
+                     w, waits));
+  endtask
+
+  // ticks, sending beats of the given stripes, until the wait register is empty
+  task automatic pass_while_waiting(logic [7:0] stripes);
+    longint start;
+    int s;
+    start = cycle;
+    while (in_wait_full === 1'b1) begin
+      tick();
+      s = below(SLOTS);
+      if (in_hold === 1'b0 && stripes[s] && state[s] == OPEN && s != correcting && s != draining) send_beat(s, below(WORDS));
+      if (cycle - start > CORRECT_LIMIT) fail("a beat waited longer than a correction takes");
+    end
+  endtask
+
+  // An idle bank reports a correction of n words exactly 10n + 7 cycles after the cycle of the command, and a
+  // correction report that meets an abort report follows it one cycle later.
+  task automatic test_report();
+    int counts [12];
+    int n;
+    int s;
+    longint sent;
+    longint target;
+    longint abort_sent;
+    int abort_latency;
+    logic [31:0] words;
+    counts = '{0, 1, 2, 3, 5, 8, 13, 17, 24, 30, 31, 32};
+    for (int t = 0; t < 12; t++) begin
+      s = t % SLOTS;
+      n = counts[t];
+      words = n == WORDS ? '1 : random_words(n);
+      fill_words(s, words);
+      if (t % 3 == 0) fill_words(s, words);
+      wait_idle();
+      repeat (t % 2) tick();
+      tick_until_free();
+      send_correct(s);
+      sent = cycle;
+      wait_idle();
+      $display("correction of %0d words reported %0d cycles after the command", n,
+               last_done_tick[KIND_CORRECT] - sent);
+      if (last_done_tick[KIND_CORRECT] - sent != 10 * n + REPORT_LATENCY)
+        fail($sformatf("correction of %0d words in an idle bank reported after %0d cycles, expected %0d", n,
+                       last_done_tick[KIND_CORRECT] - sent, 10 * n + REPORT_LATENCY));
+      drain_stripe(s, 4'(1 + below(15)));
+    end
+
+    // the abort report of an idle bank
+    fill_words(6, random_words(4));
+    wait_idle();
+    tick_until_free();
+    send_abort(6);
+    sent = cycle;
+    wait_idle();
+    abort_latency = int'(last_done_tick[KIND_ABORT] - sent);
+    $display("abort reported %0d cycles after the command", abort_latency);
+
+    // Aborts of another stripe sent around the end of a rewrite. One that comes before the last step takes a slot
+    // from it, and one that comes after leaves the report on time, unless the two reports meet.
+    for (int d = -4; d <= 6; d++) begin
+      n = 3 + (d + 4) % 5;
+      fill_words(0, random_words(n));
+      fill_words(7, random_words(3));
+      wait_idle();
+      tick_until_free();
+      send_correct(0);
+      sent = cycle;
+      target = sent + 10 * n + REPORT_LATENCY;
+      while (cycle < target - abort_latency + d - 1) tick();
+      tick_until_free();
+      send_abort(7);
+      abort_sent = cycle;
+      wait_idle();
+      $display("abort sent %0d cycles before the correction report was due: abort reported at %0d, correction at %0d",
+               target - abort_sent, last_done_tick[KIND_ABORT] - target, last_done_tick[KIND_CORRECT] - target);
+      if (last_done_tick[KIND_ABORT] == last_done_tick[KIND_CORRECT]) fail("two reports in one cycle");
+      if (last_done_tick[KIND_ABORT] == target && last_done_tick[KIND_CORRECT] != target + 1 &&
+          abort_sent > target - REPORT_LATENCY)
+        fail($sformatf("correction report %0d cycles after the abort report that took its cycle",
+                       last_done_tick[KIND_CORRECT] - target));
+      else if (last_done_tick[KIND_ABORT] != target && abort_sent > target - REPORT_LATENCY &&
+               last_done_tick[KIND_CORRECT] != target)
+        fail($sformatf("correction report %0d cycles late, with an abort after its last step",
+                       last_done_tick[KIND_CORRECT] - target));
+      else if (last_done_tick[KIND_CORRECT] < target || last_done_tick[KIND_CORRECT] > target + 3)
+        fail($sformatf("correction report %0d cycles from its time, with an abort that took one slot",
+                       last_done_tick[KIND_CORRECT] - target));
+      drain_stripe(0, 4'hF);
+    end
+  endtask
+
+  // the wait register, from the bank's ports
+  task automatic test_wait();
+    // every word of stripes 0 to 3, so that their beats read and rewrites take their whole length
+    for (int s = 0; s < 4; s++) fill_words(s, '1);
+    fill_words(4, 32'h0000_FFFF);
+    wait_idle();
+
+    // a beat to a word still to be rewritten waits, and other stripes pass it
+    tick_until_free();
+    send_correct(0);
+    corrected_beat(0, 31, 1'b1);
+    pass_while_waiting(8'h0E);
+    repeat (30) tick();
+    corrected_beat(0, 0, 1'b0);
+    corrected_beat(0, 30, 1'b1);
+    pass_while_waiting(8'h0E);
+    corrected_beat(0, 30, 1'b0);
+    corrected_beat(0, 29, 1'b1);
+    pass_while_waiting(8'h00);
+    wait_idle();
+    drain_stripe(0, 4'hF);
+
+    // words that the stripe did not hold at the command are not rewritten, even once written
+    tick_until_free();
+    send_correct(4);
+    corrected_beat(4, 20, 1'b0);
+    corrected_beat(4, 20, 1'b0);
+    corrected_beat(4, 15, 1'b1);
+    pass_while_waiting(8'h00);
+    wait_idle();
+    drain_stripe(4, 4'hF);
+
+    // an abort empties the wait register and discards the waiting beat
+    tick_until_free();
+    send_correct(1);
+    corrected_beat(1, 31, 1'b1);
+    tick_until_free();
+    send_abort(1);
+    wait_idle();
+    fill_words(1, 32'h8000_0001);
+    wait_idle();
+    drain_stripe(1, 4'hF);
+
+    // a beat waits while another stripe drains and a third is aborted
+    fill_words(0, '1);
+    fill_words(1, '1);
+    wait_idle();
+    tick_until_free();
+    send_correct(0);
+    corrected_beat(0, 17, 1'b1);
+    if (!can_drain(2)) fail("stripe 2 busy");
+    start_drain(2, 4'hF);
+    tick_until_free();
+    send_abort(3);
+    pass_while_waiting(8'h02);
+    corrected_beat(0, 16, 1'b1);
+    pass_while_waiting(8'h02);
+    wait_idle();
+    drain_all();
+    settle();
+  endtask
+
+  // A correction against beats of other stripes in every slot, each beat reading a word, and a drain that gets
+  // no spare read edge. The second round adds a beat of the corrected stripe to each word ahead of the rewrite.
+  task automatic test_starve();
+    longint sent;
+    longint taken;
+    int k;
+    int next_word;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) fill_words(s, '1);
+      wait_idle();
+      tick_until_free();
+      send_correct(0);
+      sent = cycle;
+      tick();
+      start_drain(3, 4'hF);
+      k = 0;
+      next_word = WORDS - 1;
+      while (correcting >= 0) begin
+        tick();
+        if (in_hold === 1'b0) begin
+          if (round == 1 && next_word >= 0 && in_wait_full === 1'b0 && k % 5 == 0) begin
+            send_beat(0, next_word);
+            next_word--;
+          end else begin
+            send_beat(1 + k % 2, (k / 2) % WORDS);
+          end
+          k++;
+        end
+      end
+      taken = last_done_tick[KIND_CORRECT] - sent;
+      $display("starved correction, round %0d: %0d beats of other stripes, %0d waits, reported after %0d cycles", round,
+               k, wait_rises, taken);
+      $display("FIGURE starved_correction%s_cycles %0d", round ? "_waiting" : "", taken);
+      if (taken > CORRECT_LIMIT)
+        fail($sformatf("correction reported %0d cycles after the command, above %0d", taken, CORRECT_LIMIT));
+      wait_idle();
+      drain_all();
+      settle();
+    end
+  endtask
+
+  // full-rate beats, twelve to each word in turn as fragments arrive interleaved, each stripe drained while the
+  // next one streams
+  task automatic test_workload();
+    int s;
+    int done_stripe;
+    done_stripe = -1;
+    for (int k = 0; k < 10; k++) begin
+      s = k % SLOTS;
+      for (int w = 0; w < WORDS; w++) begin
+        for (int f = 0; f < 12; f++) begin
+          tick();
+          while (in_hold !== 1'b0) begin
+            if (done_stripe >= 0 && can_drain(done_stripe)) begin
+              start_drain(done_stripe, 4'hF);
+              done_stripe = -1;
+            end
+            tick();
+          end
+          if (done_stripe >= 0 && can_drain(done_stripe)) begin
+            start_drain(done_stripe, 4'hF);
+            done_stripe = -1;
+          end
+          send_beat(s, w);
+        end
+      end
+      if (done_stripe >= 0) fail($sformatf("stripe %0d not drained before the next stripe completed", done_stripe));
+      done_stripe = s;
+    end
+    drain_all();
+    settle();
+  endtask
+
   // tests
   task automatic test_reset();
     traffic_cycles = 3000;
@@ -569,6 +942,10 @@ module eca_bank_tb;
       end
       for (int s = SLOTS - 1; s >= 0; s--) if (can_drain(s)) start_drain(s, 4'hF);
     end
+
+    // and a beat of the corrected stripe, which may wait for its word
+    tick_until_free();
+    if (correcting >= 0 && in_wait_full === 1'b0) send_beat(correcting, WORDS - 1);
     repeat (3) begin
       tick();
       traffic_step();
@@ -578,6 +955,13 @@ module eca_bank_tb;
     // partial sums written before the reset must read as zero
     drain_all();
     settle();
+    run_traffic(traffic_cycles);
+
+    // a short reset, with transfers and a drain start as early as the bank takes them
+    reset_bank(2, 4);
+    fill_words(2, 32'h8000_0003);
+    tick();
+    start_drain(2, 4'h5);
     run_traffic(traffic_cycles);
     drain_all();
     settle();
@@ -632,6 +1016,18 @@ module eca_bank_tb;
         abort_percent = 1;
         drain_percent = 1;
       end
+      "workload": begin
+        ready_percent = 100;
+      end
+      "report": begin
+        ready_percent = 50;
+      end
+      "wait": begin
+        ready_percent = 60;
+      end
+      "starve": begin
+        ready_percent = 80;
+      end
       "forced": begin
         stripes_used = 3;
         words_used = 6;
@@ -647,13 +1043,20 @@ module eca_bank_tb;
     endcase
 
     reset_bank(RESET_CYCLES);
-    if (test_name == "reset") test_reset();
-    else test_traffic();
+    case (test_name)
+      "reset": test_reset();
+      "workload": test_workload();
+      "report": test_report();
+      "wait": test_wait();
+      "starve": test_starve();
+      default: test_traffic();
+    endcase
 
     $display("eca_bank_tb: test %s seed %0d, %0d cycles, %0d beats, %0d corrects, %0d aborts, %0d drains, %0d rows",
              test_name, seed, cycle, beats, corrects, aborts, drains, rows_checked);
     $display("eca_bank_tb: longest write report %0d cycles, longest correction %0d cycles, %0d quiet cycles",
              longest_written, longest_correct, quiet_cycles);
+    $display("eca_bank_tb: %0d beats waited for their word, the longest for %0d cycles", wait_rises, longest_wait);
     $display("BENCH PASS");
     $finish;
   end
