@@ -28,38 +28,26 @@
     "sync": true
   },
   "bench": {
-    "top": "eca_tb",
+    "top": "eca_bank_tb",
     "files": [
-      "rtl/lib/eca_coef_ram.sv",
-      "rtl/lib/eca_sync.sv",
-      "rtl/lib/eca_reset_sync.sv",
-      "rtl/top/eca_ingress.sv",
-      "rtl/top/eca_crossbar.sv",
-      "rtl/top/eca_stripe_table.sv",
-      "rtl/top/eca_egress.sv",
-      "rtl/top/eca_apb.sv",
-      "rtl/top/eca_apb_bridge.sv",
-      "rtl/top/eca.sv",
       "model/eca_ref_pkg.sv",
-      "tb/eca_tb.sv"
+      "tb/eca_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=hazards",
-      "+test=coef",
+      "+test=reset",
+      "+test=traffic",
+      "+test=backpressure",
       "+test=correct",
-      "+test=correct_traffic",
-      "+test=abort",
-      "+test=excess",
-      "+test=refuse",
-      "+test=drain_apb",
-      "+test=reset_core",
-      "+test=reset_apb"
+      "+test=drain",
+      "+test=hazard",
+      "+test=forced",
+      "+test=report",
+      "+test=wait",
+      "+test=starve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,12 +41,11 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
-# the bank driven at its own ports, which checks reports, reset values and drain data that the
-# top's bench sees only through the stripe table
+# the top's bench, with the rest of the top's RTL, drives all four bank copies through the crossbar
 [[extra_bench]]
-top = "eca_bank_tb"
-files = ["model/eca_ref_pkg.sv", "tb/eca_bank_tb.sv"]
-plusargs = ["+test=reset", "+test=traffic", "+test=backpressure", "+test=correct", "+test=drain", "+test=hazard", "+test=forced"]
+top = "eca_tb"
+files = ["rtl/lib/eca_coef_ram.sv", "rtl/lib/eca_sync.sv", "rtl/lib/eca_reset_sync.sv", "rtl/top/eca_ingress.sv", "rtl/top/eca_crossbar.sv", "rtl/top/eca_stripe_table.sv", "rtl/top/eca_egress.sv", "rtl/top/eca_apb.sv", "rtl/top/eca_apb_bridge.sv", "rtl/top/eca.sv", "model/eca_ref_pkg.sv", "tb/eca_tb.sv"]
+plusargs = ["+test=workload", "+test=latency", "+test=hazards", "+test=coef", "+test=correct", "+test=correct_traffic", "+test=abort", "+test=excess", "+test=refuse", "+test=drain_apb", "+test=reset_core", "+test=reset_apb"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -75,7 +75,7 @@ for test in $tests; do
 done
 
 # bank bench: the bank's own files, its memory and clock-gate models and the bench
-bank_tests="reset traffic backpressure correct drain hazard forced"
+bank_tests="workload reset traffic backpressure correct drain hazard forced report wait starve"
 bank_files=$build/bank_files.f
 python3 -c 'import json; print("\n".join(json.load(open("designs/eca_bank.json"))["files"]))' > "$bank_files"
 printf '%s\n' sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv model/eca_ref_pkg.sv tb/eca_bank_tb.sv >> "$bank_files"
