@@ -887,6 +887,12 @@ module eca_bank_tb;
       $display("FIGURE starved_correction%s_cycles %0d", round ? "_waiting" : "", taken);
       if (taken > CORRECT_LIMIT)
         fail($sformatf("correction reported %0d cycles after the command, above %0d", taken, CORRECT_LIMIT));
+
+      // The rewrite of 32 words needs 160 slots, and takes one for itself only after eight that carried a beat, so
+      // the other stripes keep at least seven beats for each of its slots even with the drain's forced slots.
+      if (round == 0 && k < 7 * 5 * WORDS)
+        fail($sformatf("%0d beats of other stripes during a rewrite of %0d slots that took slots for itself", k,
+                       5 * WORDS));
       wait_idle();
       drain_all();
       settle();
