@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by readers who had no part in it, in two
+The plan was reviewed against the requirements by readers who had no part in it, in three
 rounds. Each finding below gives the failing case, its severity, the fix in the
 specification (doc/interface.rst and doc/plan.rst) or the reason for none, and the test or
 run that covers it. Bench runs are named by their `+test=` argument of `eca_tb`.
@@ -161,3 +161,89 @@ Second round
        slot. An OPEN takes effect only once no beat of the slot is held inside the ports,
        which the stripe protocol model showed to be needed as well.
      - `abort`: late beats after an abort, stripe protocol model
+
+Third round
+-----------
+
+The third round read only the requirements and the changed correction of the specification
+and plan (a bank wait register in place of the bank-wide hold), and worked concrete cases
+through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Mix B: a port whose beat of the corrected slot meets a full wait register holds the
+       beats of other slots behind it, while the text said that other slots' beats are
+       granted as without the correction.
+     - high
+     - The text now states that a port keeps its order, so other slots' beats behind a
+       waiting beat in the same port wait with it, and that the forced slot takes one slot in
+       nine. The plan derives why a buffer per port cannot remove it under sustained mix B,
+       and gives the mix B bound of 16 bytes per cycle.
+     - `correct_traffic` (mix A and mix B parts, which print their rates against 95% and 16 bytes per cycle)
+   * - T2
+     - A beat of a fragment that the correction adds, looked up in the old buffer and leaving
+       the port after the command, passes the new mask and is mapped by `M` with coefficients
+       that firmware never wrote.
+     - high
+     - A beat looked up in the old buffer is also checked against the fragment mask of before
+       the command (`correct_old_mask`), and is dropped as an error otherwise.
+     - no test yet: no bench run leaves a beat of an added fragment, looked up before the command, in a port until after it (listed in tb/pending)
+   * - T3
+     - A CORRECT and a grant of the same slot in one cycle: the refusal checks and counts
+       could miss the granted beat.
+     - high
+     - Already prevented in the design (no beat of a slot is granted in the cycle in which a
+       command to it is checked); now stated in the table of requests that meet.
+     - `refuse`, `correct`
+   * - T4
+     - The first rewrite read could take the read edge of the command's own slot, before the
+       write of a beat issued in the slot before.
+     - high
+     - The first read comes in the slot after the command's own, and a write lands before the
+       read of the slot after next; now stated, with the rule that valid bits are set at
+       issue.
+     - `correct`, bank pipeline model
+   * - T5
+     - An ABORT of the corrected slot left undecided when `correcting` clears, whether a
+       queued correct is sent, and whether a stopped correction reports; a write in flight
+       after the abort could set a valid bit.
+     - medium
+     - `correcting` clears at the abort, a queued correct is dropped, a stopped correction
+       does not report, and valid bits are set at issue, so a late write lands in a word that
+       reads as zero.
+     - `abort`, bank bench `wait` (an abort with a beat waiting)
+   * - T6
+     - The timing of `in_wait_full` against the crossbar's next grant was not given, and the
+       port had no budget row.
+     - medium
+     - It is registered at the slot edge of the move and read by the grant in the next cycle
+       without a register between; budget 75% of the period like `in_hold`.
+     - bank bench `wait`, bank pipeline model (check shown to fail with a one-slot delay),
+       bank sign-off port budgets
+   * - T7
+     - The 3,280-cycle bound on `correcting` was not derived.
+     - medium
+     - The plan derives 5 + 3,271 + 1 = 3,277 cycles, commands going ahead of beats.
+     - `correct_traffic` (starved correction, timed against 3,280 cycles); bank bench `starve`
+   * - T8
+     - The idle report latency did not define n or the cycle count.
+     - medium
+     - n is the number of the slot's words whose valid bit is set when the bank takes the
+       command; the latency, measured on the RTL, is 10n + 7 cycles from the cycle in which
+       `in_valid` carries the command.
+     - bank bench `report`, n = 0 to 32
+   * - T9
+     - Wording: report order between drain and correction reports, first writes per stripe
+       ("at most"), "another correction is running".
+     - low
+     - Reports leave abort first, then correction, then drain; a CORRECT is refused while any
+       correction runs.
+     - `refuse`

@@ -188,7 +188,8 @@ A beat of the slot that was looked up in the old buffer is checked against the f
 of before the command, and against the new one, so a fragment that the correction adds is
 dropped from such a beat and counted as an error. Firmware requests the beats of an added
 fragment after the write to `CMD`. An ABORT of a slot under correction clears `correcting` at
-once, and no bank reports the stopped correction.
+once, and no bank reports the stopped correction. A bank that issued its last rewrite step
+before it took the abort may still report the correction, within 8 cycles of the abort.
 
 Correction timing
 ~~~~~~~~~~~~~~~~~
