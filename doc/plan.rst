@@ -517,7 +517,9 @@ added in the trunk ahead of the centre branch, so that the part of a top-to-bank
 not common stays short. Inside a bank the SRAM clock pins are taken off before the tree is
 built and hung on leaf buffers of the register tree after it. Each SRAM is hung 15 ps at SS
 ahead of the mean arrival at the accumulate registers that write it, because the write data
-leaves them through a single inverter and the SRAM model asks for 50 ps of hold.
+leaves them through a single inverter and the SRAM model asks for 50 ps of hold. That lead,
+and the wait register's flops, take the spread inside a bank above the first 40 ps, so its
+budget is 50 ps and the reserve 10 ps.
 
 Insertion is the propagated arrival at SS from the `clk` port to every flop and SRAM clock pin
 of the top and all four banks, read flat over both levels, and skew is the spread of those
@@ -529,9 +531,10 @@ part                                       budget     measured
 insertion, port to every sink              595 ps     flat clock report
 skew over every sink                       100 ps     flat clock report
 bank tree, bank pin to its sinks           200 ps     183.1 ps (bank alone, SS)
-spread inside a bank, SRAM pins included   40 ps      36.8 ps (bank alone, SS, run r11)
-spread between banks and the top's flops   40 ps      flat clock report
-reserve                                    20 ps
+spread inside a bank, SRAM pins included   50 ps      44.9 ps (flat, SS, run r13)
+spread between banks and the top's flops   40 ps      21.0 ps between bank means (flat, SS,
+                                                      run r13)
+reserve                                    10 ps
 ========================================== ========== ===============================
 
 `pclk` has its own small tree. Clock gates (`ICGx1`, test enable on `scan_en`) sit on every

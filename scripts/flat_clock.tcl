@@ -82,7 +82,7 @@ proc flat_clock {} {
   line all $all
 
   foreach bank $banks {
-    budget "spread inside $bank" [spread [dict get $groups $bank]] 40
+    budget "spread inside $bank" [spread [dict get $groups $bank]] 50
   }
   budget "spread between the bank means" [spread $bank_means] 40
   budget "bank mean against the top's own flops" [expr {abs([mean $bank_times] - [mean [dict get $groups top]])}] 40
