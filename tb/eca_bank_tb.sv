@@ -884,7 +884,8 @@ module eca_bank_tb;
       taken = last_done_tick[KIND_CORRECT] - sent;
       $display("starved correction, round %0d: %0d beats of other stripes, %0d waits, reported after %0d cycles", round,
                k, wait_rises, taken);
-      $display("FIGURE starved_correction%s_cycles %0d", round ? "_waiting" : "", taken);
+      if (round == 0) $display("FIGURE starved_correction_cycles %0d", taken);
+      else $display("FIGURE starved_correction_waiting_cycles %0d", taken);
       if (taken > CORRECT_LIMIT)
         fail($sformatf("correction reported %0d cycles after the command, above %0d", taken, CORRECT_LIMIT));
 
