@@ -22,6 +22,7 @@ r11   eca        routed       01f0235    +33.9 0       +10.8 FF   3        0    
 r11   eca        routed       5877792    +40.9 0       +10.5 FF   35       0     \-      hold buffers
 r12   eca_bank   routed       77faa06    +54.5 0       +11.8 FF   \-       0     52.7%   correction stall
 r13   eca        routed       31ef5ba    +62.1 0       +11.7 FF   \-       0     \-      final layouts
+r13   eca_bank   sign-off     77faa06    \-    \-      \-         \-       \-    52.7%   final layouts
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give

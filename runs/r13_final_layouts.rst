@@ -1,0 +1,91 @@
+Final layouts and whole sign-off
+================================
+
+Both levels were rebuilt with the correction of record r12, the hold changes of record r11 and
+a new placement of the top's coefficient-RAM clock buffers, and run through the whole
+sign-off, the bank and the top side by side.
+
+Top clock tree
+--------------
+
+The first top rebuilt on the new RTL read a flat skew of 108.2 ps, over the 100 ps limit. The
+tree itself had a spread of 28.1 ps. The coefficient RAMs were then hung on it: three of the
+four RAM buffers joined one upper tree net (`clknet_4_10_0`), and their input load and the long
+wires from there to the RAMs delayed every flop below that net, so the top's flops reached
+451 ps against a mean of 392 ps. A second attempt put each buffer beside the driver of its net
+and let it drive the long wire to the RAM, and the RAMs then came 55 to 100 ps early once
+routed, because the estimate of a long clock wire during the tree step was far slower than the
+routed wire. The script now hangs each RAM on one of the twelve free ungated tree nets whose
+driver stands nearest to it, places the buffer beside the RAM's clock pin, sizes it, and lets
+no two RAMs share a net.
+
+====================================== ============ ============ ============
+figure (SS)                            first        beside       nearest net
+                                       rebuild      driver       (final)
+====================================== ============ ============ ============
+tree spread after the RAMs, estimate   101.4 ps     175.8 ps     30.6 ps
+top flops, flat                        78.5 ps      29.7 ps      36.2 ps
+top RAMs, flat                         91.7 ps      96.7 ps      15.4 ps
+flat skew over every sink              108.2 ps     138.7 ps     65.8 ps
+flat insertion                         465.3 ps     426.8 ps     429.5 ps
+====================================== ============ ============ ============
+
+Cells by class
+--------------
+
+Routed cells by class (`make bank-classes eca-classes`, `scripts/cell_classes.tcl`), against
+the layouts of commit 4a66083 before the hold changes.
+
+============ ============== ============= ============= =============
+class        bank before    bank after    top before    top after
+============ ============== ============= ============= =============
+logic        15,954         16,641        13,799        13,623
+scan flops   5,576          5,873         6,662         6,678
+clock tree   319            243           483           486
+hold buffers 4,691          1,435         6,601         3,358
+repeaters    2,942          2,481         6,430         6,455
+taps, ties   3,849, 0       3,849, 0      5,782, 4      5,782, 4
+cells        33,331         30,522        39,761        36,386
+============ ============== ============= ============= =============
+
+Over the chip the hold buffers fell from 25,365 to 9,098 (4 x 1,435 + 3,358). The bank's
+remaining buffers are mostly on SRAM inputs (1,392), the top's on input ports (2,118) and
+register-to-register paths (1,096). The bank's logic grew by the wait register (293 flops and
+their select).
+
+Figures
+-------
+
+================================== ============== ==============
+figure                             eca_bank       eca
+================================== ============== ==============
+router setup, SS                   +54.5 ps       +62.1 ps
+router hold, FF                    +11.8 ps       +11.7 ps
+router DRC                         0              0
+flat setup (func, SS)              \-             +66.0 ps
+flat hold (func and shift, FF)     \-             +11.7 ps
+placed utilization                 52.7%          \-
+SLVT share                         0.8%           9.9%
+================================== ============== ==============
+
+Sign-off
+--------
+
+The first pair of whole runs (commit be79bf0) was stopped after an hour: the CI run on the same
+commit showed that the bank bench printed one figure line that sign-off could not parse (a
+string chosen by a conditional, which Verilator pads). The bench was mended (cd38f02) and both
+runs were started again side by side, the bank at -j 5 and the top at -j 9.
+
+The bank's run passed every check up to `bench` and then failed `ir`::
+
+  FAIL  ir           1 of 2 items passed, 3954 s
+          fail drop/VSS: 0.55214 % (at most 0.5), 3.86 mV at clkbuf_leaf_2_clk (91.314, 128.52)
+
+The bank's power came to 35.7 mW on its own bench's workload, below the 57.6 mW of the earlier
+run, so the miss is local. The worst point is a BUFx16f clock leaf buffer; the tree now has
+three of them, fed through the single-cut via stacks of the M1 and M2 rails. The fix to try is a
+leaf list without BUFx16f, or M5 straps at half pitch over the middle band, followed by the
+bank's and then the top's whole runs. The top's run cannot pass `levels` while the bank fails.
+Neither run had finished when this record was written; runs/reports holds the bank's console
+excerpt as far as it went.
+

@@ -12,66 +12,77 @@ hardened bank partition `eca_bank`, each with eight 256x128 partial-sum SRAMs.
 
 ## Targets and results
 
-Figures come from the layout built from commit `242ae2b` (the bank's layout is unchanged since
-`d3aedee`; RTL of `7156b12`) unless the row says otherwise.
-Sign-off figures are from `signoff run`; flat figures from the project's own scripts
-(`runs/reports/`). Bench figures are from the workload and latency runs of `eca_tb`.
+Figures come from the layout built from commit `31ef5ba` (the bank's layout is unchanged since
+`77faa06`; RTL of `ed25a1b`) unless the row says otherwise. Sign-off figures are from
+`signoff run`; flat figures from the project's own scripts (`runs/reports/`). Bench figures are
+from the runs of `eca_tb` and `eca_bank_tb` named in the row.
 
 | target | required | measured | where |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +49.0 ps flat (func, SS); bank alone +96.2 ps | flat timing; bank sign-off |
-| hold | met at SS and FF | +10.1 ps flat (func and shift, FF); bank alone +16.5 ps | flat timing; bank sign-off |
-| clock insertion, flat | at most 595 ps | 432.5 ps | flat clock report |
-| clock skew, flat | at most 100 ps | 38.0 ps (25.1 inside a bank, 2.3 between bank means, 14.7 between banks and the top's flops) | flat clock report |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +66.0 ps flat (func, SS); router: bank +54.5 ps, top +62.1 ps | flat timing; router |
+| hold | met at SS and FF | +11.7 ps flat (func and shift, FF); router: bank +11.8 ps, top +11.7 ps | flat timing; router |
+| clock insertion, flat | at most 595 ps | 429.5 ps | flat clock report |
+| clock skew, flat | at most 100 ps | 65.8 ps (44.9 inside a bank, 21.0 between bank means, 5.7 between banks and the top's flops) | flat clock report |
 | ingress throughput | 64 bytes per cycle | 64.00 | bench `workload` |
 | ingress to partial-sum write | at most 10 cycles, equal for all banks | 9 cycles, spread 0 | bench `latency` |
-| bank utilization | 52% | 52.2% placed | `make utilization` |
+| a correction stalls only its stripe | other stripes keep their rate | mix A 130.6% of the rate without the correction (bar 95%), mix B 50.87 bytes per cycle (bar 16); longest correction 2,869 cycles (bound 3,280) | bench `correct_traffic` (four-state, seed 1) |
+| bank utilization | 52% | 52.7% placed | `make utilization` |
+| outline | bank 29,934 um2, top 159,816 um2 | 29,933 and 159,815 um2 | sign-off `goals` |
 | channels between banks | at most 12 um, plain | 2.16 um | floorplan |
-| SLVT share | at most 35% at each level | bank 0.1%, top 7.1% | `make vt-share` |
-| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.39% VDD, 0.32% VSS (`d3aedee`); top 0.94% VDD, 0.99% VSS | sign-off `ir` |
-| cells | about 112,000 and 36 SRAMs | 4 x 21,602 + 20,498 = 106,906 synthesized, 36 SRAMs | synthesis |
+| SLVT share | at most 35% at each level | bank 0.8%, top 9.9% | `make vt-share` |
+| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.55% VSS (fails), VDD passes; top: run not finished | sign-off `ir` |
+| cells | about 112,000 and 36 SRAMs | bank 22,565 synthesized (x 4), 36 SRAMs | sign-off `size` |
+| hold buffers | fixed at their cause | bank 1,435 (4,691 before), top 3,358 (6,601 before) | `runs/r11_hold_buffers.rst`, `runs/r13_final_layouts.rst` |
 | port budgets | ingress 450 ps, egress 500 ps, APB 4 ns | in the SDC, met in flat timing | constraints |
 
 ## Status
 
-The design is at full size and laid out at both levels to GDS. The bank is signed off; the top is not.
+The design is at full size and laid out at both levels to GDS. Neither level is signed off on
+the current layouts: the bank's whole run fails one check (static drop on VSS), and the top's
+whole run was still going when this state was recorded.
 
 Closed:
-- RTL of both levels, the reference model and the self-checking benches (twelve runs of the top's
-  bench and seven of the bank's, 38 passed and 0 failed in both simulators on commit `8a52f0c`),
-  the protocol models (`make model`), and the design review table (`doc/design_review.rst`).
-- Both levels from synthesis to routed GDS, flat timing and the flat clock report over both
-  levels, and the hand-off views (`make handoff`).
-- The project's own checks on the layout of `242ae2b`: scan flush through all 41 chains, the
+- RTL of both levels with the correction that stalls only its own stripe (a bank wait register
+  and rewrite in ungranted slots, `runs/r12_correction_stall.rst`), reviewed in a third round
+  (`doc/design_review.rst`) and checked by the bank pipeline model (`make model`).
+- The self-checking benches: twelve runs of the top's bench and eleven of the bank's; the bank's
+  own bench is now its design bench, the top's bench its extra bench. In the four-state
+  simulator all runs pass on commit `725ef4c`; in Verilator all runs pass within the sign-off's
+  `bench` check (the bank's whole run of `cd38f02`, the CI runs of both levels).
+- Both levels from synthesis to routed GDS with 0 router violations, flat timing and the flat
+  clock report over both levels.
+- The project's own checks on the layout of `31ef5ba`: scan flush through all 41 chains, the
   four-state reset check (0 of 25 control outputs unknown), the SLVT share and the bank
   utilization (`make own-checks`, pass).
-- CI (`bash .ci/run`) passes from a clean clone of commit `e3d7dc8`: 9 passed, 0 failed.
+- CI (`bash .ci/run`) from a clean clone of `cd38f02`: the eight sign-off and layout steps pass
+  (mutants by the design bench alone: bank 90% of all modules and 90% of control); its last
+  step, the bench in both simulators, was still running when this state was recorded.
 
 Sign-off (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`):
-- `eca_bank`, layout of `242ae2b` (unchanged since `d3aedee`), bench of `8a52f0c`: SIGNOFF PASS, 27 checks passed,
-  none failed. Setup +96.2 ps, hold +16.5 ps, static drop 0.39% (VDD) and 0.32% (VSS), mutants
-  86.7% of all modules with the bank bench and 90% of control.
-- `eca`, layout of `242ae2b`: SIGNOFF FAIL, 28 checks passed, one failed: `levels`, because the
-  bank's bench file changed (commit `8a52f0c`) while the run went on, so the bank's report no
-  longer matched its inputs. Setup +37.8 ps and hold +9.0 ps (the banks timed by their Liberty
-  views), static drop 0.94% (VDD) and 0.99% (VSS), DRC on 329 of 1645 windows, mutants 96.7%.
-  After the bank's whole run was repeated on the new bench (SIGNOFF PASS), `levels` alone
-  passed on the same layout. The top has no single whole run that reads SIGNOFF PASS yet.
+- `eca_bank`, layout of `77faa06`, bench of `cd38f02`: SIGNOFF FAIL on `ir`, static drop on VSS
+  0.552% against 0.5% at a clock leaf buffer (VDD passes); every check that had finished before
+  this state was recorded passed (lock to `bench`, 20 checks). The row `ir_bank_vss` in
+  `signoff/pending` gives the cause and the fix to try.
+- `eca`, layout of `31ef5ba`: whole run started beside the bank's; it cannot pass `levels` while
+  the bank fails. The previous top run (layout `242ae2b`) passed every check but `levels`.
 
 Open:
-- Two bench figures stand in `signoff/pending` though the bench check passes: drains take beat
-  slots when each port sends its stripe fragment after fragment (61.17 bytes per cycle against
-  64), and a correction slows the other stripes of its bank (9.67 bytes per cycle).
-- The bank's mutation bar is met only with the bank's own bench: by the top's bench alone it is
-  80% (85% needed), the figure a release binds. Six bank mutants survive both benches (10, 12,
-  20, 29, 92, 98); none changes what the bank's ports show, except that mutant 92 moves the
-  correction report one cycle earlier, which the interface gives no latency for. Three of the
-  top's run survive (27, 96, 107): 96 is caught by the bank bench but changes nothing at the
-  top's ports, and 27 and 107 change nothing at either level (`runs/r07_bank_mutants.rst`).
-- A whole run of the top on the current bank report, which the top needs to be signed off;
-  every check has passed on layout `242ae2b`, `levels` in a run of its own.
-- The top's DRC is judged on windows drawn by the sign-off (329 of 1645 in its whole run),
-  not on the whole die; the bank's on 66 of 330.
+- `fragment_ordered_throughput` in `signoff/pending`: 61.17 bytes per cycle against 64 when each
+  port sends its stripe fragment after fragment. Such arrival leaves exactly 32 spare read edges
+  per stripe and bank, all in the first fragment, and keeping 64 bytes per cycle would need 16 to
+  112 words of drain buffer per bank, which does not fit the outline (`doc/plan.rst`, Partial-sum
+  SRAM edge budget).
+- In mix B a port keeps its order, so beats of other stripes behind a waiting beat of the
+  corrected stripe in the same port wait with it; the specification states this and its bound.
+- No bench run exercises the crossbar's old-mask check for a fragment that a correction adds,
+  and the bank bench could not make an abort report and a correction report fall in one cycle
+  (both in `signoff/pending`).
+- The bank's static drop on VSS (0.552% against 0.5%), and with it the top's `levels`.
+- The bank's surviving mutants by its own bench (12, 14, 24, 99 in the CI run of `cd38f02`) change
+  nothing at the bank's ports: a flag read only at slot edges, a reset value overwritten at the
+  first slot edge, two rewrite steps swapped (the same products in another order), and a drain
+  stripe reloaded while no drain start can arrive.
+- The DRC is judged on windows drawn by the sign-off, not on the whole die.
 
 RTL freeze is declared in `doc/plan.rst` with the outlines below. After freeze an RTL change needs
 a reason from a report, a review or a failing test, given in its commit and in `runs/`.
@@ -105,7 +116,7 @@ The tools are the synthesis, layout, simulation and equivalence tools listed in
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the continuous-integration test: bench, sign-off groups lock, design and bench of both levels, the bank through placement with its gates, equivalence and early sign-off |
-| `make bench` | the twelve runs of the top's bench and the six of the bank's bench, in both simulators |
+| `make bench` | the twelve runs of the top's bench and the eleven of the bank's bench, in both simulators |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make eca-place` | each level from synthesis to repaired placement |
 | `make bank-final`, `make eca-final` | each level to routed GDS |
