@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
 }
 
 # register tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# BUFx16f only at the root: a leaf of that size drew more current through one via stack of the
+# rails than the bank's share of static drop allows
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_slew 55 -max_skew 25 -apply_ndr half
 estimate_parasitics -placement

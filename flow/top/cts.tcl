@@ -167,7 +167,7 @@ set ram_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASA
 # ungated tree nets and where their drivers stand
 set tree_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || $net eq $clock_net} continue
+  if {[$net getSigType] ne "CLOCK" || $net eq $clock_net || [$net isDoNotTouch]} continue
   set driver [driver_of $net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   if {![ungated $net]} continue
@@ -266,6 +266,10 @@ estimate_parasitics -placement
 
 # tree database for hold reports before repair
 write_db $build/4_1_tree.odb
+
+# Setup repair at a 30 ps margin removed the buffer behind presetn, so each input port's net is
+# kept as the placement left it and every port keeps its buffer.
+set_dont_touch [get_nets -of_objects [all_inputs]]
 
 # setup at SS, hold at both corners with room for the ram inputs; no cell moves, which would
 # shift clock buffers too

@@ -12,6 +12,7 @@ report_tns -digits 1
 
 # repair on the routes, then put the changed nets back on them
 global_route -start_incremental
+set_dont_touch [get_nets -of_objects [all_inputs]]
 repair_timing -setup -setup_margin 20 -skip_cell_moves
 repair_timing -hold -hold_margin 5 -skip_cell_moves
 detailed_placement
