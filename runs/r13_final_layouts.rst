@@ -76,16 +76,30 @@ commit showed that the bank bench printed one figure line that sign-off could no
 string chosen by a conditional, which Verilator pads). The bench was mended (cd38f02) and both
 runs were started again side by side, the bank at -j 5 and the top at -j 9.
 
-The bank's run passed every check up to `bench` and then failed `ir`::
+The bank's run read SIGNOFF FAIL with 27 checks passed and one failed::
 
   FAIL  ir           1 of 2 items passed, 3954 s
           fail drop/VSS: 0.55214 % (at most 0.5), 3.86 mV at clkbuf_leaf_2_clk (91.314, 128.52)
 
-The bank's power came to 35.7 mW on its own bench's workload, below the 57.6 mW of the earlier
-run, so the miss is local. The worst point is a BUFx16f clock leaf buffer; the tree now has
-three of them, fed through the single-cut via stacks of the M1 and M2 rails. The fix to try is a
-leaf list without BUFx16f, or M5 straps at half pitch over the middle band, followed by the
-bank's and then the top's whole runs. The top's run cannot pass `levels` while the bank fails.
-Neither run had finished when this record was written; runs/reports holds the bank's console
-excerpt as far as it went.
+Setup +72.1 ps, hold +11.6 ps, power 59.7 mW, mutants 90% of all modules and 90% of control by
+the bank's own bench alone. The worst point is a BUFx16f clock leaf buffer; the tree had three,
+each fed through the single-cut via stacks of the M1 and M2 rails. With BUFx16f kept to the
+root (309b4ec) the rebuilt bank reads 0.295% on VDD and 0.254% on VSS in `ir` run alone
+(`signoff run --only ir`).
 
+The top's run failed three checks::
+
+  FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: presetn
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 1.8547 % (at most 1.5), 13 mV at u_bank0 (70.524, 338.853)
+          fail drop/VSS: 1.9614 % (at most 1.5), 13.7 mV at u_bank0 (70.524, 341.169)
+
+and `levels`, since the bank failed. Setup repair after the tree, now at a 30 ps margin, had
+removed the buffer that placement put behind `presetn`; the flow of 309b4ec keeps every input
+port's net through repair. The top rebuilt on that flow, with the mended bank, passes
+`electrical`, `slack` and `clocks` run alone, at a flat skew of 52.7 ps and insertion of
+439.0 ps. The drop is new because each bank now counts with the 59.7 mW of its own bench run;
+the earlier top run counted only the banks' Liberty power, so the top grid had never been judged
+with the banks drawing. It needs more capacity over the banks, or a finer bump pitch, before the
+next pair of whole runs. The top's `drc` had not reported when this record was written.

@@ -30,16 +30,18 @@ from the runs of `eca_tb` and `eca_bank_tb` named in the row.
 | outline | bank 29,934 um2, top 159,816 um2 | 29,933 and 159,815 um2 | sign-off `goals` |
 | channels between banks | at most 12 um, plain | 2.16 um | floorplan |
 | SLVT share | at most 35% at each level | bank 0.8%, top 9.9% | `make vt-share` |
-| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.55% VSS (fails), VDD passes; top: run not finished | sign-off `ir` |
+| static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.552% VSS (fails) on `77faa06`, 0.295% VDD and 0.254% VSS on the flow of `309b4ec` (ir alone); top 1.855% VDD, 1.961% VSS (fails) | sign-off `ir` |
 | cells | about 112,000 and 36 SRAMs | bank 22,565 synthesized (x 4), 36 SRAMs | sign-off `size` |
 | hold buffers | fixed at their cause | bank 1,435 (4,691 before), top 3,358 (6,601 before) | `runs/r11_hold_buffers.rst`, `runs/r13_final_layouts.rst` |
 | port budgets | ingress 450 ps, egress 500 ps, APB 4 ns | in the SDC, met in flat timing | constraints |
 
 ## Status
 
-The design is at full size and laid out at both levels to GDS. Neither level is signed off on
-the current layouts: the bank's whole run fails one check (static drop on VSS), and the top's
-whole run was still going when this state was recorded.
+The design is at full size and laid out at both levels to GDS. Neither level is signed off. The
+bank's whole run on layout `77faa06` failed only `ir` (VSS 0.552% against 0.5%); the top's on
+`31ef5ba` failed `electrical` (no buffer behind `presetn`), `ir` (1.96% against 1.5%, the first
+top run to count the banks' own power) and so `levels`. The flow of `309b4ec` mends the bank's
+drop and the port buffer, as checks run alone show; the top grid is open.
 
 Closed:
 - RTL of both levels with the correction that stalls only its own stripe (a bank wait register
@@ -59,12 +61,16 @@ Closed:
   step, the bench in both simulators, was still running when this state was recorded.
 
 Sign-off (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`):
-- `eca_bank`, layout of `77faa06`, bench of `cd38f02`: SIGNOFF FAIL on `ir`, static drop on VSS
-  0.552% against 0.5% at a clock leaf buffer (VDD passes); every check that had finished before
-  this state was recorded passed (lock to `bench`, 20 checks). The row `ir_bank_vss` in
-  `signoff/pending` gives the cause and the fix to try.
-- `eca`, layout of `31ef5ba`: whole run started beside the bank's; it cannot pass `levels` while
-  the bank fails. The previous top run (layout `242ae2b`) passed every check but `levels`.
+- `eca_bank`, layout of `77faa06`, bench of `cd38f02`: SIGNOFF FAIL, 27 checks passed, `ir`
+  failed (VSS 0.552% at a BUFx16f clock leaf buffer, VDD passes). Setup +72.1 ps, hold +11.6 ps,
+  power 59.7 mW, mutants 90% of all modules and 90% of control by the bank's own bench alone.
+  With BUFx16f kept out of the leaves (`309b4ec`) the rebuilt bank reads 0.295% and 0.254% in
+  `ir` run alone.
+- `eca`, layout of `31ef5ba`: failed `electrical` (port_buffers: setup repair removed the buffer
+  behind `presetn`), `ir` (1.855% VDD, 1.961% VSS at `u_bank0`) and, with the bank failing,
+  `levels`; every other check that had reported passed (24, mutants with survivors 29, 97, 109),
+  and `drc` was still running when this state was recorded. The top rebuilt on the flow of
+  `309b4ec` passes `electrical`, `slack` and `clocks` run alone, with a flat skew of 52.7 ps.
 
 Open:
 - `fragment_ordered_throughput` in `signoff/pending`: 61.17 bytes per cycle against 64 when each
@@ -77,7 +83,9 @@ Open:
 - No bench run exercises the crossbar's old-mask check for a fragment that a correction adds,
   and the bank bench could not make an abort report and a correction report fall in one cycle
   (both in `signoff/pending`).
-- The bank's static drop on VSS (0.552% against 0.5%), and with it the top's `levels`.
+- The top grid: with each bank counted at the 59.7 mW of its own run, the top's static drop is
+  1.96% against its 1.5% share (`ir_top`); the earlier top run counted only the banks' Liberty
+  power. Then one whole run of each level on the flow of `309b4ec`, bank first.
 - The bank's surviving mutants by its own bench (12, 14, 24, 99 in the CI run of `cd38f02`) change
   nothing at the bank's ports: a flag read only at slot edges, a reset value overwritten at the
   first slot edge, two rewrite steps swapped (the same products in another order), and a drain
