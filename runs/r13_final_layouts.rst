@@ -102,4 +102,4 @@ port's net through repair. The top rebuilt on that flow, with the mended bank, p
 439.0 ps. The drop is new because each bank now counts with the 59.7 mW of its own bench run;
 the earlier top run counted only the banks' Liberty power, so the top grid had never been judged
 with the banks drawing. It needs more capacity over the banks, or a finer bump pitch, before the
-next pair of whole runs. The top's `drc` had not reported when this record was written.
+next pair of whole runs. The top's other 26 checks passed, `drc` among them, with setup +77.2 ps and hold +11.3 ps.

@@ -1,25 +1,30 @@
 name,figure,value
-eca,bench_correction_other_bytes_per_cycle,9.67
+eca,bench_correction_other_bytes_per_cycle,13.54
+eca,bench_correction_starved_cycles,2869
 eca,bench_cycles,9746
 eca,bench_fragment_ordered_bytes_per_cycle,61.17
 eca,bench_ingress_bytes_per_cycle,64
+eca,bench_mix_a_other_bytes_per_cycle,62.74
+eca,bench_mix_a_plain_bytes_per_cycle,48.05
+eca,bench_mix_a_ratio_percent,130.6
+eca,bench_mix_b_other_bytes_per_cycle,50.87
 eca,bench_quiet_drain_cycles,512
 eca,bench_sustained_bytes_per_cycle,60.52
 eca,bench_write_latency_cycles,9
 eca,bench_write_latency_spread_cycles,0
-eca,cell_area_um2,5104.21
+eca,cell_area_um2,4907.03
 eca,core_area_um2,159815
 eca,die_area_um2,159815
 eca,excepted_endpoints,1000
 eca,exceptions,10
-eca,hold_slack_ns,0.009033
+eca,hold_slack_ns,0.011261
 eca,max_delays_ns,27.5
 eca,period_ns,1
-eca,power_mw,27.4512
-eca,setup_slack_ns,0.037834
-eca,synth_cells,20490
-eca,timed_endpoints,30292
-eca,wire_length_um,694526
+eca,power_mw,266.429
+eca,setup_slack_ns,0.07715
+eca,synth_cells,20297
+eca,timed_endpoints,30356
+eca,wire_length_um,702109
 eca_bank,bench_starved_correction_cycles,2889
 eca_bank,bench_starved_correction_waiting_cycles,2491
 eca_bank,cell_area_um2,4433.44

@@ -68,8 +68,11 @@ Sign-off (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`):
   `ir` run alone.
 - `eca`, layout of `31ef5ba`: failed `electrical` (port_buffers: setup repair removed the buffer
   behind `presetn`), `ir` (1.855% VDD, 1.961% VSS at `u_bank0`) and, with the bank failing,
-  `levels`; every other check that had reported passed (24, mutants with survivors 29, 97, 109),
-  and `drc` was still running when this state was recorded. The top rebuilt on the flow of
+  `levels`; the other 26 checks passed, `drc` among them. Setup +77.2 ps and hold +11.3 ps (the
+  banks by their Liberty views), power 266.4 mW, mutant survivors 29, 97 and 109 (an always-true
+  term, a drain report the top reads only after the event, a flag read only at slot edges). The
+  bench figures in Verilator match the four-state runs (mix A 130.6%, mix B 50.87, starved
+  correction 2,869 cycles). The top rebuilt on the flow of
   `309b4ec` passes `electrical`, `slack` and `clocks` run alone, with a flat skew of 52.7 ps.
 
 Open:
