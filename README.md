@@ -49,16 +49,17 @@ Closed:
   (`doc/design_review.rst`) and checked by the bank pipeline model (`make model`).
 - The self-checking benches: twelve runs of the top's bench and eleven of the bank's; the bank's
   own bench is now its design bench, the top's bench its extra bench. In the four-state
-  simulator all runs pass on commit `725ef4c`; in Verilator all runs pass within the sign-off's
-  `bench` check (the bank's whole run of `cd38f02`, the CI runs of both levels).
+  simulator and in Verilator all runs pass (CI of `cd38f02`, 46 passed, 0 failed), and within
+  the sign-off's `bench` check of both whole runs.
 - Both levels from synthesis to routed GDS with 0 router violations, flat timing and the flat
   clock report over both levels.
 - The project's own checks on the layout of `31ef5ba`: scan flush through all 41 chains, the
   four-state reset check (0 of 25 control outputs unknown), the SLVT share and the bank
   utilization (`make own-checks`, pass).
-- CI (`bash .ci/run`) from a clean clone of `cd38f02`: the eight sign-off and layout steps pass
-  (mutants by the design bench alone: bank 90% of all modules and 90% of control); its last
-  step, the bench in both simulators, was still running when this state was recorded.
+- CI (`bash .ci/run`) passes from a clean clone of `cd38f02`: 9 passed, 0 failed, the bench 46
+  runs passed and 0 failed in both simulators (mutants by the design bench alone: bank 90% of
+  all modules and 90% of control). The flow changes after it (`309b4ec`) touch no CI step's
+  result but the layouts, which CI rebuilds only to placement.
 
 Sign-off (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`):
 - `eca_bank`, layout of `77faa06`, bench of `cd38f02`: SIGNOFF FAIL, 27 checks passed, `ir`
