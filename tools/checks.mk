@@ -31,7 +31,7 @@ UTILIZATION = $(PYTHON) scripts/utilization.py --def $(BANK_BUILD)/10_placed.def
 CHECK_UTILIZATION = $(UTILIZATION) --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
 
 .PHONY: own-checks scan-flush scan-flush-bank scan-flush-eca scan-flush-bad reset-x reset-x-bad \
-  vt-share vt-share-bad utilization utilization-bad
+  vt-share vt-share-bad utilization utilization-bad bump-sources bump-sources-bad
 
 scan-flush-bank:
 	$(CHECK_SCAN_BANK)
@@ -70,6 +70,14 @@ utilization:
 utilization-bad:
 	! $(UTILIZATION) --target 46 --tolerance 2
 
+# the top's IR-drop feed points are the generated bump pads
+BUMP_SOURCES = $(PYTHON) scripts/bump_sources.py check
+bump-sources:
+	$(BUMP_SOURCES) signoff/eca.toml
+
+bump-sources-bad:
+	! $(BUMP_SOURCES) tests/cases/eca_point_sources.toml
+
 # every check runs, and the target fails if any failed
 own-checks:
 	@failed=""; \
@@ -78,4 +86,5 @@ own-checks:
 	$(CHECK_RESET_X) || failed="$$failed reset-x"; \
 	$(CHECK_VT_SHARE) || failed="$$failed vt-share"; \
 	$(CHECK_UTILIZATION) || failed="$$failed utilization"; \
+	$(BUMP_SOURCES) signoff/eca.toml || failed="$$failed bump-sources"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: pass"
