@@ -1,123 +1,164 @@
 #!/bin/bash
 # Builds the top and bank testbenches with Verilator and runs every test there and in the four-state simulator.
 # FOUR_STATE_SIM names the simulator's wrapper in tools/, called as: WRAPPER FILELIST TOP SEED PLUSARGS...
+# BENCH_JOBS runs go side by side (default 4); each run is single-threaded, so results do not
+# depend on the job count. A run that times out, crashes or ends without BENCH PASS fails.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-build/bench}
 seed=${SEED:-1}
+jobs=${BENCH_JOBS:-4}
 four_state=${FOUR_STATE_SIM:-tools/four_state_sim.sh}
 tests="workload latency hazards coef correct correct_traffic abort excess refuse drain_apb reset_core reset_apb"
+bank_tests="workload reset traffic backpressure correct drain hazard forced report wait starve"
 cd "$root"
-mkdir -p "$build/logs"
+mkdir -p "$build/logs" "$build/results"
+rm -f "$build"/results/*
 
-# file list: the design's own files, then the memory models and the bench
+# file lists: the design's own files, then the memory models and the bench
 files=$build/files.f
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$files"
 cat tb/files.f >> "$files"
-
-passed=0
-failed=0
-
-report() {
-  local name=$1 log=$2 status=$3 seconds=$4
-  local verdict=FAIL
-  local last
-  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
-  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
-    verdict=PASS
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
-  printf '%-32s %s %6.1f s %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
-}
-
-# Verilator
-verilator_ok=1
-verilator_seconds=0
-if ! command -v verilator > /dev/null; then
-  verilator_ok=0
-  echo "verilator not found"
-elif ! verilator --binary --timing -j 2 -Wno-fatal --top-module eca_tb -Mdir "$build/verilator" -f "$files" \
-    > "$build/logs/verilator_build.log" 2>&1; then
-  verilator_ok=0
-  echo "verilator build failed, see $build/logs/verilator_build.log"
-fi
-for test in $tests; do
-  log=$build/logs/verilator_$test.log
-  start=$(date +%s.%N)
-  if [ $verilator_ok -eq 1 ]; then
-    timeout 300 "$build/verilator/Veca_tb" +test=$test +seed=$seed +period_ns=1 > "$log" 2>&1
-    status=$?
-  else
-    echo "not built" > "$log"
-    status=1
-  fi
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verilator_seconds=$(echo "$verilator_seconds + $seconds" | bc)
-  report "verilator test=$test" "$log" $status "$seconds"
-done
-printf 'verilator runs together %.1f s\n' "$verilator_seconds"
-
-# four-state simulator
-for test in $tests; do
-  log=$build/logs/four_state_$test.log
-  start=$(date +%s.%N)
-  if [ -x "$four_state" ]; then
-    FOUR_STATE_CACHE=$build/four_state timeout 600 "$four_state" "$files" eca_tb "$seed" +test=$test +seed=$seed +period_ns=1 > "$log" 2>&1
-    status=$?
-  else
-    echo "four-state simulator wrapper $four_state not found" > "$log"
-    status=1
-  fi
-  report "four-state test=$test" "$log" $status "$(echo "$(date +%s.%N) - $start" | bc)"
-done
-
-# bank bench: the bank's own files, its memory and clock-gate models and the bench
-bank_tests="workload reset traffic backpressure correct drain hazard forced report wait starve"
 bank_files=$build/bank_files.f
 python3 -c 'import json; print("\n".join(json.load(open("designs/eca_bank.json"))["files"]))' > "$bank_files"
 printf '%s\n' sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv model/eca_ref_pkg.sv tb/eca_bank_tb.sv >> "$bank_files"
 
+# judge one finished run and write its line to the results folder
+# judge INDEX NAME LOG STATUS SECONDS
+judge() {
+  local index=$1 name=$2 log=$3 status=$4 seconds=$5
+  local verdict=FAIL last
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
+    verdict=PASS
+  fi
+  printf '%-32s %s %6.1f s %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')" \
+    > "$build/results/$(printf '%03d' "$index")"
+}
+
+# run one test: INDEX NAME LOG TIMEOUT COMMAND...
+run_one() {
+  local index=$1 name=$2 log=$3 limit=$4
+  shift 4
+  local start status
+  start=$(date +%s.%N)
+  timeout "$limit" "$@" > "$log" 2>&1
+  status=$?
+  judge "$index" "$name" "$log" "$status" "$(echo "$(date +%s.%N) - $start" | bc)"
+}
+
+# a run that could not start
+not_run() {
+  local index=$1 name=$2 log=$3 why=$4
+  echo "$why" > "$log"
+  judge "$index" "$name" "$log" 1 0
+}
+
+# keep at most $jobs runs going
+throttle() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+}
+
+# Verilator compiles its C++ without optimization: the top bench's main file (23 MB) took over
+# 20 minutes at the default level and 3 at none, and each run stays within seconds
+VERILATOR_MAKE="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# builds: Verilator's top and bank benches, and the first four-state run of each bench, which
+# fills that bench's cache before its other runs start, all side by side
+top_ok=1
 bank_ok=1
-bank_seconds=0
+index=0
+four_state_first() {
+  local cache=$1 list=$2 top=$3 test=$4 name=$5 log=$6 limit=$7
+  if [ -x "$four_state" ]; then
+    FOUR_STATE_CACHE=$cache run_one $index "$name" "$log" "$limit" \
+      "$four_state" "$list" "$top" "$seed" +test=$test +seed=$seed +period_ns=1
+  else
+    not_run $index "$name" "$log" "four-state simulator wrapper $four_state not found"
+  fi
+}
+first_top=${tests%% *}
+first_bank=${bank_tests%% *}
+four_state_first "$build/four_state" "$files" eca_tb "$first_top" "four-state test=$first_top" \
+  "$build/logs/four_state_$first_top.log" 900 &
+first_top_job=$!
+index=1
+four_state_first "$build/four_state_bank" "$bank_files" eca_bank_tb "$first_bank" "four-state bank test=$first_bank" \
+  "$build/logs/four_state_bank_$first_bank.log" 600 &
+first_bank_job=$!
+
 if ! command -v verilator > /dev/null; then
+  top_ok=0
   bank_ok=0
   echo "verilator not found"
-elif ! verilator --binary --timing -j 2 -Wno-fatal --top-module eca_bank_tb -Mdir "$build/verilator_bank" -f "$bank_files" \
-    > "$build/logs/verilator_bank_build.log" 2>&1; then
-  bank_ok=0
-  echo "verilator build failed, see $build/logs/verilator_bank_build.log"
+else
+  verilator --binary --timing -j 2 -Wno-fatal -MAKEFLAGS "$VERILATOR_MAKE" --top-module eca_tb -Mdir "$build/verilator" -f "$files" \
+    > "$build/logs/verilator_build.log" 2>&1 &
+  top_build=$!
+  verilator --binary --timing -j 2 -Wno-fatal -MAKEFLAGS "$VERILATOR_MAKE" --top-module eca_bank_tb -Mdir "$build/verilator_bank" -f "$bank_files" \
+    > "$build/logs/verilator_bank_build.log" 2>&1 &
+  bank_build=$!
+  wait $top_build || { top_ok=0; echo "verilator build failed, see $build/logs/verilator_build.log"; }
+  wait $bank_build || { bank_ok=0; echo "verilator build failed, see $build/logs/verilator_bank_build.log"; }
 fi
+wait $first_top_job $first_bank_job
+
+# every other run, side by side
+index=10
+for test in $tests; do
+  index=$((index + 1))
+  throttle
+  if [ $top_ok -eq 1 ]; then
+    run_one $index "verilator test=$test" "$build/logs/verilator_$test.log" 300 \
+      "$build/verilator/Veca_tb" +test=$test +seed=$seed +period_ns=1 &
+  else
+    not_run $index "verilator test=$test" "$build/logs/verilator_$test.log" "not built"
+  fi
+done
 for test in $bank_tests; do
-  log=$build/logs/verilator_bank_$test.log
-  start=$(date +%s.%N)
+  index=$((index + 1))
+  throttle
   if [ $bank_ok -eq 1 ]; then
-    timeout 60 "$build/verilator_bank/Veca_bank_tb" +test=$test +seed=$seed +period_ns=1 > "$log" 2>&1
-    status=$?
+    run_one $index "verilator bank test=$test" "$build/logs/verilator_bank_$test.log" 60 \
+      "$build/verilator_bank/Veca_bank_tb" +test=$test +seed=$seed +period_ns=1 &
   else
-    echo "not built" > "$log"
-    status=1
+    not_run $index "verilator bank test=$test" "$build/logs/verilator_bank_$test.log" "not built"
   fi
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  bank_seconds=$(echo "$bank_seconds + $seconds" | bc)
-  report "verilator bank test=$test" "$log" $status "$seconds"
 done
-printf 'verilator bank runs together %.1f s\n' "$bank_seconds"
-
-for test in $bank_tests; do
-  log=$build/logs/four_state_bank_$test.log
-  start=$(date +%s.%N)
+for test in ${tests#* }; do
+  index=$((index + 1))
+  throttle
   if [ -x "$four_state" ]; then
-    FOUR_STATE_CACHE=$build/four_state_bank timeout 300 "$four_state" "$bank_files" eca_bank_tb "$seed" +test=$test +seed=$seed +period_ns=1 > "$log" 2>&1
-    status=$?
+    FOUR_STATE_CACHE=$build/four_state run_one $index "four-state test=$test" "$build/logs/four_state_$test.log" 900 \
+      "$four_state" "$files" eca_tb "$seed" +test=$test +seed=$seed +period_ns=1 &
   else
-    echo "four-state simulator wrapper $four_state not found" > "$log"
-    status=1
+    not_run $index "four-state test=$test" "$build/logs/four_state_$test.log" "four-state simulator wrapper $four_state not found"
   fi
-  report "four-state bank test=$test" "$log" $status "$(echo "$(date +%s.%N) - $start" | bc)"
 done
+for test in ${bank_tests#* }; do
+  index=$((index + 1))
+  throttle
+  if [ -x "$four_state" ]; then
+    FOUR_STATE_CACHE=$build/four_state_bank run_one $index "four-state bank test=$test" "$build/logs/four_state_bank_$test.log" 600 \
+      "$four_state" "$bank_files" eca_bank_tb "$seed" +test=$test +seed=$seed +period_ns=1 &
+  else
+    not_run $index "four-state bank test=$test" "$build/logs/four_state_bank_$test.log" "four-state simulator wrapper $four_state not found"
+  fi
+done
+wait
 
+# every expected run must have left a result line
+expected=$((2 * $(echo $tests | wc -w) + 2 * $(echo $bank_tests | wc -w)))
+cat "$build"/results/*
+passed=$(cat "$build"/results/* | grep -c ' PASS ')
+failed=$(cat "$build"/results/* | grep -c ' FAIL ')
+missing=$((expected - passed - failed))
+if [ $missing -ne 0 ]; then
+  echo "$missing runs left no result"
+  failed=$((failed + missing))
+fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
