@@ -579,7 +579,14 @@ through one such stack broke the bank's share at 5.4 um. The top adds M5 and M6 
 5.4 um and M7 straps at 10.8 um over its own logic, joins the banks' M6 straps from M7, and
 carries an M8 and M9 mesh of 2 um straps every 6.25 um, the layers' widest, fed from bumps.
 Each rail's bumps are 50 um apart, VDD at 8.125 um plus multiples of 50 um in both axes and
-VSS at 30 um plus multiples of 50 um.
+VSS at 30 um plus multiples of 50 um: 70 VDD and 63 VSS bumps. Each bump lands on a 16 um square
+pad above M9 and joins, through vias over the pad's whole footprint, every M9 strap of its own
+rail that lies wholly under the pad (three straps, 2 um wide, 6.25 um apart); the other rail's
+straps pass under the pad unconnected. The static drop check models each bump by that footprint,
+as feed points on the centre line of each such strap every 3.5 um along the pad
+(`scripts/bump_sources.py`, which writes them into `signoff/eca.toml`, prints the bump map for
+integration and checks that the two agree). A single point a bump, the model before, spreads
+each bump's current from one spot of one 2 um strap and overstates the drop near every bump.
 
 ================ ========== ==============================================
 rail             limit      measured

@@ -46,7 +46,13 @@ HANDOFF_FILES = \
   $(foreach corner,$(BANK_CORNERS),eca_bank_$(corner).lib:$(BANK_VIEWS)/eca_bank_$(corner).lib) \
   eca_bank.v:$(BANK_FINAL_NETLIST) \
   eca_bank.spef:$(ECA_FLAT)/eca_bank.spef \
-  eca_bank.sdc:$(BANK_SDC)
+  eca_bank.sdc:$(BANK_SDC) \
+  eca_bumps.csv:$(ECA_BUILD)/eca_bumps.csv
+
+# supply bump map (rail, centre, pad side), from the generator of the IR-drop feed points
+$(ECA_BUILD)/eca_bumps.csv: scripts/bump_sources.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/bump_sources.py csv > $@
 
 handoff_name = $(word 1,$(subst :, ,$(1)))
 handoff_source = $(word 2,$(subst :, ,$(1)))
@@ -75,7 +81,7 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(call handoff_name,$(pair))
 # time, then the own checks with their bad inputs; every step runs, and the target fails if any
 # step failed (an open verdict exits 0)
 SIGNOFF_LEVELS = eca_bank eca
-SIGNOFF_OWN = own-checks eca-flat-timing eca-flat-clock scan-flush-bad reset-x-bad vt-share-bad utilization-bad
+SIGNOFF_OWN = own-checks eca-flat-timing eca-flat-clock scan-flush-bad reset-x-bad vt-share-bad utilization-bad bump-sources-bad
 SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
 
 # make -n still runs the own checks' sub-makes, as dry runs, which must leave the summary alone
