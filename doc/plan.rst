@@ -581,7 +581,7 @@ carries an M8 and M9 mesh of 2 um straps every 6.25 um, the layers' widest, fed 
 Each rail's bumps are 50 um apart, VDD at 8.125 um plus multiples of 50 um in both axes and
 VSS at 30 um plus multiples of 50 um: 70 VDD and 63 VSS bumps. Each bump lands on a 16 um square
 pad above M9 and joins, through vias over the pad's whole footprint, every M9 strap of its own
-rail that lies wholly under the pad (three straps, 2 um wide, 6.25 um apart); the other rail's
+rail that lies wholly under the pad (three straps 2 um wide and 6.25 um apart, two for the westmost VDD column); the other rail's
 straps pass under the pad unconnected. The static drop check models each bump by that footprint,
 as feed points on the centre line of each such strap every 3.5 um along the pad
 (`scripts/bump_sources.py`, which writes them into `signoff/eca.toml`, prints the bump map for

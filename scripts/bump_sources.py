@@ -5,7 +5,7 @@ Each rail's bumps stand on a 50 um grid: VDD at 8.125 um plus multiples of 50 um
 VSS at 30 um plus multiples of 50 um. A bump lands on a 16 um square pad above M9, joined by
 vias to each M9 strap of its own rail that lies wholly under the pad; the other rail's straps
 pass under it unconnected. The M9 straps (flow/top/pdn.tcl) are 2 um wide, run north-south and
-repeat every 6.25 um: VDD from 0.875 um, VSS from 4.0 um. A pad is modelled as feed points on
+repeat every 6.25 um: the first VDD strap at 7.125 um, the first VSS strap at 4.0 um. A pad is modelled as feed points on
 the centre line of each such strap, every 3.5 um along the pad's height.
 
   bump_sources.py toml     prints the sources.VDD and sources.VSS lines of signoff/eca.toml
@@ -18,7 +18,7 @@ DIE_X, DIE_Y = 342.144, 467.1
 PITCH = 50.0
 PAD = 16.0
 STRAP_PITCH, STRAP_WIDTH = 6.25, 2.0
-STRAP_START = {"VDD": 0.875, "VSS": 4.0}
+STRAP_START = {"VDD": 7.125, "VSS": 4.0}
 BUMP_START = {"VDD": 8.125, "VSS": 30.0}
 ALONG = (-7.0, -3.5, 0.0, 3.5, 7.0)
 
