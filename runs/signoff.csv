@@ -27,15 +27,15 @@ eca,timed_endpoints,30356
 eca,wire_length_um,702109
 eca_bank,bench_starved_correction_cycles,2889
 eca_bank,bench_starved_correction_waiting_cycles,2491
-eca_bank,cell_area_um2,4433.44
+eca_bank,cell_area_um2,4406.78
 eca_bank,core_area_um2,29552.8
 eca_bank,die_area_um2,29933.2
 eca_bank,excepted_endpoints,0
 eca_bank,exceptions,2
-eca_bank,hold_slack_ns,0.011646
+eca_bank,hold_slack_ns,0.011209
 eca_bank,period_ns,1
-eca_bank,power_mw,59.7089
-eca_bank,setup_slack_ns,0.07214
+eca_bank,power_mw,59.6715
+eca_bank,setup_slack_ns,0.077654
 eca_bank,synth_cells,22574
 eca_bank,timed_endpoints,26310
-eca_bank,wire_length_um,311989
+eca_bank,wire_length_um,311193
