@@ -26,9 +26,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.5 0.5}
 
 # banks
-# A bank's supply pins are M6 straps, joined from the M7 straps above it.
+# A bank's supply pins are M6 straps across its width, joined from M7 straps above it. The
+# drop solver feeds a block's current into each of its pin shapes at the shape's centre, so each
+# bank gets its own M7 straps at the core's pitch, placed with a VDD strap over the bank's centre
+# line and a VSS strap on each side of it, 1.088 um away: with the core's straps, the nearest
+# VSS strap lay 3.7 um from the centre of the western banks, and a solve of the grid
+# (scripts/grid_drop.tcl) read 1.42% on VSS there, against 0.73% with these straps. Over a bank,
+# these straps replace the core's.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells {eca_bank} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 4.636
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -nets {VSS} -number_of_straps 1 -pitch 10.8 -offset 71.612
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid bank -layers {M7 M8}
 
 # coefficient rams
 define_pdn_grid -name ram -voltage_domains CORE -macro -cells {fakeram7_256x32} -halo {2.0 2.0 2.0 2.0}
