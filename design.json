@@ -65,6 +65,7 @@
       "+test=coef",
       "+test=correct",
       "+test=correct_traffic",
+      "+test=old_mask",
       "+test=abort",
       "+test=excess",
       "+test=refuse",
