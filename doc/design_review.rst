@@ -195,7 +195,8 @@ through them.
      - high
      - A beat looked up in the old buffer is also checked against the fragment mask of before
        the command (`correct_old_mask`), and is dropped as an error otherwise.
-     - no test yet: no bench run leaves a beat of an added fragment, looked up before the command, in a port until after it (listed in signoff/pending)
+     - `old_mask`: in four slots, a beat of the added fragment and a beat of a kept fragment
+       are read from the old buffer and reach the crossbar after the command
    * - T3
      - A CORRECT and a grant of the same slot in one cycle: the refusal checks and counts
        could miss the granted beat.

@@ -84,9 +84,8 @@ Open:
   SRAM edge budget).
 - In mix B a port keeps its order, so beats of other stripes behind a waiting beat of the
   corrected stripe in the same port wait with it; the specification states this and its bound.
-- No bench run exercises the crossbar's old-mask check for a fragment that a correction adds,
-  and the bank bench could not make an abort report and a correction report fall in one cycle
-  (both in `signoff/pending`).
+- The bank bench could not make an abort report and a correction report fall in one cycle (in
+  `signoff/pending`).
 - The top grid: with each bank counted at the 59.7 mW of its own run, the top's static drop is
   1.96% against its 1.5% share (`ir_top`); the earlier top run counted only the banks' Liberty
   power. Then one whole run of each level on the flow of `309b4ec`, bank first.
