@@ -65,7 +65,6 @@
       "+test=coef",
       "+test=correct",
       "+test=correct_traffic",
-      "+test=old_mask",
       "+test=abort",
       "+test=excess",
       "+test=refuse",

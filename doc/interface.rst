@@ -242,6 +242,11 @@ are in the `clk` domain. An access to them is passed to `clk` by a request and a
 handshake and completes with wait states. While the core is in reset such an access
 completes with `apb_pslverr` high, no effect and read data 0.
 
+A command is taken, and any other write carried out, at the fourth rising `clk` edge after
+the second rising `pclk` edge of the access (the first with `apb_penable` high), or at the
+fifth when that `pclk` edge comes too close before a `clk` edge. An OPEN can wait longer, as
+given in Stripe slots.
+
 =============== ============== ====== ========================================================
 address         name           access content
 =============== ============== ====== ========================================================

@@ -22,6 +22,7 @@ module eca_tb;
     logic [255:0] data;
     longint not_before;
     int ticket;
+    bit after_command;
   } beat_t;
 
   // clocks
@@ -156,11 +157,8 @@ module eca_tb;
   logic [12:0] held_tags;
   bit held_valid = 1'b0;
 
-  // beats of one slot that reach the crossbar after a correction with an old-buffer lookup
-  int watched_slot = -1;
-  longint watched_command = -1;
-  int late_granted [16];
-  int late_dropped [16];
+  // beats that the test expects to leave their port after a command, given to the model once it has the command
+  beat_t beats_after_command [$];
 
   // reporting
   function automatic void fail(string message);
@@ -211,7 +209,8 @@ module eca_tb;
     for (int p = 0; p < 4; p++) begin
       if (rst_n === 1'b1 && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1 && port_queue[p].size() != 0) begin
         item = port_queue[p].pop_front();
-        void'(model.beat(item.stripe, item.frag, item.offset, item.data, cycle));
+        if (item.after_command) beats_after_command.push_back(item);
+        else void'(model.beat(item.stripe, item.frag, item.offset, item.data, cycle));
         accepted_beats++;
         accepted_per_port[p]++;
         accepted_per_slot[item.stripe]++;
@@ -284,24 +283,6 @@ module eca_tb;
     if (checks_on && rst_n === 1'b0) begin
       for (int p = 0; p < 4; p++) if (rx_ready[p] !== 1'b0) fail($sformatf("rx%0d_ready not low at once in core reset", p));
       if (dma_valid !== 1'b0) fail("dma_valid not low at once in core reset");
-    end
-  end
-
-  // probes inside the design, sampled at the falling edge
-  always @(negedge clk) begin
-    if (watched_slot >= 0) begin
-      if (dut.u_stripe_table.do_correct === 1'b1 && dut.u_stripe_table.cmd_slot == 3'(watched_slot))
-        watched_command = cycle;
-      for (int p = 0; p < 4; p++) begin
-        if (dut.lookup_valid[p] === 1'b1 && dut.lookup_leave[p] === 1'b1 && dut.lookup_stripe[p] == 3'(watched_slot) &&
-            dut.lookup_buffer[p] !== dut.active_buffer[watched_slot]) begin
-          if (dut.lookup_granted[p] === 1'b1) late_granted[dut.lookup_frag[p]]++;
-          else late_dropped[dut.lookup_frag[p]]++;
-          $display("slot %0d fragment %0d leaves port %0d in cycle %0d, %0d after the correction, old buffer %0d: %s",
-                   watched_slot, dut.lookup_frag[p], p, cycle, cycle - watched_command, dut.lookup_buffer[p],
-                   dut.lookup_granted[p] === 1'b1 ? "granted" : "dropped");
-        end
-      end
     end
   end
 
@@ -530,7 +511,7 @@ module eca_tb;
   endfunction
 
   function automatic beat_t make_beat(int s, int frag, int offset, logic [255:0] data, longint not_before = 0,
-                                      int ticket = 0);
+                                      int ticket = 0, bit after_command = 0);
     beat_t item;
     item.stripe = s;
     item.frag = frag;
@@ -538,6 +519,7 @@ module eca_tb;
     item.data = data;
     item.not_before = not_before;
     item.ticket = ticket;
+    item.after_command = after_command;
     return item;
   endfunction
 
@@ -1005,6 +987,7 @@ module eca_tb;
 
   task automatic test_correct();
     logic [31:0] matrix [4];
+    int reached;
     start_watchdog(400000.0);
     for (int s = 0; s < 8; s++) program_buffer(s, 0, 4);
 
@@ -1024,6 +1007,11 @@ module eca_tb;
     // the expected count lowered to the written count
     for (int round = 0; round < 2; round++) correct_to_written(4 + round, round);
     for (int s = 0; s < 8; s++) check_slot_registers(s);
+
+    // old-buffer beats of an added and a kept fragment that leave their ports after the command
+    reached = 0;
+    for (int round = 0; round < 4; round++) old_mask_round(round, reached);
+    $display("FIGURE old_mask_rounds_reached %0d", reached);
   endtask
 
   // the beat goes to a word that no beat has written and reaches its bank close to the command, which may then
@@ -1082,121 +1070,92 @@ module eca_tb;
     check_slot_registers(s);
   endtask
 
-  // cycles from the first falling edge that sees psel of a CMD write to the cycle in which the core checks it
-  task automatic time_command(output int lag);
-    longint start;
-    @(negedge clk);
-    while (!(apb_psel === 1'b1 && apb_paddr == ADDR_CMD)) @(negedge clk);
-    start = cycle;
-    while (dut.u_stripe_table.cmd_access !== 1'b1) @(negedge clk);
-    lag = int'(cycle - start);
-  endtask
-
-  // A correction adds fragment 3 to the slot. Two ports each send a beat of fragment 0 to a bank that two other ports
-  // keep busy, so that it reaches its lookup register in the cycle in which the command is checked, with a beat behind
-  // it that is read from the old buffer and reaches the crossbar after the command: fragment 3, which must be dropped
-  // and counted, and fragment 1, which must be granted and mapped by M.
+  // The correction drops fragment 2 and adds fragment 3. In two ports a beat of fragment 2 reaches its lookup
+  // register in the cycle in which the core checks the command, which holds it there, and the beat behind it is
+  // read from the old buffer: fragment 3 in one port and fragment 1 in the other. Both fragment 2 beats are then
+  // dropped by the new mask, fragment 3 must be dropped by the old one, and fragment 1 must be granted and mapped
+  // by M. The ports show whether the case was met. A fragment 2 beat granted before the command gets the command
+  // refused, and if the pair came late, fragment 3 would be granted from the new buffer and fragment 1 would take
+  // its new coefficients, which are not M times the old ones.
   task automatic old_mask_round(input int round, inout int reached);
     logic [31:0] matrix [4];
+    logic [31:0] seen_before;
+    logic [31:0] seen_after;
+    bit error;
+    bit taken;
+    bit met;
+    string outcome;
     int s;
-    int other;
     int added_port;
     int kept_port;
-    int busy_bank;
-    int lag;
     int active;
     int count;
-    longint checked;
+    int failures_before;
+    longint egress_before;
+    longint offer;
     s = round;
-    other = round + 4;
     added_port = round;
     kept_port = (round + 1) % 4;
-    busy_bank = (round + 2) % 4;
 
-    // fragment 3 is written in the new buffer alone, and fragment 1 there is not M times the old one
     random_matrix(matrix);
     set_matrix(matrix);
     active = model.slot[s].active_buffer;
-    program_buffer(s, active, 2);
-    coef_write(eca_ref::coef_word(s, !active, 0),
-               eca_gf::map_column(matrix, model.coef[eca_ref::coef_word(s, active, 0)]));
-    coef_write(eca_ref::coef_word(s, !active, 1), random_coef());
-    coef_write(eca_ref::coef_word(s, !active, 3), random_coef());
-    program_buffer(other, model.slot[other].active_buffer, 4);
-
-    // the open gives the delay from psel to the command's cycle in the core
-    open_slot(other, 16'h000F, 4'hF, 24);
-    set_arg(16'h0003, 4'h3, 48);
-    fork
-      command_expect(s, CMD_OPEN, 1'b1);
-      time_command(lag);
-    join
+    program_buffer(s, active, 3);
+    for (int f = 0; f < 4; f++) if (f != 2) coef_write(eca_ref::coef_word(s, !active, f), random_coef());
+    open_slot(s, 16'h0007, 4'h3, 48);
     for (int k = 0; k < 16; k++) send(k % 4, s, k % 2, (3 * k + round) % OFFSETS);
     settle();
     check_slot_registers(s);
+    reg_read(ADDR_STRIPE_SEEN + 12'(8 * s), seen_before, error);
 
-    // a beat offered in cycle c is in its lookup register in cycle c + 3
+    // The core takes the command at the fourth clk edge after the second pclk edge of the access. A beat offered
+    // from the last clk edge before that pclk edge is in its lookup register from the third clk edge after it, in
+    // the cycle in which the command is checked. The count of clk edges holds when the clk period divides the
+    // pclk period.
     set_arg(16'h000B, 4'h3, 0);
-    watched_slot = s;
-    watched_command = -1;
-    for (int f = 0; f < 16; f++) begin
-      late_granted[f] = 0;
-      late_dropped[f] = 0;
-    end
+    failures_before = failures;
     fork
-      command_expect(s, CMD_CORRECT, 1'b1);
+      command(s, CMD_CORRECT, taken);
       begin
         @(negedge clk);
         while (!(apb_psel === 1'b1 && apb_paddr == ADDR_CMD)) @(negedge clk);
-        checked = cycle + lag;
-
-        // two ports keep the bank busy with another slot
-        for (int k = 0; k < 12; k++) begin
-          send((round + 2) % 4, other, k % 4, 4 * k + busy_bank);
-          send((round + 3) % 4, other, (k + 1) % 4, 4 * (k + 16) + busy_bank);
-        end
-
-        // fragment 0 ahead of fragments 3 and 1
-        port_queue[added_port].push_back(make_beat(s, 0, 4 * (8 + round) + busy_bank, random_data(), checked - 3));
-        port_queue[added_port].push_back(make_beat(s, 3, 4 * (12 + round) + (busy_bank + 1) % 4, random_data(),
-                                                   checked - 3));
-        port_queue[kept_port].push_back(make_beat(s, 0, 4 * (20 + round) + busy_bank, random_data(), checked - 3));
-        port_queue[kept_port].push_back(make_beat(s, 1, 4 * (24 + round) + (busy_bank + 3) % 4, random_data(),
-                                                  checked - 3));
+        @(posedge pclk);
+        offer = cycle + longint'(2.0 * PCLK_HALF_NS / period_ns);
+        port_queue[added_port].push_back(make_beat(s, 2, 4 * (8 + round), random_data(), offer, 0, 1'b1));
+        port_queue[added_port].push_back(make_beat(s, 3, 4 * (12 + round) + 1, random_data()));
+        port_queue[kept_port].push_back(make_beat(s, 2, 4 * (20 + round) + 2, random_data(), offer, 0, 1'b1));
+        port_queue[kept_port].push_back(make_beat(s, 1, 4 * (24 + round) + 3, random_data()));
       end
     join
     settle();
-    watched_slot = -1;
+    foreach (beats_after_command[i])
+      void'(model.beat(beats_after_command[i].stripe, beats_after_command[i].frag, beats_after_command[i].offset,
+                       beats_after_command[i].data, cycle));
+    beats_after_command.delete();
 
-    // the case is reached when both beats behind leave after the command; the timing can slip by a cycle
-    // when the clk period does not divide the pclk period
-    if (watched_command != checked)
-      $display("slot %0d: correction taken in cycle %0d, timed for cycle %0d", s, watched_command, checked);
-    if (late_granted[3] + late_dropped[3] != 1 || late_granted[1] + late_dropped[1] != 1)
-      fail($sformatf("slot %0d: case not reached, fragments 3 and 1 left %0d and %0d times after the correction", s,
-                     late_granted[3] + late_dropped[3], late_granted[1] + late_dropped[1]));
-    else reached++;
-    if (late_granted[3] != 0) fail($sformatf("slot %0d: added fragment 3 granted with an old-buffer lookup", s));
-    if (late_dropped[1] != 0) fail($sformatf("slot %0d: kept fragment 1 dropped with an old-buffer lookup", s));
+    // two fragment 2 beats and the fragment 3 beat dropped, no fragment 2 or 3 granted
+    reg_read(ADDR_STRIPE_SEEN + 12'(8 * s), seen_after, error);
+    met = taken && seen_after[23:16] - seen_before[23:16] == 3 && seen_after[3:2] == 2'b00;
+    outcome = "taken";
+    if (!taken) outcome = "refused";
+    $display("slot %0d: correction %s, error count %0d to %0d, seen mask 0x%04h", s, outcome, seen_before[23:16],
+             seen_after[23:16], seen_after[15:0]);
+    if (!met) fail($sformatf("slot %0d: the old-mask case was not met or fragment 3 was granted", s));
     check_slot_registers(s);
     wait_corrected(s);
     check_slot_registers(s);
 
     // the stripe completes with new-buffer beats of fragments 0, 1 and 3
+    egress_before = egress_per_slot[s];
     count = 48 - model.slot[s].granted;
     for (int k = 0; k < count; k++) send(k % 4, s, k % 3 == 2 ? 3 : k % 3, (5 * k + 2 + round) % OFFSETS);
     settle();
     wait_drained(4000);
     check_slot_registers(s);
-    check_slot_registers(other);
-  endtask
-
-  task automatic test_old_mask();
-    int reached;
-    start_watchdog(100000.0);
-    reached = 0;
-    for (int round = 0; round < 4; round++) old_mask_round(round, reached);
-    $display("FIGURE old_mask_rounds_reached %0d", reached);
+    outcome = "every one as the model";
+    if (failures != failures_before) outcome = "with mismatches";
+    $display("slot %0d: %0d egress beats, %s", s, egress_per_slot[s] - egress_before, outcome);
+    if (met && failures == failures_before) reached++;
   endtask
 
   // one stripe corrected while others stream and the egress is held
@@ -2167,7 +2126,6 @@ module eca_tb;
       "coef": test_coef();
       "correct": test_correct();
       "correct_traffic": test_correct_traffic();
-      "old_mask": test_old_mask();
       "abort": test_abort();
       "excess": test_excess();
       "refuse": test_refuse();

@@ -10,7 +10,7 @@ build=${BUILD_DIR:-build/bench}
 seed=${SEED:-1}
 jobs=${BENCH_JOBS:-4}
 four_state=${FOUR_STATE_SIM:-tools/four_state_sim.sh}
-tests="workload latency hazards coef correct correct_traffic old_mask abort excess refuse drain_apb reset_core reset_apb"
+tests="workload latency hazards coef correct correct_traffic abort excess refuse drain_apb reset_core reset_apb"
 bank_tests="workload reset traffic backpressure correct drain hazard forced report wait starve"
 cd "$root"
 mkdir -p "$build/logs" "$build/results"
