@@ -195,8 +195,9 @@ through them.
      - high
      - A beat looked up in the old buffer is also checked against the fragment mask of before
        the command (`correct_old_mask`), and is dropped as an error otherwise.
-     - `old_mask`: in four slots, a beat of the added fragment and a beat of a kept fragment
-       are read from the old buffer and reach the crossbar after the command
+     - `correct`: in four slots, a beat of the added fragment and a beat of a kept fragment
+       are read from the old buffer behind a beat that the command holds in its port, and the
+       error count, seen mask and egress show the first dropped and the second mapped by `M`
    * - T3
      - A CORRECT and a grant of the same slot in one cycle: the refusal checks and counts
        could miss the granted beat.
