@@ -22,6 +22,7 @@ module eca_tb;
     logic [255:0] data;
     longint not_before;
     int ticket;
+    bit after_command;
   } beat_t;
 
   // clocks
@@ -156,6 +157,9 @@ module eca_tb;
   logic [12:0] held_tags;
   bit held_valid = 1'b0;
 
+  // beats that the test expects to leave their port after a command, given to the model once it has the command
+  beat_t beats_after_command [$];
+
   // reporting
   function automatic void fail(string message);
     failures++;
@@ -205,7 +209,8 @@ module eca_tb;
     for (int p = 0; p < 4; p++) begin
       if (rst_n === 1'b1 && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1 && port_queue[p].size() != 0) begin
         item = port_queue[p].pop_front();
-        void'(model.beat(item.stripe, item.frag, item.offset, item.data, cycle));
+        if (item.after_command) beats_after_command.push_back(item);
+        else void'(model.beat(item.stripe, item.frag, item.offset, item.data, cycle));
         accepted_beats++;
         accepted_per_port[p]++;
         accepted_per_slot[item.stripe]++;
@@ -506,7 +511,7 @@ module eca_tb;
   endfunction
 
   function automatic beat_t make_beat(int s, int frag, int offset, logic [255:0] data, longint not_before = 0,
-                                      int ticket = 0);
+                                      int ticket = 0, bit after_command = 0);
     beat_t item;
     item.stripe = s;
     item.frag = frag;
@@ -514,6 +519,7 @@ module eca_tb;
     item.data = data;
     item.not_before = not_before;
     item.ticket = ticket;
+    item.after_command = after_command;
     return item;
   endfunction
 
@@ -981,6 +987,7 @@ module eca_tb;
 
   task automatic test_correct();
     logic [31:0] matrix [4];
+    int reached;
     start_watchdog(400000.0);
     for (int s = 0; s < 8; s++) program_buffer(s, 0, 4);
 
@@ -1000,6 +1007,11 @@ module eca_tb;
     // the expected count lowered to the written count
     for (int round = 0; round < 2; round++) correct_to_written(4 + round, round);
     for (int s = 0; s < 8; s++) check_slot_registers(s);
+
+    // old-buffer beats of an added and a kept fragment that leave their ports after the command
+    reached = 0;
+    for (int round = 0; round < 4; round++) old_mask_round(round, reached);
+    $display("FIGURE old_mask_rounds_reached %0d", reached);
   endtask
 
   // the beat goes to a word that no beat has written and reaches its bank close to the command, which may then
@@ -1056,6 +1068,94 @@ module eca_tb;
     wait_corrected(s);
     wait_drained(4000);
     check_slot_registers(s);
+  endtask
+
+  // The correction drops fragment 2 and adds fragment 3. In two ports a beat of fragment 2 reaches its lookup
+  // register in the cycle in which the core checks the command, which holds it there, and the beat behind it is
+  // read from the old buffer: fragment 3 in one port and fragment 1 in the other. Both fragment 2 beats are then
+  // dropped by the new mask, fragment 3 must be dropped by the old one, and fragment 1 must be granted and mapped
+  // by M. The ports show whether the case was met. A fragment 2 beat granted before the command gets the command
+  // refused, and if the pair came late, fragment 3 would be granted from the new buffer and fragment 1 would take
+  // its new coefficients, which are not M times the old ones.
+  task automatic old_mask_round(input int round, inout int reached);
+    logic [31:0] matrix [4];
+    logic [31:0] seen_before;
+    logic [31:0] seen_after;
+    bit error;
+    bit taken;
+    bit met;
+    string outcome;
+    int s;
+    int added_port;
+    int kept_port;
+    int active;
+    int count;
+    int failures_before;
+    longint egress_before;
+    longint offer;
+    s = round;
+    added_port = round;
+    kept_port = (round + 1) % 4;
+
+    random_matrix(matrix);
+    set_matrix(matrix);
+    active = model.slot[s].active_buffer;
+    program_buffer(s, active, 3);
+    for (int f = 0; f < 4; f++) if (f != 2) coef_write(eca_ref::coef_word(s, !active, f), random_coef());
+    open_slot(s, 16'h0007, 4'h3, 48);
+    for (int k = 0; k < 16; k++) send(k % 4, s, k % 2, (3 * k + round) % OFFSETS);
+    settle();
+    check_slot_registers(s);
+    reg_read(ADDR_STRIPE_SEEN + 12'(8 * s), seen_before, error);
+
+    // The core takes the command at the fourth clk edge after the second pclk edge of the access. A beat offered
+    // from the last clk edge before that pclk edge is in its lookup register from the third clk edge after it, in
+    // the cycle in which the command is checked. The count of clk edges holds when the clk period divides the
+    // pclk period.
+    set_arg(16'h000B, 4'h3, 0);
+    failures_before = failures;
+    fork
+      command(s, CMD_CORRECT, taken);
+      begin
+        @(negedge clk);
+        while (!(apb_psel === 1'b1 && apb_paddr == ADDR_CMD)) @(negedge clk);
+        @(posedge pclk);
+        offer = cycle + longint'(2.0 * PCLK_HALF_NS / period_ns);
+        port_queue[added_port].push_back(make_beat(s, 2, 4 * (8 + round), random_data(), offer, 0, 1'b1));
+        port_queue[added_port].push_back(make_beat(s, 3, 4 * (12 + round) + 1, random_data()));
+        port_queue[kept_port].push_back(make_beat(s, 2, 4 * (20 + round) + 2, random_data(), offer, 0, 1'b1));
+        port_queue[kept_port].push_back(make_beat(s, 1, 4 * (24 + round) + 3, random_data()));
+      end
+    join
+    settle();
+    foreach (beats_after_command[i])
+      void'(model.beat(beats_after_command[i].stripe, beats_after_command[i].frag, beats_after_command[i].offset,
+                       beats_after_command[i].data, cycle));
+    beats_after_command.delete();
+
+    // two fragment 2 beats and the fragment 3 beat dropped, no fragment 2 or 3 granted
+    reg_read(ADDR_STRIPE_SEEN + 12'(8 * s), seen_after, error);
+    met = taken && seen_after[23:16] - seen_before[23:16] == 3 && seen_after[3:2] == 2'b00;
+    outcome = "taken";
+    if (!taken) outcome = "refused";
+    $display("slot %0d: correction %s, error count %0d to %0d, seen mask 0x%04h", s, outcome, seen_before[23:16],
+             seen_after[23:16], seen_after[15:0]);
+    if (!met) fail($sformatf("slot %0d: the old-mask case was not met or fragment 3 was granted", s));
+    check_slot_registers(s);
+    wait_corrected(s);
+    check_slot_registers(s);
+
+    // the stripe completes with new-buffer beats of fragments 0, 1 and 3
+    egress_before = egress_per_slot[s];
+    count = 48 - model.slot[s].granted;
+    for (int k = 0; k < count; k++) send(k % 4, s, k % 3 == 2 ? 3 : k % 3, (5 * k + 2 + round) % OFFSETS);
+    settle();
+    wait_drained(4000);
+    check_slot_registers(s);
+    outcome = "every one as the model";
+    if (failures != failures_before) outcome = "with mismatches";
+    $display("slot %0d: %0d egress beats, %s", s, egress_per_slot[s] - egress_before, outcome);
+    if (met && failures == failures_before) reached++;
   endtask
 
   // one stripe corrected while others stream and the egress is held
