@@ -23,6 +23,10 @@ r11   eca        routed       5877792    +40.9 0       +10.5 FF   35       0    
 r12   eca_bank   routed       77faa06    +54.5 0       +11.8 FF   \-       0     52.7%   correction stall
 r13   eca        routed       31ef5ba    +62.1 0       +11.7 FF   \-       0     \-      final layouts
 r13   eca_bank   sign-off     77faa06    \-    \-      \-         \-       \-    52.7%   final layouts
+r14   eca_bank   routed       3c0af16    +56.0 0       +11.4 FF   1        0     52.7%   top grid, sign-off
+r14   eca_bank   sign-off     3c0af16    +77.7 0       +11.2 FF   \-       \-    52.7%   top grid, sign-off
+r14   eca        routed       f3efee9    +58.3 0       +9.3 FF    28       0     \-      top grid, sign-off
+r14   eca        sign-off     f3efee9    +55.8 0       +9.0 FF    \-       \-    \-      top grid, sign-off
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give
