@@ -103,3 +103,9 @@ and runs the 46 runs four side by side: 3 minutes 46 seconds here. From a clean 
 e80177a with an empty HOME, on 7 cores beside the bank's whole run: 10 passed, 0 failed, in
 3,119 s, the two sign-off groups (lock, design, bench, mutants) being the longest steps
 (3,017 s and 3,118 s).
+
+The bench with the old-mask rounds (b9e1bba), from a clean clone with an empty HOME on 6 cores,
+beside the top's whole run for its first half hour: 10 passed, 0 failed, in 3,863 s. A first try
+of that change had added a thirteenth run and read the design's internal signals, and the
+sign-off's design check refused both (at most 12 runs, no reference inside the design), so the
+rounds moved into the run `correct` and are timed at the ports.
