@@ -61,8 +61,8 @@ Closed:
 - CI (`bash .ci/run`) passes from a clean clone of `b9e1bba` with an empty HOME: 10 passed, 0
   failed in 3,863 s on 6 cores, the bench's 46 runs passing in both simulators, and the lock,
   design, bench and mutant checks of both levels passing on the bench with the old-mask rounds
-  (mutants by the design bench alone). The commits after it change records, reports and
-  documents only.
+  (mutants by the design bench alone). The commits after it change records, reports, the
+  pending list and documents only.
 
 Sign-off (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`):
 - `eca_bank`, layout of `3c0af16`: SIGNOFF PASS, 28 checks passed. Setup +77.7 ps, hold +11.2 ps,
