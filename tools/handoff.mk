@@ -5,8 +5,9 @@ ECA_VIEWS = $(ECA_BUILD)/views
 ECA_CORNERS ?= SS TT FF
 HANDOFF ?= build/handoff
 SIGNOFF_BUILD ?= build/signoff
+SIGNOFF_JOBS ?= 12
 
-.PHONY: eca-views handoff signoff
+.PHONY: eca-views handoff signoff bank-instances bank-instances-bad
 
 # by-products of the bank's final stage and its slow view session
 $(BANK_FINAL_NETLIST): $(BANK_BUILD)/final.odb ;
@@ -33,6 +34,36 @@ $(ECA_VIEWS)/eca.lef: $(ECA_VIEWS)/eca_SS.lib
 
 eca-views: $(ECA_VIEWS)/eca.lef $(foreach corner,$(ECA_CORNERS),$(ECA_VIEWS)/eca_$(corner).lib)
 
+# constraints by mode, written by laypnr from the routed level at SS with the mode fixed and each
+# clock reference resolved to its register pin; library names are made corner-free
+HANDOFF_MODES = func shift
+HANDOFF_SDC = $(ECA_BUILD)/handoff_sources
+ECA_HANDOFF_LIBS = $(ECA_COEF_LIB) $(abspath $(BANK_VIEWS)/eca_bank_SS.lib)
+BANK_HANDOFF_LIBS = $(BANK_RAM_LIB)
+
+define handoff_sdc
+$(HANDOFF_SDC)/$(1)_$(2).sdc: $(3) $(4) flow/common/handoff_sdc.tcl
+	@mkdir -p $$(dir $$@)
+	DB=$(3) SDC=$(4) MODE=$(2) MACRO_LIBS="$(5)" OUT=$$@.raw \
+	  $(PNR) -exit -no_init -no_splash -threads 4 -log $$@.log flow/common/handoff_sdc.tcl > /dev/null 2>&1 \
+	  || (tail -20 $$@.log; exit 1)
+	sed -e 's#get_lib_cells {[^/}]*/#get_lib_cells {*/#g' $$@.raw > $$@
+	grep -q '^create_clock -name clk -period $(if $(filter shift,$(2)),10000,1000)\.0* ' $$@
+endef
+$(eval $(call handoff_sdc,eca,func,$(ECA_BUILD)/final.odb,$(ECA_SDC),$(ECA_HANDOFF_LIBS)))
+$(eval $(call handoff_sdc,eca,shift,$(ECA_BUILD)/final.odb,$(ECA_SDC),$(ECA_HANDOFF_LIBS)))
+$(eval $(call handoff_sdc,eca_bank,func,$(BANK_BUILD)/final.odb,$(BANK_SDC),$(BANK_HANDOFF_LIBS)))
+$(eval $(call handoff_sdc,eca_bank,shift,$(BANK_BUILD)/final.odb,$(BANK_SDC),$(BANK_HANDOFF_LIBS)))
+
+# pin positions from the routed DEFs
+$(HANDOFF_SDC)/eca_pins.csv: $(ECA_BUILD)/final.def scripts/pin_table.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/pin_table.py $< > $@
+
+$(HANDOFF_SDC)/eca_bank_pins.csv: $(BANK_BUILD)/final.def scripts/pin_table.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/pin_table.py $< > $@
+
 # hand-off folder: name in the folder, then the file it is copied from
 HANDOFF_FILES = \
   eca.gds:$(ECA_BUILD)/final.gds \
@@ -40,19 +71,39 @@ HANDOFF_FILES = \
   $(foreach corner,$(ECA_CORNERS),eca_$(corner).lib:$(ECA_VIEWS)/eca_$(corner).lib) \
   eca.v:$(ECA_BUILD)/final.v \
   eca.spef:$(ECA_FLAT)/eca.spef \
-  eca.sdc:$(ECA_SDC) \
+  $(foreach mode,$(HANDOFF_MODES),eca_$(mode).sdc:$(HANDOFF_SDC)/eca_$(mode).sdc) \
+  eca_pins.csv:$(HANDOFF_SDC)/eca_pins.csv \
   eca_bank.gds:$(BANK_BUILD)/final.gds \
   eca_bank.lef:$(BANK_VIEWS)/eca_bank.lef \
   $(foreach corner,$(BANK_CORNERS),eca_bank_$(corner).lib:$(BANK_VIEWS)/eca_bank_$(corner).lib) \
   eca_bank.v:$(BANK_FINAL_NETLIST) \
   eca_bank.spef:$(ECA_FLAT)/eca_bank.spef \
-  eca_bank.sdc:$(BANK_SDC) \
+  $(foreach mode,$(HANDOFF_MODES),eca_bank_$(mode).sdc:$(HANDOFF_SDC)/eca_bank_$(mode).sdc) \
+  eca_bank_pins.csv:$(HANDOFF_SDC)/eca_bank_pins.csv \
   eca_bumps.csv:$(ECA_BUILD)/eca_bumps.csv
 
 # supply bump map (rail, centre, pad side), from the generator of the IR-drop feed points
 $(ECA_BUILD)/eca_bumps.csv: scripts/bump_sources.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/bump_sources.py csv > $@
+
+# one bank database behind all four placements: the top's instances by laypnr, its GDS by klayout
+define bank_instances
+	DB=$(1) $(ECA_PNR) $(if $(3),-log $(3)) scripts/bank_instances.tcl 2>&1 | grep -E '^(instance|u_|bank instances)'; \
+	  test $${PIPESTATUS[0]} -eq 0 && \
+	  $(KLAYOUT) -zz -rd gds=$(2) -rd top=$(4) -r scripts/gds_bank_cells.py
+endef
+
+bank-instances: $(ECA_BUILD)/final.odb $(ECA_BUILD)/final.gds scripts/bank_instances.tcl scripts/gds_bank_cells.py
+	@$(call bank_instances,$(ECA_BUILD)/final.odb,$(ECA_BUILD)/final.gds,$(ECA_BUILD)/bank_instances.log,eca)
+
+# the bank's own database and GDS hold no placement of it, so both checks must fail there
+bank-instances-bad: $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.gds
+	@if DB=$(BANK_BUILD)/final.odb $(ECA_PNR) scripts/bank_instances.tcl > /dev/null 2>&1; then \
+	  echo "bank-instances-bad: the placement query passed on the bank alone"; exit 1; fi
+	@if $(KLAYOUT) -zz -rd gds=$(BANK_BUILD)/final.gds -rd top=eca_bank -r scripts/gds_bank_cells.py > /dev/null 2>&1; then \
+	  echo "bank-instances-bad: the GDS check passed on the bank alone"; exit 1; fi
+	@echo "bank-instances-bad: both checks fail on the bank alone, as they must"
 
 handoff_name = $(word 1,$(subst :, ,$(1)))
 handoff_source = $(word 2,$(subst :, ,$(1)))
@@ -67,7 +118,8 @@ $(foreach pair,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(call handoff_name,$
 # the manifest is rewritten on every run, and the target fails on a missing or empty file
 handoff: $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(call handoff_name,$(pair)))
 	@failed=""; \
-	{ printf '%-18s %12s  %s\n' file bytes source; \
+	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' ':!doc' ':!README.md' || echo ', with uncommitted changes')"; \
+	  printf '%-18s %12s  %s\n' file bytes source; \
 	  for pair in $(HANDOFF_FILES); do \
 	    name=$${pair%%:*}; \
 	    size=$$(stat -c %s $(HANDOFF)/$$name 2>/dev/null || echo 0); \
@@ -81,7 +133,8 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(call handoff_name,$(pair))
 # time, then the own checks with their bad inputs; every step runs, and the target fails if any
 # step failed (an open verdict exits 0)
 SIGNOFF_LEVELS = eca_bank eca
-SIGNOFF_OWN = own-checks eca-flat-timing eca-flat-clock scan-flush-bad reset-x-bad vt-share-bad utilization-bad bump-sources-bad
+SIGNOFF_OWN = own-checks eca-flat-timing eca-flat-clock eca-port-budget eca-port-budget-bad eca-spine-buses eca-spine-buses-bad \
+  bank-instances bank-instances-bad scan-flush-bad reset-x-bad vt-share-bad utilization-bad bump-sources-bad handoff
 SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
 
 # make -n still runs the own checks' sub-makes, as dry runs, which must leave the summary alone
@@ -91,7 +144,7 @@ signoff: bank-final bank-views eca-final
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_SUMMARY)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/$$level 2>&1 \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$level 2>&1 \
 	    | tee $(SIGNOFF_BUILD)/$$level.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  verdict=$$(grep -v '^\s*$$' $(SIGNOFF_BUILD)/$$level.log | tail -n 1); \

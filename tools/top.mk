@@ -25,7 +25,7 @@ export BANK_LIB ?= build/eca_bank/views/eca_bank_SS.lib
 export BANK_LIB_FF ?= build/eca_bank/views/eca_bank_FF.lib
 
 .PHONY: eca-synth eca-floorplan eca-place eca-picture eca-early eca-cts eca-grt eca-route eca-final \
-  eca-flat-timing eca-flat-clock eca-picture-routed
+  eca-flat-timing eca-flat-clock eca-port-budget eca-port-budget-bad eca-picture-routed
 
 # synthesis, the bank a black box timed by its view
 $(ECA_BUILD)/synth.v: $(ECA_RTL) $(ECA_SDC) tools/synth.tcl $(BANK_LIB)
@@ -156,6 +156,41 @@ eca-flat-clock: $(ECA_FLAT_INPUTS) scripts/flat_clock.tcl
 	@$(ECA_FLAT_ENV) FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_clock.tcl > $(ECA_FLAT)/clock.log 2>&1; \
 	  status=$$?; sed -n '/^flat clock arrival/,$$p' $(ECA_FLAT)/clock.log; exit $$status
+
+# buses between the spine and the banks on the routed top, flat at SS in func mode; the routed
+# layouts are read as they stand and never rebuilt from here
+.PHONY: eca-spine-buses eca-spine-buses-bad
+SPINE_ENV = $(ECA_FLAT_ENV) FLAT_CORNER=SS SIGNOFF_MODE=func SPINE_DEF=$(ECA_BUILD)/final.def \
+  SPINE_LEFS="$(ECA_LEFS)"
+SPINE_STA = $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/spine_buses.tcl
+
+eca-spine-buses: scripts/spine_buses.tcl scripts/flat_load.tcl
+	@mkdir -p $(ECA_FLAT)
+	@$(SPINE_ENV) $(SPINE_STA) > $(ECA_FLAT)/spine_buses.log 2>&1; status=$$?; \
+	  sed -n '/^spine buses/,$$p' $(ECA_FLAT)/spine_buses.log > runs/reports/spine_buses.txt; \
+	  cat runs/reports/spine_buses.txt; exit $$status
+
+# a bus named by a pin pattern that matches nothing must fail, and say which pattern
+eca-spine-buses-bad: scripts/spine_buses.tcl scripts/flat_load.tcl
+	@mkdir -p $(ECA_FLAT)
+	@$(SPINE_ENV) SPINE_BUSES='crossbar u_bank*/in_none*' $(SPINE_STA) > $(ECA_FLAT)/spine_buses_bad.log 2>&1; \
+	  status=$$?; tail -1 $(ECA_FLAT)/spine_buses_bad.log; \
+	  test $$status -ne 0 && grep -q 'in_none\* matches no pin' $(ECA_FLAT)/spine_buses_bad.log
+
+# bank pin budgets at SS in func mode on the closed layouts. The targets have no prerequisites, so a
+# stale database never starts a rebuild, and the script fails where an input is missing.
+PORT_BUDGET = $(ECA_FLAT_ENV) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/port_budget.tcl
+
+eca-port-budget:
+	@$(PORT_BUDGET) > $(ECA_FLAT)/port_budget.log 2>&1; status=$$?; \
+	  if grep -q '^port budgets' $(ECA_FLAT)/port_budget.log; then sed -n '/^port budgets/,$$p' $(ECA_FLAT)/port_budget.log; \
+	  else tail -20 $(ECA_FLAT)/port_budget.log; fi; exit $$status
+
+# rst_n at 30% of the period must fail on rst_n, whatever else fails
+eca-port-budget-bad:
+	@PORT_BUDGET_OVERRIDES=tests/cases/eca_port_budget_tight.txt $(PORT_BUDGET) > $(ECA_FLAT)/port_budget_bad.log 2>&1; \
+	  status=$$?; grep -E '^port budget:|^rst_n ' $(ECA_FLAT)/port_budget_bad.log; \
+	  test $$status -ne 0 && grep -qE '^rst_n .* FAIL ' $(ECA_FLAT)/port_budget_bad.log
 
 # picture of the routed top, supplies and fill hidden
 doc/images/eca_routed.png: $(ECA_BUILD)/final.odb flow/common/picture.tcl
