@@ -276,7 +276,7 @@ proc repeated_run {points segment} {
     }
     set to [expr {$last < [llength $points] - 1 ? $last + 1 : $last}]
     if {$index < $first} {
-      return [list $first $to $start $end]
+      return [list [expr {$first - 1}] $to $start $end]
     }
     return [list $index $to [lindex $points $index 0] $end]
   }
@@ -384,7 +384,7 @@ proc report_path {label record def} {
       incr sum $value
     }
   }
-  puts [format "  routed segment: %.1f um (%s)" [expr {$sum / 1000.0}] [layers_text $total]]
+  puts [format "  routed, whole nets with any branches: %.1f um (%s)" [expr {$sum / 1000.0}] [layers_text $total]]
 }
 
 proc spine_buses {} {
@@ -450,9 +450,9 @@ proc spine_buses {} {
   puts "worst setup path to each endpoint through each bus, the worst of them by slack in the table;"
   puts "segment from the launch register, bank pin or port to the capture register, bank pin or port;"
   puts "run, the buffers and inverters next to the bank pin or port, with the logic output or input at its end\n"
-  puts [format "%-9s %5s %5s %7s %7s %4s %6s %6s %6s %4s %6s %8s" bus pins paths slack segment reps wire cells \
-    run reps delay longest]
-  puts [format "%-9s %5s %5s %7s %7s %4s %6s %6s %6s %4s %6s %8s" "" "" "" (ps) (um) "" (ps) (ps) (um) "" (ps) (um)]
+  set columns "%-9s %5s %5s %7s %7s %4s %6s %6s %6s %4s %6s %6s %8s"
+  puts [format $columns bus pins paths slack segment reps wire cells run reps wire cells longest]
+  puts [format $columns "" "" "" (ps) (um) "" (ps) (ps) (um) "" (ps) (ps) (um)]
   set longest_bus ""
   set longest_length -1
   set run_bus ""
@@ -474,10 +474,9 @@ proc spine_buses {} {
       }
     }
     set figures [measure $worst]
-    puts [format "%-9s %5d %5d %7.1f %7.1f %4d %6.1f %6.1f %6.1f %4d %6.1f %8.1f" $bus $count [llength $records] \
-      [dict get $figures slack] [dict get $figures length] [dict get $figures repeaters] [dict get $figures wire] \
-      [dict get $figures cells] [dict get $figures run_length] [dict get $figures run_repeaters] \
-      [expr {[dict get $figures run_wire] + [dict get $figures run_cells]}] $length]
+    puts [format "%-9s %5d %5d %7.1f %7.1f %4d %6.1f %6.1f %6.1f %4d %6.1f %6.1f %8.1f" $bus $count \
+      [llength $records] {*}[lmap key {slack length repeaters wire cells run_length run_repeaters run_wire run_cells} \
+      {dict get $figures $key}] $length]
     lappend ends_text [format "  %-9s worst %s to %s; longest %s to %s" $bus [dict get $figures start] \
       [dict get $figures end] [lindex $longest 2 2] [lindex $longest 2 3]]
     dict set summary $bus [list $worst $longest]
