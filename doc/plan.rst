@@ -530,12 +530,18 @@ part                                       budget     measured
 ========================================== ========== ===============================
 insertion, port to every sink              595 ps     flat clock report
 skew over every sink                       100 ps     flat clock report
-bank tree, bank pin to its sinks           200 ps     183.1 ps (bank alone, SS)
-spread inside a bank, SRAM pins included   50 ps      44.9 ps (flat, SS, run r13)
-spread between banks and the top's flops   40 ps      21.0 ps between bank means (flat, SS,
-                                                      run r13)
+bank tree, bank pin to its sinks           200 ps     185.9 ps (flat, SS: latest sink 422.8 ps
+                                                      less 236.9 ps at the root buffer)
+spread inside a bank, SRAM pins included   50 ps      35.8 ps (flat, SS)
+spread between banks and the top's flops   40 ps      2.7 ps between bank means, 4.1 ps to
+                                                      the top's flops (flat, SS)
 reserve                                    10 ps
 ========================================== ========== ===============================
+
+Measured figures are from top layout f3efee9 on bank layout 3c0af16 (runs/reports/flat_clock.txt
+and runs/reports/port_budget.txt). The bank's own routed timing reads 201.5 ps for its tree,
+because a bank timed alone has its `clk` port driven by a `BUFx4`, which adds 12 ps ahead of the
+root buffer.
 
 `pclk` has its own small tree. Clock gates (`ICGx1`, test enable on `scan_en`) sit on every
 register group of 32 bits or more with one enable.
@@ -567,6 +573,65 @@ The top's ports have the budgets of the specification: ingress inputs 450 ps (ad
 pipeline), egress outputs 500 ps (DMA across the die), APB 4 ns. Every budget counts from the
 mean clock arrival at the registers.
 
+The closed layout does not keep the crossbar's split. `make eca-port-budget` reads each
+placement's pins on the flat timing at SS (runs/reports/port_budget.txt, top layout f3efee9 on
+bank layout 3c0af16): the top's paths reach the `in_*` pins up to 704.2, 740.0, 806.3 and
+813.8 ps after the bank's mean clock in banks 0 to 3, against 600 ps, and the top's `scan_in`
+ports reach the northern banks at 536.6 and 546.2 ps against 500 ps. Every other group keeps
+its budget. The crossbar's wire is up to 242 um rather than 150 um (next subsection), and its
+worst launch register (port 0's `lookup_offset[1]`) is clocked at 440.5 ps, 31 ps after bank 3's
+mean. Flat timing still closes (worst
+`in_*` path +78.2 ps, into bank 3), because the bank's input registers sit behind one input
+buffer and use about 53 ps of the 400 ps given to them. Taken group by group, `in_data` and
+`in_coef` reach 813.8 ps, `in_word` 756.5 ps, `in_stripe` 685.2 ps and `in_valid` 639.4 ps,
+while `in_kind` and `in_drain` keep 600 ps. A trial that gave the top 85% of every `in_*` pin
+left the bank 103.8 ps short at routing, on `in_valid` into the input register's clock-gate
+enable (80.5 ps of setup). A consistent split must therefore be set pin group by pin group from
+both levels' paths, and the bank closed again against it, or the crossbar must take the spine
+repeater stage that the pipeline keeps.
+
+Spine wire delay
+~~~~~~~~~~~~~~~~
+
+The longest spine bus is the egress, the drain stream of the northern banks running south to the
+egress registers. On the routed top (layout f3efee9, bank layout 3c0af16) its longest path spans
+323.4 um (Manhattan) from `u_bank1/out_data[42]` to its `dma_data` register. The crossbar's paths
+span up to 242 um from the lookup register to a bank pin, more than the 150 um taken above.
+
+Repeated wire is estimated after *Investigation of Performance Metrics for Interconnect Stack
+Architectures*, Section 2.1, equation (2), the worst-case delay with the repeater count and size
+that minimise it. Its stacks (Table 2) are 130 and 90 nm, with intermediate pitches of 275 nm and
+more, and it gives no delay per length, only bandwidth and energy plots built on it, so no case
+of it fits ASAP7's M4 and M5 (48 nm pitch) or M6 and M7 (64 nm). The equation is evaluated with
+the kit's figures instead. The minimum inverter is `INVx1_ASAP7_75t_R` at SS, with 0.58 fF of
+input and 8.0 kOhm, so that 0.7 R is the 5.6 ps/fF load slope of its delay table. The wire takes
+the extraction rules at minimum width and spacing. M5 (19.0 Ohm/um, 0.036 fF/um to ground,
+0.095 fF/um to each neighbour) then takes 347 ps/mm with quiet neighbours and 477 ps/mm with both
+switching against the wire, with an inverter of 13 to 18 x INVx1 every 43 to 33 um. M6 and M7
+take 268 to 402 ps/mm and M3 421 to 572 ps/mm. The table applies the M5 figures to each path's
+Manhattan length beside the paths measured flat at SS in func mode by `make eca-spine-buses`,
+which writes runs/reports/spine_buses.txt:
+
+========================================= ====== ======================= ==== ===== ===== ==========
+path                                      length stages                  wire cells total estimate,
+                                          (um)                           (ps) (ps)  (ps)  M5 (ps)
+========================================= ====== ======================= ==== ===== ===== ==========
+egress from `u_bank1/out_data[42]`        323.4  2 BUFx3, 3 select gates 67.5 403.1 470.6 112 to 154
+egress, worst slack (+202.4 ps)           300.8  2 BUFx3, 3 select gates 69.0 441.5 510.5 104 to 144
+drain command to `u_bank0/in_drain`       253.6  INVx1, 4 BUFx2          58.5 289.9 348.4 88 to 121
+crossbar, gate to `u_bank3/in_data[10]`   238.7  4 repeaters             44.0 243.7 287.7 83 to 114
+========================================= ====== ======================= ==== ===== ===== ==========
+
+Each path runs from the bank pin, the register output or the crossbar's last gate to the bank pin
+or the capturing register, without clock to output. The routed paths take 2.5 to 5 times the
+estimate and close at SS with 78 to 247 ps of slack. Equation (2) has no term for a repeater's
+own output load, and repair placed mostly BUFx2 and BUFx3 cells, which meet slew and slack, in
+place of the large inverters above. On the egress, three of the five stages are the gates of the
+four-bank select (251 ps of 403 ps), and the wire lies mostly on M3 and M5 (183 and 98 um of
+327 um routed), where M3 alone would give 136 to 185 ps. Signals are routed at minimum width, as
+the estimate assumes. At a bank input the wire ends on one buffer inside the bank (0.5 fF, about
+2 um of M5).
+
 Power grid
 ----------
 
@@ -591,8 +656,8 @@ each bump's current from one spot of one 2 um strap and overstates the drop near
 ================ ========== ==============================================
 rail             limit      measured
 ================ ========== ==============================================
-bank VDD, VSS    0.5%       0.39%, 0.32% (bank sign-off, layout d3aedee)
-top VDD, VSS     1.5%       0.94%, 0.99% (top sign-off, layout 242ae2b)
+bank VDD, VSS    0.5%       0.295%, 0.254% (bank sign-off, layout 3c0af16)
+top VDD, VSS     1.5%       0.711%, 0.726% (top sign-off, layout f3efee9)
 ================ ========== ==============================================
 
 Scan
