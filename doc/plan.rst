@@ -586,9 +586,16 @@ buffer and use about 53 ps of the 400 ps given to them. Taken group by group, `i
 `in_coef` reach 813.8 ps, `in_word` 756.5 ps, `in_stripe` 685.2 ps and `in_valid` 639.4 ps,
 while `in_kind` and `in_drain` keep 600 ps. A trial that gave the top 85% of every `in_*` pin
 left the bank 103.8 ps short at routing, on `in_valid` into the input register's clock-gate
-enable (80.5 ps of setup). A consistent split must therefore be set pin group by pin group from
-both levels' paths, and the bank closed again against it, or the crossbar must take the spine
-repeater stage that the pipeline keeps.
+enable (80.5 ps of setup). A split set pin group by pin group from these arrivals (`in_kind` and `in_drain`
+60%, `in_valid` 68%, `in_stripe` 72%, `in_word` 80%, `in_data` and `in_coef` 85%, `scan_in` 60%)
+closed the bank at routing (+35.2 ps setup, +8.8 ps hold) and both levels flat (+42.9 ps setup,
++10.4 ps hold, skew 83.0 ps), but the top rebuilt on the new bank views moved its arrivals, and
+`in_stripe`, `in_valid` and the `in_kind` and `in_drain` group then missed by 0.6 to 36.9 ps in
+some placements (that group reached 636.9 ps, against 558.5 ps before) (record r15, trial commit 7d92980, not merged). The top's layout times the bank
+pins only against the bank's views, never against the split, so a split fitted to one top
+layout does not hold on the next. Closing the budgets needs the top's layout to see them (a
+budget view of the bank for the top's flow), or the crossbar to take the spine repeater stage
+that the pipeline keeps.
 
 Spine wire delay
 ~~~~~~~~~~~~~~~~

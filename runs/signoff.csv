@@ -8,6 +8,7 @@ eca,bench_mix_a_other_bytes_per_cycle,62.74
 eca,bench_mix_a_plain_bytes_per_cycle,48.05
 eca,bench_mix_a_ratio_percent,130.6
 eca,bench_mix_b_other_bytes_per_cycle,50.87
+eca,bench_old_mask_rounds_reached,4
 eca,bench_quiet_drain_cycles,512
 eca,bench_sustained_bytes_per_cycle,60.52
 eca,bench_write_latency_cycles,9

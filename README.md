@@ -10,10 +10,27 @@ hardened bank partition `eca_bank`, each with eight 256x128 partial-sum SRAMs.
 
 ![routed top level: four banks beside the spine, ingress pins north, egress and APB south](doc/images/eca_routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit `340a0dc` (tag `v1.0`). `make signoff` ran once from a clean checkout of
+it with an empty build folder (14,829 s, `runs/r15_release.rst`, `runs/reports/release_summary.txt`).
+Both rebuilt layouts equal those of `3c0af16` (bank) and `f3efee9` (top) byte for byte in DEF.
+
+- Signed off: `eca_bank`, SIGNOFF PASS, 29 checks passed.
+- Not signed off: `eca` read SIGNOFF FAIL on the `record` check alone (29 checks passed): the
+  bench figure `bench_old_mask_rounds_reached` was missing from `runs/signoff.csv`. A bench run
+  with `--record` has since written it; a whole top run on it has not been made.
+- Own checks, flat timing (+58.7 ps setup, +9.3 ps hold), flat clock (477.4 ps, skew 93.0 ps),
+  the bad cases and `make handoff` passed. `make eca-port-budget` fails: the top reaches the banks'
+  `in_*` pins up to 813.8 ps against 600 ps and the northern banks' `scan_in` at 546.2 ps against
+  500 ps, while flat timing closes (`doc/plan.rst`, Cycle and port budgets).
+- CI from a clean clone of `340a0dc`: 10 passed, 0 failed in 3,864 s.
+- Integration notes: `doc/integration.rst`.
+
 ## Targets and results
 
-Figures come from the layouts of commit `f3efee9` (the top) and `3c0af16` (the bank, flow of
-`309b4ec`), RTL of `ed25a1b`, unless the row says otherwise. Sign-off figures are from the
+Figures come from the release run at `340a0dc` (layouts equal to those of `f3efee9` and
+`3c0af16`), unless the row says otherwise. Sign-off figures are from the
 whole runs of `signoff run` (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`);
 flat figures from the project's own scripts (`runs/reports/flat_*.txt`). Bench figures are from
 the runs of `eca_tb` and `eca_bank_tb` named in the row.
