@@ -221,8 +221,11 @@ At the ports of the bank partition (see the bank interface in the plan), a bank 
 no other transfer and no drain while it rewrites reports the end of its correction on
 `out_done` exactly 10n + 7 cycles after the cycle in which `in_valid` carried the command,
 where n is the number of the slot's words whose valid bit is set in that bank when it takes
-the command. A correction report waits one
-cycle behind an abort report of the same bank.
+the command. An abort report and a correction report of one bank never fall in one cycle:
+both are marked as their command or the correction's last rewrite step passes the bank's input
+register, which takes one command a slot, and both leave at slot edges. They come at least 2
+cycles apart. An abort that takes the slot of the last rewrite step delays the correction
+report by that slot (2 cycles).
 
 A CORRECT is refused, and changes nothing, when
 

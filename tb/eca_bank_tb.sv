@@ -127,6 +127,7 @@ module eca_bank_tb;
   int stripes_used = 8;
   int words_used = 32;
   int stripe_tries = 1;
+  int report_spacing = 2;
 
   // reference partial sums and stripe state
   logic [255:0] psum [SLOTS][WORDS][ROWS];
@@ -176,6 +177,7 @@ module eca_bank_tb;
   longint longest_written = 0;
   longint last_done_tick [4];
   int last_done_stripe [4];
+  longint nearest_reports = NEVER;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
@@ -237,6 +239,7 @@ module eca_bank_tb;
     corrected_beat_id = -1;
     wait_abort_tick = -100;
     wait_was_high = 1'b0;
+    for (int k = 0; k < 4; k++) last_done_tick[k] = -NEVER;
     written_queue.delete();
     done_list.delete();
     stream_queue.delete();
@@ -398,6 +401,7 @@ module eca_bank_tb;
 
   function automatic void take_done();
     int kind;
+    int other;
     int s;
     int found;
     kind = int'(out_done_kind);
@@ -405,6 +409,16 @@ module eca_bank_tb;
     found = -1;
     foreach (done_list[i]) if (found < 0 && done_list[i].kind == kind && done_list[i].stripe == s) found = i;
     if (found < 0) fail($sformatf("out_done kind %0d stripe %0d that no command asked for", kind, s));
+
+    // Abort and correction reports leave their registers only at slot edges and never meet, so they come at
+    // least one slot apart. A correction report one cycle behind an abort report would mean they met.
+    if (kind == KIND_ABORT || kind == KIND_CORRECT) begin
+      other = kind == KIND_ABORT ? KIND_CORRECT : KIND_ABORT;
+      if (cycle - last_done_tick[other] < nearest_reports) nearest_reports = cycle - last_done_tick[other];
+      if (cycle - last_done_tick[other] < report_spacing)
+        fail($sformatf("out_done kind %0d stripe %0d %0d cycles after kind %0d stripe %0d, expected %0d or more", kind,
+                       s, cycle - last_done_tick[other], other, last_done_stripe[other], report_spacing));
+    end
 
     last_done_tick[kind] = cycle;
     last_done_stripe[kind] = s;
@@ -714,8 +728,8 @@ module eca_bank_tb;
     end
   endtask
 
-  // An idle bank reports a correction of n words exactly 10n + 7 cycles after the cycle of the command, and a
-  // correction report that meets an abort report follows it one cycle later.
+  // An idle bank reports a correction of n words exactly 10n + 7 cycles after the cycle of the command. Abort and
+  // correction reports never fall in one cycle, so the nearest they come is one slot.
   task automatic test_report();
     int counts [12];
     int n;
@@ -724,6 +738,11 @@ module eca_bank_tb;
     longint target;
     longint abort_sent;
     int abort_latency;
+    int abort_at;
+    int correct_at;
+    int expected;
+    int on_last_step;
+    int gap;
     logic [31:0] words;
     counts = '{0, 1, 2, 3, 5, 8, 13, 17, 24, 30, 31, 32};
     for (int t = 0; t < 12; t++) begin
@@ -756,10 +775,12 @@ module eca_bank_tb;
     abort_latency = int'(last_done_tick[KIND_ABORT] - sent);
     $display("abort reported %0d cycles after the command", abort_latency);
 
-    // Aborts of another stripe sent around the end of a rewrite. One that comes before the last step takes a slot
-    // from it, and one that comes after leaves the report on time, unless the two reports meet.
-    for (int d = -4; d <= 6; d++) begin
-      n = 3 + (d + 4) % 5;
+    // Aborts of another stripe sent around the last rewrite step. An abort taken in a step's slot moves the rest of
+    // the rewrite one slot on, and one taken in a read slot or after the last step leaves the report on time. The
+    // abort that takes the last step's slot reports in the cycle the correction was due.
+    on_last_step = 0;
+    for (int d = -12; d <= 8; d++) begin
+      n = 3 + (d + 12) % 5;
       fill_words(0, random_words(n));
       fill_words(7, random_words(3));
       wait_idle();
@@ -772,22 +793,39 @@ module eca_bank_tb;
       send_abort(7);
       abort_sent = cycle;
       wait_idle();
+      abort_at = int'(last_done_tick[KIND_ABORT] - target);
+      correct_at = int'(last_done_tick[KIND_CORRECT] - target);
       $display("abort sent %0d cycles before the correction report was due: abort reported at %0d, correction at %0d",
-               target - abort_sent, last_done_tick[KIND_ABORT] - target, last_done_tick[KIND_CORRECT] - target);
-      if (last_done_tick[KIND_ABORT] == last_done_tick[KIND_CORRECT]) fail("two reports in one cycle");
-      if (last_done_tick[KIND_ABORT] == target && last_done_tick[KIND_CORRECT] != target + 1 &&
-          abort_sent > target - REPORT_LATENCY)
-        fail($sformatf("correction report %0d cycles after the abort report that took its cycle",
-                       last_done_tick[KIND_CORRECT] - target));
-      else if (last_done_tick[KIND_ABORT] != target && abort_sent > target - REPORT_LATENCY &&
-               last_done_tick[KIND_CORRECT] != target)
-        fail($sformatf("correction report %0d cycles late, with an abort after its last step",
-                       last_done_tick[KIND_CORRECT] - target));
-      else if (last_done_tick[KIND_CORRECT] < target || last_done_tick[KIND_CORRECT] > target + 3)
-        fail($sformatf("correction report %0d cycles from its time, with an abort that took one slot",
-                       last_done_tick[KIND_CORRECT] - target));
+               target - abort_sent, abort_at, correct_at);
+      if (abort_at == 0) on_last_step++;
+      expected = (abort_at <= 0 && -abort_at % 10 != 8) ? 2 : 0;
+      if (correct_at != expected)
+        fail($sformatf("correction report at %0d with the abort report at %0d, expected %0d", correct_at, abort_at,
+                       expected));
       drain_stripe(0, 4'hF);
     end
+
+    // an abort and a correction of an empty stripe in consecutive slots, both ways round
+    for (int order = 0; order < 2; order++) begin
+      fill_words(6, random_words(2));
+      wait_idle();
+      tick_until_free();
+      if (order == 0) send_abort(6);
+      else send_correct(5);
+      tick_until_free();
+      if (order == 0) send_correct(5);
+      else send_abort(6);
+      wait_idle();
+      gap = int'(last_done_tick[KIND_CORRECT] - last_done_tick[KIND_ABORT]);
+      $display("abort and correction in consecutive slots: correction reported %0d cycles after the abort", gap);
+      if (gap != (order == 0 ? 2 : -2)) fail($sformatf("correction report %0d cycles after the abort report", gap));
+    end
+
+    $display("FIGURE abort_on_last_step_offsets %0d", on_last_step);
+    $display("FIGURE abort_correction_nearest_cycles %0d", nearest_reports);
+    if (on_last_step == 0) fail("no offset put the abort in the slot of the last rewrite step");
+    if (nearest_reports != 2) fail($sformatf("abort and correction reports %0d cycles apart at the nearest",
+                                             nearest_reports));
   endtask
 
   // the wait register, from the bank's ports
@@ -984,6 +1022,7 @@ module eca_bank_tb;
     eca_gf::build();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("report_spacing=%d", report_spacing));
     random_state = {32'(seed), ~32'(seed)} ^ 64'h9E37_79B9_7F4A_7C15;
     void'(random32());
 
