@@ -36,27 +36,32 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# crossbar transfers
-set in_ports [get_ports {in_valid in_kind* in_stripe* in_word* in_data* in_coef* in_drain*}]
-set_input_delay {*}$outside -max [expr {0.60 * $period}] $in_ports
-set_input_delay {*}$outside -min 50 $in_ports
-set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {in_hold in_wait_full}]
-set_output_delay {*}$outside -min 0 [get_ports {in_hold in_wait_full}]
+# port budgets
+# Each pin group's share comes from the budget file, which the top's flow reads too. A mode
+# without an entry of its own takes the func share of its own period.
+set shares {}
+proc bank_budget {group kind group_mode share pins reason} {
+  global shares mode
+  if {$kind ni {input output static} || ($group_mode ne $mode && $group_mode ne "func")} return
+  if {$group_mode eq "func" && [dict exists $shares $group] && [lindex [dict get $shares $group] 0] eq $mode} return
+  dict set shares $group [list $group_mode $kind [string trimright $share %] $pins]
+}
+# a copy of this file elsewhere (views, hand-off) reads the budgets from the project's root
+set budget_file [file join [file dirname [info script]] bank_budgets.tcl]
+if {![file exists $budget_file]} {
+  set budget_file constraints/bank_budgets.tcl
+}
+source $budget_file
 
-# drain stream to the egress
-set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports out_ready]
-set_input_delay {*}$outside -min 50 [get_ports out_ready]
-set out_ports [get_ports {out_valid out_data* out_row* out_word_last}]
-set_output_delay {*}$outside -max [expr {0.70 * $period}] $out_ports
-set_output_delay {*}$outside -min 0 $out_ports
+dict for {group entry} $shares {
+  lassign $entry group_mode kind percent pins
+  set ports [get_ports $pins]
+  if {$kind ne "output"} {
+    set_input_delay {*}$outside -max [expr {$percent / 100.0 * $period}] $ports
+    set_input_delay {*}$outside -min 50 $ports
+  } else {
+    set_output_delay {*}$outside -max [expr {$percent / 100.0 * $period}] $ports
+    set_output_delay {*}$outside -min 0 $ports
+  }
+}
 
-# reports to the stripe table
-set report_ports [get_ports {out_written* out_done*}]
-set_output_delay {*}$outside -max [expr {0.70 * $period}] $report_ports
-set_output_delay {*}$outside -min 0 $report_ports
-
-# reset and scan
-set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 50 [get_ports {rst_n scan_en scan_in*}]
-set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]

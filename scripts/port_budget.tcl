@@ -1,27 +1,17 @@
 source [file dirname [info script]]/flat_load.tcl
 
-# bank pin groups: kind, pins, budget (a share of the clk period, or ps), reason
-set budgets {
-  in_data    input  {in_valid in_kind* in_stripe* in_word* in_data* in_coef* in_drain*} 60%
-    "top lookup register, grant, select and spine wire"
-  in_hold    output {in_hold in_wait_full} 75%
-    "crossbar grant logic in the same cycle"
-  out_drain  output {out_valid out_data* out_row* out_word_last} 70%
-    "drain stream to the egress"
-  out_report output {out_written* out_done*} 70%
-    "reports to the stripe table"
-  out_ready  input  {out_ready} 50%
-    "egress register down the spine"
-  rst_n      input  {rst_n} 50%
-    "registered on both sides"
-  scan_in    input  {scan_in*} 50%
-    "registered on both sides"
-  scan_out   output {scan_out*} 50%
-    "registered on both sides"
-  scan_en    static {scan_en} 50%
-    "held by case analysis in each mode"
-  clk        clock  {clk} 395ps
-    "595 ps insertion less the bank tree's 200 ps"
+# bank pin groups from the shared budget file, those of one mode
+set mode [setting BUDGET_MODE func]
+set margin_limit [setting BUDGET_MARGIN 20]
+set budgets {}
+proc bank_budget {group kind group_mode budget patterns reason} {
+  if {$group_mode eq $::mode} {
+    lappend ::budgets $group $kind $patterns $budget $reason
+  }
+}
+source [readable constraints/bank_budgets.tcl]
+if {![llength $budgets]} {
+  error "no budget of mode $mode in constraints/bank_budgets.tcl"
 }
 
 proc finite {value} {
@@ -111,20 +101,24 @@ proc clock_arrival {pin} {
 # mean of the clk arrivals at the flops of one copy, midway between early and late
 proc mean_arrival {bank sinks} {
   set times {}
+  set unclocked 0
   foreach pin $sinks {
     if {[string first $bank/ [get_full_name $pin]] != 0} continue
     set ref [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $ref] || [string match fakeram* $ref]} continue
+    # in shift mode a clock gate's held enable passes no edge in this timer, so its flops are
+    # counted apart and left out of the mean
     set time [clock_arrival $pin]
     if {$time eq ""} {
-      error "no clock arrives at [get_full_name $pin]"
+      incr unclocked
+      continue
     }
     lappend times $time
   }
   if {![llength $times]} {
-    error "no flops in $bank"
+    error "no clock arrives at a flop of $bank"
   }
-  list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] [llength $times]
+  list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] [llength $times] $unclocked
 }
 
 proc path_end {pin side} {
@@ -135,9 +129,42 @@ proc path_end {pin side} {
   get_full_name [get_property [lindex $paths 0] $side]
 }
 
+# latest arrival and earliest required time over the inner pins of a group, each with its pin
+proc group_times {pins wanted} {
+  set arrival ""
+  set arrival_pin ""
+  set required ""
+  set required_pin ""
+  set timed 0
+  foreach pin $pins {
+    set direction [get_property $pin direction]
+    if {$direction ne $wanted} {
+      error "[get_full_name $pin] is an $direction, not an $wanted"
+    }
+    set seen 0
+    foreach inner [inner_pins $pin $wanted] {
+      set value [latest_arrival $inner]
+      if {$value ne "" && ($arrival eq "" || $value > $arrival)} {
+        set arrival $value
+        set arrival_pin $inner
+      }
+      set value [earliest_required $inner]
+      if {$value ne ""} {
+        set seen 1
+        if {$required eq "" || $value < $required} {
+          set required $value
+          set required_pin $inner
+        }
+      }
+    }
+    incr timed $seen
+  }
+  list $arrival $arrival_pin $required $required_pin $timed
+}
+
 proc port_budget {} {
-  global budgets
-  set ::env(SIGNOFF_MODE) func
+  global budgets mode margin_limit
+  set ::env(SIGNOFF_MODE) $mode
   set banks [load_flat SS]
 
   # the bank's partial-sum rams have a typical view only, as in the bank's own constraints
@@ -175,22 +202,25 @@ proc port_budget {} {
 
   set sinks [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]
   set means {}
-  puts [format "port budgets of the bank copies at SS in func mode, clk period %.1f ps" $period]
+  puts [format "port budgets of the bank copies at SS in %s mode, clk period %.1f ps, least margin %.1f ps" \
+    $mode $period $margin_limit]
   puts "time zero of a copy is the mean rising clk arrival at its own flops, midway between early and late,"
   puts "clock gates and rams left out"
-  puts "input: latest arrival at the copy's input buffers after the launching edge, all of it the top's time"
-  puts "output: earliest required time at the copy's output buffers after the launching edge, and the top's"
-  puts [format "time is the period less %.1f ps setup uncertainty less that required time" $uncertainty]
+  puts "input: the top's time is the latest arrival at the copy's input buffers after the launching edge,"
+  puts "the bank's the earliest required time there; top margin = share - top, bank margin = bank - share"
+  puts [format "output: the bank's time is the latest arrival at the copy's output buffers, the top's the period less %.1f ps" $uncertainty]
+  puts "setup uncertainty less the earliest required time there; top margin = share - top,"
+  puts "bank margin = period - uncertainty - share - bank"
   puts "clk: arrival at the copy's clock root buffer from the clk port, midway between early and late"
   puts "the wire inside a copy from its pin to its buffer counts against the top"
   foreach bank $banks {
-    lassign [mean_arrival $bank $sinks] mean count
+    lassign [mean_arrival $bank $sinks] mean count unclocked
     dict set means $bank $mean
-    puts [format "%s mean clk arrival %.1f ps over %d flops" $bank $mean $count]
+    puts [format "%s mean clk arrival %.1f ps over %d flops, %d flops without a clock edge" $bank $mean $count $unclocked]
   }
   puts ""
-  puts [format "%-10s %-8s %-6s %7s %-9s %7s %7s %7s %-7s %s" group copy budget ps measured value top \
-    margin verdict "pins, worst pin and path"]
+  puts [format "%-10s %-5s %-8s %-6s %7s %7s %7s %7s %7s %-7s %s" group mode copy budget share top bank \
+    "top mg" "bank mg" verdict "pins, worst pins and paths"]
 
   set failed 0
   foreach {group kind patterns budget reason} $table {
@@ -205,100 +235,87 @@ proc port_budget {} {
         error "$group matches no pin of $bank"
       }
 
-      set timed 0
-      set worst ""
-      set worst_pin ""
-      set held {}
-      set wanted [expr {$kind eq "output" ? "output" : "input"}]
-      foreach pin $pins {
-        set direction [get_property $pin direction]
-        if {$direction ne $wanted} {
-          error "[get_full_name $pin] is an $direction, not an $wanted of $group"
-        }
-        set seen 0
-        foreach inner [inner_pins $pin $wanted] {
-          switch $kind {
-            input {
-              set value [latest_arrival $inner]
-              if {$value ne ""} {
-                set value [expr {$value - $mean}]
-              }
-            }
-            output {
-              set value [earliest_required $inner]
-              if {$value ne ""} {
-                set value [expr {$value - $mean}]
-              }
-            }
-            clock {
-              set value [clock_arrival $inner]
-            }
-            static {
-              lappend held [sta::pin_sim_logic_value $inner]
-              continue
-            }
-          }
-          if {$value eq ""} continue
-          set seen 1
-          if {$worst eq "" || ($kind eq "output" ? $value < $worst : $value > $worst)} {
-            set worst $value
-            set worst_pin $inner
-          }
-        }
-        incr timed $seen
-      }
-
       # scan_en is tied by case analysis in both modes, so no edge is ever timed on it
       if {$kind eq "static"} {
+        set held {}
+        foreach pin $pins {
+          foreach inner [inner_pins $pin input] {
+            lappend held [sta::pin_sim_logic_value $inner]
+          }
+        }
         set held [lsort -unique $held]
         if {[llength $held] != 1 || $held ni {0 1}} {
           puts "port budget: $group of $bank is not held constant ($held)"
           set failed 1
           continue
         }
-        puts [format "%-10s %-8s %-6s %7.1f %-9s %7s %7s %7s %-7s %d/%d held at %s by case analysis, not timed" \
-          $group $bank $budget $limit constant $held - - static [llength $pins] [llength $pins] $held]
+        puts [format "%-10s %-5s %-8s %-6s %7.1f %7s %7s %7s %7s %-7s %d/%d held at %s by case analysis, not timed" \
+          $group $mode $bank $budget $limit - - - - static [llength $pins] [llength $pins] $held]
         continue
       }
 
-      if {$worst eq ""} {
-        puts "port budget: no pin of $group in $bank is timed"
+      if {$kind eq "clock"} {
+        set worst ""
+        foreach pin $pins {
+          foreach inner [inner_pins $pin input] {
+            set value [clock_arrival $inner]
+            if {$value ne "" && ($worst eq "" || $value > $worst)} {
+              set worst $value
+              set worst_pin $inner
+            }
+          }
+        }
+        if {$worst eq ""} {
+          puts "port budget: no clock arrives at $group of $bank"
+          set failed 1
+          continue
+        }
+        set top_margin [expr {$limit - $worst}]
+        set verdict [expr {$top_margin < $margin_limit ? "FAIL" : "pass"}]
+        if {$verdict eq "FAIL"} {
+          set failed 1
+        }
+        puts [format "%-10s %-5s %-8s %-6s %7.1f %7.1f %7s %7.1f %7s %-7s insertion at %s from the clk port" \
+          $group $mode $bank $budget $limit $worst - $top_margin - $verdict [get_full_name $worst_pin]]
+        continue
+      }
+
+      lassign [group_times $pins $kind] arrival arrival_pin required required_pin timed
+      if {$arrival eq "" || $required eq ""} {
+        puts "port budget: $group of $bank is not timed on both sides in $mode mode"
         set failed 1
         continue
       }
-      switch $kind {
-        input {
-          set measured arrival
-          set top $worst
-          set path "from [path_end $worst_pin startpoint]"
-        }
-        output {
-          set measured required
-          set top [expr {$period - $uncertainty - $worst}]
-          set path "to [path_end $worst_pin endpoint]"
-        }
-        clock {
-          set measured insertion
-          set top $worst
-          set path "from the clk port"
-        }
+      set arrival [expr {$arrival - $mean}]
+      set required [expr {$required - $mean}]
+      if {$kind eq "input"} {
+        set top $arrival
+        set own $required
+        set top_margin [expr {$limit - $top}]
+        set bank_margin [expr {$own - $limit}]
+        set path "top from [path_end $arrival_pin startpoint], bank to [path_end $required_pin endpoint]"
+      } else {
+        set top [expr {$period - $uncertainty - $required}]
+        set own $arrival
+        set top_margin [expr {$limit - $top}]
+        set bank_margin [expr {$period - $uncertainty - $limit - $own}]
+        set path "bank from [path_end $arrival_pin startpoint], top to [path_end $required_pin endpoint]"
       }
-      set margin [expr {$limit - $top}]
       set verdict pass
-      if {$margin < 0} {
+      if {$top_margin < $margin_limit || $bank_margin < $margin_limit} {
         set verdict FAIL
         set failed 1
       }
-      puts [format "%-10s %-8s %-6s %7.1f %-9s %7.1f %7.1f %7.1f %-7s %d/%d, %s %s" $group $bank $budget $limit \
-        $measured $worst $top $margin $verdict $timed [llength $pins] [get_full_name $worst_pin] $path]
+      puts [format "%-10s %-5s %-8s %-6s %7.1f %7.1f %7.1f %7.1f %7.1f %-7s %d/%d, %s" $group $mode $bank $budget \
+        $limit $top $own $top_margin $bank_margin $verdict $timed [llength $pins] $path]
     }
   }
 
   puts ""
   foreach {group kind patterns budget reason} $table {
-    puts [format "%-10s %-6s %s" $group $budget $reason]
+    puts [format "%-10s %-5s %-6s %s" $group $mode $budget $reason]
   }
-  puts "port budget: [expr {$failed ? {FAIL} : {pass}}]"
+  puts "port budget: $mode [expr {$failed ? {FAIL} : {pass}}]"
   return $failed
 }
 

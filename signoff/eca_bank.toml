@@ -14,7 +14,7 @@ sdc = ["constraints/eca_bank.sdc"]
 name = "shift"
 sdc = ["constraints/eca_bank.sdc"]
 
-# port budgets of the partition, from the top's cycle budget in doc/plan.rst
+# port budgets of the partition: the shares of constraints/bank_budgets.tcl (make bank-budgets)
 [[timing.port]]
 name = "*"
 input_pct = [5, 50]
@@ -23,14 +23,92 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "in_*"
-input_pct = [5, 60]
+name = "in_valid"
+input_pct = [5, 68]
+
+[[timing.port]]
+name = "in_kind*"
+input_pct = [5, 70]
+
+[[timing.port]]
+name = "in_drain*"
+input_pct = [5, 65]
+
+[[timing.port]]
+name = "in_stripe*"
+input_pct = [5, 75]
+
+[[timing.port]]
+name = "in_word*"
+input_pct = [5, 80]
+
+[[timing.port]]
+name = "in_data*"
+input_pct = [5, 84]
+
+[[timing.port]]
+name = "in_coef*"
+input_pct = [5, 80]
+
+[[timing.port]]
+name = "in_hold"
 output_pct = [0, 75]
 
 [[timing.port]]
-name = "out_*"
-input_pct = [5, 50]
+name = "in_wait_full"
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "out_valid"
 output_pct = [0, 70]
+
+[[timing.port]]
+name = "out_data*"
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "out_row*"
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "out_word_last"
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "out_written*"
+output_pct = [0, 72]
+
+[[timing.port]]
+name = "out_done*"
+output_pct = [0, 72]
+
+[[timing.port]]
+name = "out_ready"
+input_pct = [5, 55]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [5, 60]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [5, 62]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [5, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 50]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -118,5 +118,15 @@ proc report_clock_spread {label scene} {
 }
 
 # mean clock arrival inside a routed bank from its clock pin, as flat timing over both levels
-# reads it
-array set bank_insertion {SS 157.0 FF 97.0}
+# reads it: the bank views' own figure, less what it exceeded that reading by on the release
+# layouts (171.3 against 157.0 ps at SS, 104.8 against 97.0 ps at FF)
+foreach {corner short} {SS 14.3 FF 7.8} {
+  set path [file join [file dirname $::env(BANK_LIB_FF)] eca_bank_$corner.context]
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {insertion ([0-9.]+)} $text -> insertion]} {
+    error "no insertion in $path"
+  }
+  set bank_insertion($corner) [expr {$insertion - $short}]
+}
