@@ -34,7 +34,7 @@ def macro_sizes(lefs):
     return sizes
 
 
-def measure(def_path, sizes):
+def measure(def_path, sizes, spare_prefix):
     text = read_text(def_path)
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
@@ -64,7 +64,7 @@ def measure(def_path, sizes):
     components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(2), re.S | re.M)
     if len(components) != int(section.group(1)):
         raise CheckError(f"{def_path}: {len(components)} components read, {section.group(1)} declared")
-    groups = {"standard cells": [0, 0.0], "taps": [0, 0.0], "macros": [0, 0.0], "fill": [0, 0.0]}
+    groups = {"standard cells": [0, 0.0], "spare cells": [0, 0.0], "taps": [0, 0.0], "macros": [0, 0.0], "fill": [0, 0.0]}
     unplaced = 0
     for name, master, rest in components:
         if master not in sizes:
@@ -78,6 +78,8 @@ def measure(def_path, sizes):
             group = "taps"
         elif master.startswith("fakeram"):
             group = "macros"
+        elif name.startswith(spare_prefix):
+            group = "spare cells"
         else:
             group = "standard cells"
         groups[group][0] += 1
@@ -93,25 +95,28 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, default=52.0)
     parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
     try:
         sizes = macro_sizes(args.lef)
-        groups, core, core_area, scale = measure(args.def_path, sizes)
+        groups, core, core_area, scale = measure(args.def_path, sizes, args.spare_prefix)
     except CheckError as error:
         print(f"utilization: FAIL: {error}")
         return 1
 
     used = sum(area for name, (count, area) in groups.items() if name != "fill")
     share = 100.0 * used / core_area
+    spare_share = 100.0 * groups["spare cells"][1] / core_area
     low, high = args.target - args.tolerance, args.target + args.tolerance
     width, height = (core[2] - core[0]) / scale, (core[3] - core[1]) / scale
     print(f"utilization of {args.def_path}")
     print(f"{'item':<16} {'count':>7} {'area (um2)':>11}")
-    for name in ("standard cells", "taps", "macros"):
+    for name in ("standard cells", "spare cells", "taps", "macros"):
         count, area = groups[name]
         print(f"{name:<16} {count:>7} {area:>11,.1f}")
     print(f"{'total':<16} {'':>7} {used:>11,.1f}")
     print(f"{'core':<16} {'':>7} {core_area:>11,.1f}  ({width:.3f} x {height:.3f} um)")
+    print(f"utilization without spare cells: {share - spare_share:.1f}%")
     verdict = "pass" if low <= share <= high else "FAIL"
     print(f"utilization: {share:.1f}% against {low:.1f} to {high:.1f}%: {verdict}")
     return 0 if verdict == "pass" else 1

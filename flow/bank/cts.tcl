@@ -2,6 +2,7 @@ set corners {SS FF}
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/spares.tcl
 open_stage 10_placed
 
 set block [ord::get_db_block]
@@ -29,12 +30,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+set spare_flops [spare_flops_off_tree]
+
 # register tree
 # BUFx16f only at the root: a leaf of that size drew more current through one via stack of the
 # rails than the bank's share of static drop allows
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_slew 55 -max_skew 25 -apply_ndr half
+spare_flops_on_leaves $spare_flops
 estimate_parasitics -placement
 report_clock_spread "tree SS" SS
 

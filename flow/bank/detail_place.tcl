@@ -1,9 +1,13 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/../common/spares.tcl
 open_stage 9_repair
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_placement
 optimize_mirroring
+
+# spare cells
+insert_spares 20 clk
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source flow/top/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 open_stage 3_place
 
 set block [ord::get_db_block]
@@ -32,6 +33,7 @@ proc output_of {inst} {
 # sinks off the port net
 # The coefficient rams stay off the tree and are hung on it afterwards, and the banks get
 # branches of their own.
+set spare_flops [spare_flops_off_tree]
 set rams {}
 set banks {}
 set sinks {}
@@ -95,6 +97,7 @@ set_dont_touch [get_nets clk]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_slew 55 -max_skew 25 -apply_ndr half
+spare_flops_on_leaves $spare_flops
 estimate_parasitics -placement
 report_clock_spread "tree" SS
 
@@ -122,9 +125,10 @@ puts $chain_file [join $kept \n]
 close $chain_file
 
 # ram branches
-# Each ram gets a buffer beside its clock pin, fed from one of the ungated tree nets whose driver
-# stands nearest, and sized, so that the ram comes closest to the flops' mean arrival at SS. A
-# short feed keeps the estimate close to the routed delay, and no two rams share a net.
+# Each ram is clocked through a tap beside the driver of an ungated tree net that feeds buffers
+# alone, and a buffer beside its clock pin. The wire to the ram then loads no leaf: hung on a leaf
+# net, it delayed that leaf's flops by some 50 ps at SS. The net and both sizes are chosen so that
+# the ram comes closest to the flops' mean arrival at SS, and no two rams share a net.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -160,22 +164,33 @@ proc ungated {net} {
   return 0
 }
 
+proc feeds_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set target [flop_mean SS]
 set ram_width [[master BUFx16f_ASAP7_75t_L] getWidth]
+set tap_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set ram_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# ungated tree nets and where their drivers stand
+# ungated tree nets of buffers alone and where their drivers stand
 set tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || $net eq $clock_net || [$net isDoNotTouch]} continue
   set driver [driver_of $net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  if {![ungated $net]} continue
+  if {![feeds_buffers $net] || ![ungated $net]} continue
   lassign [[$driver findITerm Y] getAvgXY] found x y
   lappend tree_nets [list $net $x $y]
 }
 if {[llength $tree_nets] == 0} {
-  error "cts: no ungated tree net of clk"
+  error "cts: no ungated tree net of clk that feeds buffers alone"
 }
 
 set used_nets {}
@@ -186,36 +201,56 @@ foreach inst $rams {
   set west [expr {[$inst getOrient] eq "MY"}]
   set x [expr {$west ? $pin_x + $dbu : $pin_x - $dbu - $ram_width}]
 
-  # the twelve nearest free tree nets, so that no wire to the ram is long
+  # the sixteen nearest free tree nets, so that no wire to the ram is long
   set candidates {}
   foreach entry $tree_nets {
     lassign $entry net net_x net_y
     if {[$net getName] in $used_nets} continue
-    lappend candidates [list [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}] $net]
+    lappend candidates [list [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}] $net $net_x $net_y]
   }
-  set candidates [lrange [lsort -real -index 0 $candidates] 0 11]
+  set candidates [lrange [lsort -real -index 0 $candidates] 0 15]
 
-  set buffer [clock_buffer BUFx8_ASAP7_75t_L clock_ram_[$inst getId] $x $pin_y [lindex $candidates 0 1]]
+  lassign [lindex $candidates 0] distance feed tap_x tap_y
+  set tap [clock_buffer BUFx8_ASAP7_75t_L clock_ram_tap_[$inst getId] $tap_x $tap_y $feed]
+  set buffer [clock_buffer BUFx8_ASAP7_75t_L clock_ram_[$inst getId] $x $pin_y [output_of $tap]]
   $pin connect [output_of $buffer]
+  # the three nets nearest the mean with middle sizes, then every size on those
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate distance feed tap_x tap_y
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $feed
+    $tap setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
+    lappend ranked [list [expr {abs([pin_arrival $ram_pin] - $target)}] $candidate]
+  }
+  set candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 2] {lindex $entry 1}]
   set choice ""
   foreach candidate $candidates {
-    set feed [lindex $candidate 1]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    foreach size $ram_sizes {
-      $buffer swapMaster [master $size]
-      set gap [expr {abs([pin_arrival $ram_pin] - $target)}]
-      if {$choice eq "" || $gap < [lindex $choice 2]} {
-        set choice [list $feed $size $gap [lindex $candidate 0]]
+    lassign $candidate distance feed tap_x tap_y
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $feed
+    $tap setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
+    foreach tap_size $tap_sizes {
+      $tap swapMaster [master $tap_size]
+      foreach size $ram_sizes {
+        $buffer swapMaster [master $size]
+        set gap [expr {abs([pin_arrival $ram_pin] - $target)}]
+        if {$choice eq "" || $gap < [lindex $choice 3]} {
+          set choice [list $candidate $tap_size $size $gap]
+        }
       }
     }
   }
-  lassign $choice feed size gap distance
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $feed
+  lassign $choice candidate tap_size size gap
+  lassign $candidate distance feed tap_x tap_y
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $feed
+  $tap setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
+  $tap swapMaster [master $tap_size]
   $buffer swapMaster [master $size]
   lappend used_nets [$feed getName]
-  puts [format "cts: %s on %s through %s, %.1f ps off the flop mean, driver %.1f um away" [$inst getName] [$feed getName] $size $gap [expr {$distance / double($dbu)}]]
+  puts [format "cts: %s on %s through %s and %s, %.1f ps off the flop mean, tap %.1f um away" [$inst getName] \
+    [$feed getName] $tap_size $size $gap [expr {$distance / double($dbu)}]]
 }
 global_connect
 detailed_placement
@@ -273,6 +308,10 @@ set_dont_touch [get_nets -of_objects [all_inputs]]
 
 # setup at SS, hold at both corners with room for the ram inputs; no cell moves, which would
 # shift clock buffers too
+# Most hold buffers go on the rx data inputs, whose budgets count from the reference register's
+# early arrival while the skid registers are timed late, so the derates over the whole insertion
+# (about 40 ps at SS) fall on a path of one input buffer. They stay: clocking the skid registers
+# earlier from higher in the tree moved the misses onto their short paths into the stage registers.
 repair_timing -setup -setup_margin 30 -skip_cell_moves
 repair_timing -hold -hold_margin 10 -skip_cell_moves
 detailed_placement

@@ -1,5 +1,6 @@
 source flow/top/setup.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 read_db $build/2_scan.odb
 read_sdc constraints/eca.sdc
 wire_values
@@ -28,6 +29,9 @@ write_db $build/3_3_repaired.odb
 # detailed placement
 detailed_placement
 optimize_mirroring
+
+# spare cells
+insert_spares 25 clk
 check_placement -verbose
 global_connect
 
