@@ -31,7 +31,7 @@ UTILIZATION = $(PYTHON) scripts/utilization.py --def $(BANK_BUILD)/10_placed.def
 CHECK_UTILIZATION = $(UTILIZATION) --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
 
 .PHONY: own-checks scan-flush scan-flush-bank scan-flush-eca scan-flush-bad reset-x reset-x-bad \
-  vt-share vt-share-bad utilization utilization-bad bump-sources bump-sources-bad
+  vt-share vt-share-bad utilization utilization-bad bump-sources bump-sources-bad spare-cells spare-cells-bad
 
 scan-flush-bank:
 	$(CHECK_SCAN_BANK)
@@ -78,6 +78,16 @@ bump-sources:
 bump-sources-bad:
 	! $(BUMP_SOURCES) tests/cases/eca_point_sources.toml
 
+# spare cells of both routed levels by laypnr; a database from before their insertion must fail
+SPARE_CELLS = $(or $(PNR),laypnr) -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/spare_cells.tcl
+CHECK_SPARES = DB=$(BANK_BUILD)/final.odb $(SPARE_CELLS) && DB=$(ECA_BUILD)/final.odb $(SPARE_CELLS)
+
+spare-cells:
+	$(CHECK_SPARES)
+
+spare-cells-bad:
+	! DB=$(BANK_BUILD)/9_repair.odb $(SPARE_CELLS)
+
 # every check runs, and the target fails if any failed
 own-checks:
 	@failed=""; \
@@ -87,4 +97,5 @@ own-checks:
 	$(CHECK_VT_SHARE) || failed="$$failed vt-share"; \
 	$(CHECK_UTILIZATION) || failed="$$failed utilization"; \
 	$(BUMP_SOURCES) signoff/eca.toml || failed="$$failed bump-sources"; \
+	$(CHECK_SPARES) || failed="$$failed spare-cells"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: pass"

@@ -13,11 +13,12 @@ SIGNOFF ?= signoff
 BANK_RTL ?= rtl/eca_pkg.sv rtl/lib/eca_clock_gate.sv rtl/lib/eca_psum_ram.sv $(filter-out rtl/bank/eca_bank.sv,$(wildcard rtl/bank/*.sv)) rtl/bank/eca_bank.sv
 export BANK_BUILD ?= build/eca_bank
 export BANK_SDC ?= constraints/eca_bank.sdc
+BANK_BUDGETS = constraints/bank_budgets.tcl
 export BANK_NETLIST = $(BANK_BUILD)/synth/eca_bank.v
 
 BANK_RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 BANK_LOAD = flow/bank/load.tcl flow/bank/settings.tcl
-BANK_SCAN = flow/common/scan.tcl
+BANK_SCAN = flow/common/scan.tcl flow/common/spares.tcl
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-report bank-views bank-picture bank-picture-routed bank-check bank-check-bad bank-early \
   bank-signoff-timing bank-signoff-layout bank-signoff-decks FORCE
@@ -32,7 +33,7 @@ define inputs_of
 endef
 
 $(BANK_BUILD)/synth/inputs.sum: FORCE
-	$(call inputs_of,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl)
+	$(call inputs_of,$@,$(BANK_RTL) $(BANK_SDC) $(BANK_BUDGETS) tools/synth.tcl)
 
 $(BANK_NETLIST): $(BANK_BUILD)/synth/inputs.sum
 	$(SYNTH) tools/synth.tcl -top eca_bank -out $@ -sdc $(BANK_SDC) -lib $(BANK_RAM_LIB) $(BANK_RTL) \
@@ -49,7 +50,7 @@ BANK_STAGES = 1_floorplan:floorplan: 2_macros:macros:1_floorplan 3_pins:pins:2_m
 
 define bank_stage
 $(BANK_BUILD)/$(1).sum: FORCE $(if $(3),$(BANK_BUILD)/$(3).odb,$(BANK_NETLIST))
-	$$(call inputs_of,$$@,flow/bank/$(2).tcl $(BANK_LOAD) $(BANK_SCAN) $(4) $(BANK_SDC) $(if $(3),$(BANK_BUILD)/$(3).odb,$(BANK_NETLIST)))
+	$$(call inputs_of,$$@,flow/bank/$(2).tcl $(BANK_LOAD) $(BANK_SCAN) $(4) $(BANK_SDC) $(BANK_BUDGETS) $(if $(3),$(BANK_BUILD)/$(3).odb,$(BANK_NETLIST)))
 
 $(BANK_BUILD)/$(1).odb: $(BANK_BUILD)/$(1).sum $(if $(3),$(BANK_BUILD)/$(3).odb,$(BANK_NETLIST))
 	$(PNR) $(PNR_FLAGS) -log $(BANK_BUILD)/$(1).log flow/bank/$(2).tcl > /dev/null 2>&1 \

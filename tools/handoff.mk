@@ -134,7 +134,8 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(call handoff_name,$(pair))
 # step failed (an open verdict exits 0)
 SIGNOFF_LEVELS = eca_bank eca
 SIGNOFF_OWN = own-checks eca-flat-timing eca-flat-clock eca-port-budget eca-port-budget-bad eca-spine-buses eca-spine-buses-bad \
-  bank-instances bank-instances-bad scan-flush-bad reset-x-bad vt-share-bad utilization-bad bump-sources-bad handoff
+  bank-instances bank-instances-bad scan-flush-bad reset-x-bad vt-share-bad utilization-bad bump-sources-bad \
+  spare-cells-bad bank-budgets bank-budgets-bad handoff
 SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
 
 # make -n still runs the own checks' sub-makes, as dry runs, which must leave the summary alone

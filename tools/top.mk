@@ -21,7 +21,8 @@ ECA_SCRIPTS = flow/top/setup.tcl flow/common/scan.tcl
 
 # the bank's abstract and slow timing view; point these elsewhere to run ahead of the bank flow
 export BANK_LEF ?= build/eca_bank/views/eca_bank.lef
-export BANK_LIB ?= build/eca_bank/views/eca_bank_SS.lib
+# the top is laid out against the bank port budgets: its slow view of the bank is the budget view
+export BANK_LIB ?= build/eca_bank/views/eca_bank_budget_SS.lib
 export BANK_LIB_FF ?= build/eca_bank/views/eca_bank_FF.lib
 
 .PHONY: eca-synth eca-floorplan eca-place eca-picture eca-early eca-cts eca-grt eca-route eca-final \
@@ -48,7 +49,8 @@ $(ECA_BUILD)/2_scan.odb: $(ECA_BUILD)/1_floorplan.odb flow/top/scan_swap.tcl
 	  || (tail -30 $(ECA_BUILD)/2_scan.log; exit 1)
 
 # global placement, scan stitch, repair and detailed placement
-$(ECA_BUILD)/3_place.odb: $(ECA_BUILD)/2_scan.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/pins.tcl
+$(ECA_BUILD)/3_place.odb: $(ECA_BUILD)/2_scan.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/pins.tcl \
+  flow/common/spares.tcl
 	$(ECA_PNR) -log $(ECA_BUILD)/3_place.log flow/top/place.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECA_BUILD)/3_place.log; exit 1)
 	@grep -E '^(worst slack|tns)' $(ECA_BUILD)/3_place.log
@@ -76,7 +78,7 @@ eca-early: $(ECA_BUILD)/3_place.odb bank-views
 # clock tree to final, one database a stage, each timed at SS and FF
 ECA_LOAD = flow/top/load.tcl
 
-$(ECA_BUILD)/4_cts.odb: $(ECA_BUILD)/3_place.odb flow/top/cts.tcl $(ECA_LOAD) $(BANK_LIB_FF)
+$(ECA_BUILD)/4_cts.odb: $(ECA_BUILD)/3_place.odb flow/top/cts.tcl flow/common/spares.tcl $(ECA_LOAD) $(BANK_LIB) $(BANK_LIB_FF)
 	$(ECA_PNR) -log $(ECA_BUILD)/4_cts.log flow/top/cts.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECA_BUILD)/4_cts.log; exit 1)
 	@grep -E '^(cts|worst slack|tns)' $(ECA_BUILD)/4_cts.log
@@ -177,18 +179,21 @@ eca-spine-buses-bad: scripts/spine_buses.tcl scripts/flat_load.tcl
 	  status=$$?; tail -1 $(ECA_FLAT)/spine_buses_bad.log; \
 	  test $$status -ne 0 && grep -q 'in_none\* matches no pin' $(ECA_FLAT)/spine_buses_bad.log
 
-# bank pin budgets at SS in func mode on the closed layouts. The targets have no prerequisites, so a
-# stale database never starts a rebuild, and the script fails where an input is missing.
+# bank pin budgets at SS on the closed layouts, both sides of each share, each mode in its own
+# session. The targets have no prerequisites, so a stale database never starts a rebuild, and the
+# script fails where an input is missing.
 PORT_BUDGET = $(ECA_FLAT_ENV) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/port_budget.tcl
 
 eca-port-budget:
-	@$(PORT_BUDGET) > $(ECA_FLAT)/port_budget.log 2>&1; status=$$?; \
-	  if grep -q '^port budgets' $(ECA_FLAT)/port_budget.log; then sed -n '/^port budgets/,$$p' $(ECA_FLAT)/port_budget.log; \
-	  else tail -20 $(ECA_FLAT)/port_budget.log; fi; exit $$status
+	@failed=0; for mode in func shift; do \
+	  BUDGET_MODE=$$mode $(PORT_BUDGET) > $(ECA_FLAT)/port_budget_$$mode.log 2>&1 || failed=1; \
+	  if grep -q '^port budgets' $(ECA_FLAT)/port_budget_$$mode.log; then sed -n '/^port budgets/,$$p' $(ECA_FLAT)/port_budget_$$mode.log; \
+	  else tail -20 $(ECA_FLAT)/port_budget_$$mode.log; failed=1; fi; \
+	done; exit $$failed
 
 # rst_n at 30% of the period must fail on rst_n, whatever else fails
 eca-port-budget-bad:
-	@PORT_BUDGET_OVERRIDES=tests/cases/eca_port_budget_tight.txt $(PORT_BUDGET) > $(ECA_FLAT)/port_budget_bad.log 2>&1; \
+	@BUDGET_MODE=func PORT_BUDGET_OVERRIDES=tests/cases/eca_port_budget_tight.txt $(PORT_BUDGET) > $(ECA_FLAT)/port_budget_bad.log 2>&1; \
 	  status=$$?; grep -E '^port budget:|^rst_n ' $(ECA_FLAT)/port_budget_bad.log; \
 	  test $$status -ne 0 && grep -qE '^rst_n .* FAIL ' $(ECA_FLAT)/port_budget_bad.log
 
