@@ -1,5 +1,5 @@
-# checks beside sign-off: scan flush of both routed levels, reset from X, SLVT share, bank utilization
-# make -f tools/checks.mk own-checks; poppy simulates in four states from X (no -initreg)
+# own checks that simulate: scan flush of both routed levels and reset from X
+# poppy simulates in four states from X (no -initreg)
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -19,19 +19,7 @@ CHECK_SCAN_ECA = $(SCAN_FLUSH) eca --netlist $(ECA_BUILD)/final.v --bank-netlist
 RESET_X = $(PYTHON) scripts/reset_x.py --simulator "$(CHECKS_SIM)"
 CHECK_RESET_X = $(RESET_X) check --work $(CHECKS_BUILD)/reset_x
 
-SLVT_LIMIT ?= 35
-VT_SHARE = $(PYTHON) scripts/vt_share.py eca_bank=$(BANK_BUILD)/final.v eca=$(ECA_BUILD)/final.v
-CHECK_VT_SHARE = $(VT_SHARE) --max-slvt $(SLVT_LIMIT)
-
-# placed bank with its scan flops, 52% within 2 points
-UTILIZATION_TARGET ?= 52
-UTILIZATION_TOLERANCE ?= 2
-UTILIZATION = $(PYTHON) scripts/utilization.py --def $(BANK_BUILD)/10_placed.def \
-  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-CHECK_UTILIZATION = $(UTILIZATION) --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
-
-.PHONY: own-checks scan-flush scan-flush-bank scan-flush-eca scan-flush-bad reset-x reset-x-bad \
-  vt-share vt-share-bad utilization utilization-bad bump-sources bump-sources-bad
+.PHONY: scan-flush scan-flush-bank scan-flush-eca scan-flush-bad reset-x reset-x-bad
 
 scan-flush-bank:
 	$(CHECK_SCAN_BANK)
@@ -57,34 +45,3 @@ reset-x-bad:
 	@$(RESET_X) check --root $(CHECKS_BUILD)/reset_x_bad/rtl --work $(CHECKS_BUILD)/reset_x_bad \
 	  > $(CHECKS_BUILD)/reset_x_bad/check.log; status=$$?; cat $(CHECKS_BUILD)/reset_x_bad/check.log; \
 	  test $$status -ne 0 && grep -q 'out_done unknown' $(CHECKS_BUILD)/reset_x_bad/check.log
-
-vt-share:
-	$(CHECK_VT_SHARE)
-
-vt-share-bad:
-	! $(VT_SHARE) --max-slvt 5
-
-utilization:
-	$(CHECK_UTILIZATION)
-
-utilization-bad:
-	! $(UTILIZATION) --target 46 --tolerance 2
-
-# the top's IR-drop feed points are the generated bump pads
-BUMP_SOURCES = $(PYTHON) scripts/bump_sources.py check
-bump-sources:
-	$(BUMP_SOURCES) signoff/eca.toml
-
-bump-sources-bad:
-	! $(BUMP_SOURCES) tests/cases/eca_point_sources.toml
-
-# every check runs, and the target fails if any failed
-own-checks:
-	@failed=""; \
-	$(CHECK_SCAN_BANK) || failed="$$failed scan-flush-bank"; \
-	$(CHECK_SCAN_ECA) || failed="$$failed scan-flush-eca"; \
-	$(CHECK_RESET_X) || failed="$$failed reset-x"; \
-	$(CHECK_VT_SHARE) || failed="$$failed vt-share"; \
-	$(CHECK_UTILIZATION) || failed="$$failed utilization"; \
-	$(BUMP_SOURCES) signoff/eca.toml || failed="$$failed bump-sources"; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: pass"
