@@ -1,5 +1,6 @@
 # Maia-ECA erasure-decode accumulator: simulation, layout and sign-off
-# Tool commands live in tools/*.mk; see tools/README.rst.
+# Tool commands live in tools/*.mk (see tools/README.rst), the hand-off, sign-off and own checks
+# that call them in mk/*.mk.
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -7,9 +8,11 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/top.mk
 include tools/ci.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 include tools/handoff.mk
+include mk/checks.mk
+include mk/handoff.mk
 -include model/model.mk
 
 .PHONY: help bench ci early check signoff-bank signoff-top
