@@ -3,6 +3,7 @@
 # FOUR_STATE_SIM names the simulator's wrapper in tools/, called as: WRAPPER FILELIST TOP SEED PLUSARGS...
 # BENCH_JOBS runs go side by side (default 4); each run is single-threaded, so results do not
 # depend on the job count. A run that times out, crashes or ends without BENCH PASS fails.
+# BENCH_SIMULATORS names the simulators to run, verilator, four-state or both (the default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +11,7 @@ build=${BUILD_DIR:-build/bench}
 seed=${SEED:-1}
 jobs=${BENCH_JOBS:-4}
 four_state=${FOUR_STATE_SIM:-tools/four_state_sim.sh}
+simulators=${BENCH_SIMULATORS:-verilator four-state}
 tests="workload latency hazards coef correct correct_traffic abort excess refuse drain_apb reset_core reset_apb"
 bank_tests="workload reset traffic backpressure correct drain hazard forced report wait starve"
 cd "$root"
@@ -23,6 +25,16 @@ cat tb/files.f >> "$files"
 bank_files=$build/bank_files.f
 python3 -c 'import json; print("\n".join(json.load(open("designs/eca_bank.json"))["files"]))' > "$bank_files"
 printf '%s\n' sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv model/eca_ref_pkg.sv tb/eca_bank_tb.sv >> "$bank_files"
+
+uses() {
+  [[ " $simulators " == *" $1 "* ]]
+}
+for simulator in $simulators; do
+  case $simulator in
+    verilator|four-state) ;;
+    *) echo "unknown simulator $simulator in BENCH_SIMULATORS"; exit 1 ;;
+  esac
+done
 
 # judge one finished run and write its line to the results folder
 # judge INDEX NAME LOG STATUS SECONDS
@@ -82,15 +94,21 @@ four_state_first() {
 }
 first_top=${tests%% *}
 first_bank=${bank_tests%% *}
-four_state_first "$build/four_state" "$files" eca_tb "$first_top" "four-state test=$first_top" \
-  "$build/logs/four_state_$first_top.log" 900 &
-first_top_job=$!
-index=1
-four_state_first "$build/four_state_bank" "$bank_files" eca_bank_tb "$first_bank" "four-state bank test=$first_bank" \
-  "$build/logs/four_state_bank_$first_bank.log" 600 &
-first_bank_job=$!
+first_jobs=""
+if uses four-state; then
+  four_state_first "$build/four_state" "$files" eca_tb "$first_top" "four-state test=$first_top" \
+    "$build/logs/four_state_$first_top.log" 900 &
+  first_jobs="$first_jobs $!"
+  index=1
+  four_state_first "$build/four_state_bank" "$bank_files" eca_bank_tb "$first_bank" "four-state bank test=$first_bank" \
+    "$build/logs/four_state_bank_$first_bank.log" 600 &
+  first_jobs="$first_jobs $!"
+fi
 
-if ! command -v verilator > /dev/null; then
+if ! uses verilator; then
+  top_ok=0
+  bank_ok=0
+elif ! command -v verilator > /dev/null; then
   top_ok=0
   bank_ok=0
   echo "verilator not found"
@@ -104,11 +122,23 @@ else
   wait $top_build || { top_ok=0; echo "verilator build failed, see $build/logs/verilator_build.log"; }
   wait $bank_build || { bank_ok=0; echo "verilator build failed, see $build/logs/verilator_bank_build.log"; }
 fi
-wait $first_top_job $first_bank_job
+[ -z "$first_jobs" ] || wait $first_jobs
 
-# every other run, side by side
+# every other run, side by side, of the simulators asked for
+verilator_tests=""
+verilator_bank_tests=""
+four_state_tests=""
+four_state_bank_tests=""
+if uses verilator; then
+  verilator_tests=$tests
+  verilator_bank_tests=$bank_tests
+fi
+if uses four-state; then
+  four_state_tests=${tests#* }
+  four_state_bank_tests=${bank_tests#* }
+fi
 index=10
-for test in $tests; do
+for test in $verilator_tests; do
   index=$((index + 1))
   throttle
   if [ $top_ok -eq 1 ]; then
@@ -118,7 +148,7 @@ for test in $tests; do
     not_run $index "verilator test=$test" "$build/logs/verilator_$test.log" "not built"
   fi
 done
-for test in $bank_tests; do
+for test in $verilator_bank_tests; do
   index=$((index + 1))
   throttle
   if [ $bank_ok -eq 1 ]; then
@@ -128,7 +158,7 @@ for test in $bank_tests; do
     not_run $index "verilator bank test=$test" "$build/logs/verilator_bank_$test.log" "not built"
   fi
 done
-for test in ${tests#* }; do
+for test in $four_state_tests; do
   index=$((index + 1))
   throttle
   if [ -x "$four_state" ]; then
@@ -138,7 +168,7 @@ for test in ${tests#* }; do
     not_run $index "four-state test=$test" "$build/logs/four_state_$test.log" "four-state simulator wrapper $four_state not found"
   fi
 done
-for test in ${bank_tests#* }; do
+for test in $four_state_bank_tests; do
   index=$((index + 1))
   throttle
   if [ -x "$four_state" ]; then
@@ -151,7 +181,12 @@ done
 wait
 
 # every expected run must have left a result line
-expected=$((2 * $(echo $tests | wc -w) + 2 * $(echo $bank_tests | wc -w)))
+runs=$(echo $tests | wc -w)
+bank_runs=$(echo $bank_tests | wc -w)
+expected=0
+for simulator in $simulators; do
+  expected=$((expected + runs + bank_runs))
+done
 cat "$build"/results/*
 passed=$(cat "$build"/results/* | grep -c ' PASS ')
 failed=$(cat "$build"/results/* | grep -c ' FAIL ')
