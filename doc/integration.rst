@@ -327,7 +327,7 @@ one. All other groups keep their budgets in all four placements.
 Views
 -----
 
-`make handoff` (tools/handoff.mk) fills build/handoff from the routed layouts and lists every
+`make handoff` (mk/handoff.mk) fills build/handoff from the routed layouts and lists every
 file with its size and source in `MANIFEST.txt`. It fails on a missing or empty file. None of
 these files is committed.
 
