@@ -56,42 +56,50 @@ the runs of `eca_tb` and `eca_bank_tb` named in the row.
 
 ## Status
 
-Both levels are signed off: each has one whole run on its current layout that reads SIGNOFF
-PASS, the bank's on the layout of `3c0af16` and the top's on `f3efee9`, with `levels` passing on
-the bank's report (`runs/r14_top_grid_signoff.rst`).
+The bank is signed off and the top is not. Both verdicts come from the release run, `make signoff`
+from a clean checkout of `340a0dc` with an empty build folder (`runs/r15_release.rst`), whose
+layouts equal those of `3c0af16` (bank) and `f3efee9` (top) in DEF.
+
+| level | verdict of the release run | checks passed | failed |
+|---|---|---|---|
+| `eca_bank` | SIGNOFF PASS | 29 | none |
+| `eca` | SIGNOFF FAIL | 29 | `record` |
+
+The top failed `record` because the bench figure `bench_old_mask_rounds_reached` was not in
+`runs/signoff.csv`. A run of the bench group with `--record` has since written it, but the top is
+signed off only by a whole run that reads SIGNOFF PASS, and none has been made on that file. The
+whole runs of record r14, which read SIGNOFF PASS at both levels, used the bench of `cd38f02`,
+from before the old-mask rounds were added to the run `correct`.
 
 Closed:
 - RTL of both levels with the correction that stalls only its own stripe (a bank wait register
   and rewrite in ungranted slots, `runs/r12_correction_stall.rst`), reviewed in a third round
   (`doc/design_review.rst`) and checked by the bank pipeline model (`make model`).
-- The self-checking benches: twelve runs of the top's bench and eleven of the bank's; the bank's
-  own bench is its design bench, the top's bench its extra bench. The old-mask case of the
+- The self-checking benches: twelve runs of the top's bench and eleven of the bank's. The bank's
+  own bench is its design bench, and the top's bench is its extra bench. The old-mask case of the
   design review (T2) is exercised by four rounds of the run `correct`, which fail when the check
   is taken out of the crossbar.
-- Both levels from synthesis to routed GDS with 0 router violations; flat timing and the flat
-  clock report over both levels pass; the project's own checks pass on these layouts (scan flush
-  through all 41 chains, the four-state reset check with 0 of 25 control outputs unknown, the
-  SLVT share, the bank utilization and the bump feed points, `make own-checks`).
+- Both levels from synthesis to routed GDS with 0 router violations. Flat timing and the flat
+  clock report over both levels pass, and the project's own checks pass on these layouts (scan
+  flush through all 41 chains, the four-state reset check with 0 of 25 control outputs unknown,
+  the SLVT share, the bank utilization and the bump feed points, `make own-checks`).
 - The top grid: each bump is modelled by its 16 um pad (`scripts/bump_sources.py`), and each bank
   has its own M7 straps with VDD over its centre line, where the drop solver feeds a block's
   current (`flow/top/pdn.tcl`, record r14). The top's drop went from 1.961% to 0.726%.
-- CI (`bash .ci/run`) passes from a clean clone of `b9e1bba` with an empty HOME: 10 passed, 0
-  failed in 3,863 s on 6 cores, the bench's 46 runs passing in both simulators, and the lock,
-  design, bench and mutant checks of both levels passing on the bench with the old-mask rounds
-  (mutants by the design bench alone). The commits after it change records, reports, the
-  pending list and documents only.
+- CI (`bash .ci/run`) passes from a clean clone of `e5bf457` with an empty HOME on 15 cores: 10
+  passed, 0 failed in 3,233 s. It runs the lock, design, bench, coverage and mutant checks of both
+  levels, the bench's 23 four-state runs and the layout chain. Most of that time is spent by the
+  sign-off command's own builds of the top's bench, five of them side by side, each compiling for
+  47 to 52 minutes on one core. The commits after `e5bf457` change documents only.
 
-Sign-off (`runs/reports/signoff_eca_bank.txt`, `runs/reports/signoff_eca.txt`):
-- `eca_bank`, layout of `3c0af16`: SIGNOFF PASS, 28 checks passed. Setup +77.7 ps, hold +11.2 ps,
-  power 59.7 mW, drop 0.295% VDD and 0.254% VSS, mutants 90% of all modules and 90% of control
-  (85% of control by the bank's own bench alone).
-- `eca`, layout of `f3efee9`: SIGNOFF PASS, 29 checks passed. Setup +55.8 ps and hold +9.0 ps (the
-  banks by their Liberty views), power 266.3 mW, drop 0.711% VDD and 0.726% VSS, mutant survivors
-  29, 97 and 109 (an always-true term, a drain report the top reads only after the event, a flag
-  read only at slot edges).
-- Both whole runs used the bench of `cd38f02`, before the old-mask rounds were added to the run
-  `correct`; the lock, design, bench and mutant checks of both levels ran on the later bench in CI.
-  The whole runs were not repeated on it.
+Sign-off figures of the release run (`runs/reports/signoff_eca_bank.txt`,
+`runs/reports/signoff_eca.txt`):
+- `eca_bank`: setup +77.7 ps, hold +11.2 ps, power 59.7 mW, drop 0.295% VDD and 0.254% VSS.
+  Mutants reach 90% of all modules and 90% of control by the bank's own bench alone, with
+  survivors 12, 14, 24 and 99, and coverage 99.2% of lines and 99.4% of branches.
+- `eca`: setup +55.8 ps and hold +9.0 ps (the banks by their Liberty views), power 266.3 mW, drop
+  0.711% VDD and 0.726% VSS, mutant survivors 29, 97 and 109 (an always-true term, a drain report
+  the top reads only after the event, a flag read only at slot edges).
 
 Open:
 - `fragment_ordered_throughput` in `signoff/pending`: 61.17 bytes per cycle against 64 when each
@@ -107,12 +115,11 @@ Open:
   latest sinks are port 3's coefficient capture flops behind the buffer that hangs its RAM on
   the tree.
 - The top's input ports carry 1,740 hold buffers, not yet fixed at their cause.
-- The bank's surviving mutants by its own bench (12, 14, 24, 99 and 103 in its whole run) change
-  nothing at the bank's ports by reading of the RTL: a flag read only at slot edges, a reset value
-  overwritten at the first slot edge, two rewrite steps swapped (the same products in another
-  order), a drain stripe reloaded while no drain start can arrive, and a second-half load of the
-  correction buffer one edge early that the proper load overwrites before the buffer is read.
-  None of these was proved.
+- The bank's surviving mutants by its own bench (12, 14, 24 and 99 in the release run, where 103
+  was proved equivalent) change nothing at the bank's ports by reading of the RTL: a flag read
+  only at slot edges, a reset value overwritten at the first slot edge, two rewrite steps swapped
+  (the same products in another order), and a drain stripe reloaded while no drain start can
+  arrive. None of these was proved.
 - The DRC is judged on the 329 windows drawn by the sign-off, not on the whole die.
 
 RTL freeze is declared in `doc/plan.rst` with the outlines below. After freeze an RTL change needs
@@ -138,6 +145,7 @@ a reason from a report, a review or a failing test, given in its commit and in `
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, protocol models |
 | `runs/` | table of layout runs and a record of each run that decided something |
 | `tools/` | make includes and scripts that call the tools, with their versions |
+| `mk/` | make includes for the hand-off, the full sign-off and the own checks, which reach the tools through `tools/` |
 
 ## Building and testing
 
@@ -146,7 +154,7 @@ The tools are the synthesis, layout, simulation and equivalence tools listed in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the continuous-integration test: bench, sign-off groups lock, design and bench of both levels, the bank through placement with its gates, equivalence and early sign-off |
+| `bash .ci/run` | the continuous-integration test: sign-off groups lock, design, bench, coverage and mutants of both levels, the bench in the four-state simulator (the bench checks make its Verilator runs), the bank through placement with its gates, equivalence and early sign-off of both levels; 3,233 s from a clean clone of `e5bf457` |
 | `make bench` | the twelve runs of the top's bench and the eleven of the bank's bench, in both simulators |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make eca-place` | each level from synthesis to repaired placement |
