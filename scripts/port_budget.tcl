@@ -170,6 +170,13 @@ proc port_budget {} {
   # the bank's partial-sum rams have a typical view only, as in the bank's own constraints
   set ::clock_tree_built 1
   read_sdc [readable constraints/eca.sdc]
+
+  # The timer passes no clock edge through a clock gate whose test enable is held at 1, and
+  # every chain of a bank starts behind one, so in shift mode scan_en is left free, as in the
+  # flows, and the scan pins' shift paths are timed with the rest
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
   set_propagated_clock [all_clocks]
