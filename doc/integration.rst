@@ -277,52 +277,50 @@ Bank port budgets
 -----------------
 
 The bank's port budgets share each cycle with the top (doc/plan.rst, Cycle and port budgets).
-For an input, constraints/eca_bank.sdc sets the top's share as the input delay, and the bank
-owns the rest of the period up to its input register, less setup and uncertainty. For an
-output, the top's share is the output delay, and the bank owns the rest from its clock to the
-pin. Every bank output comes from a register, and every bank input goes into a register. The
-figures are in func mode at 1.0 ns and judged at SS. In shift mode the same shares apply to
-10 ns.
+constraints/bank_budgets.tcl states them by pin group. For an input, constraints/eca_bank.sdc
+sets the top's share as the input delay, and the bank owns the rest of the period up to its
+input register, less setup and uncertainty. For an output, the top's share is the output delay,
+and the bank owns the rest from its clock to the pin. Every bank output comes from a register,
+and every bank input goes into a register. The shares are of the 1.0 ns period in func mode.
+In shift mode the scan pins get 50% of 10 ns and every other pin its func share of 10 ns. Each
+budget counts from the bank copy's mean clock arrival at its own flops.
 
-======================= ===== ============= ============= ========= ========================
-group                   dir   top's share   bank's share  min delay top's part
-======================= ===== ============= ============= ========= ========================
-`in_*`, `in_drain*`     in    60%, 600 ps   40%, 400 ps   50 ps     lookup register, grant,
-                                                                    select, spine wire
-`in_hold`,              out   75%, 750 ps   25%, 250 ps   0         crossbar grant in the
-`in_wait_full`                                                      same cycle
-`out_*` drain and       out   70%, 700 ps   30%, 300 ps   0         egress and stripe table
-reports
-`out_ready`             in    50%, 500 ps   50%, 500 ps   50 ps     egress register down
-                                                                    the spine
-`scan_in`               in    50%, 500 ps   50%, 500 ps   50 ps     registered on both sides
-`scan_out`              out   50%, 500 ps   50%, 500 ps   0         registered on both sides
-`rst_n`                 in    50%, 500 ps   50%, 500 ps   50 ps     registered on both sides
-`scan_en`               in    50%, 500 ps   50%, 500 ps   50 ps     top's `scan_en` port
-`clk`                   in    \-            200 ps tree   \-        trunk and branch to the
-                                                                    bank pin
-======================= ===== ============= ============= ========= ========================
+================ ===== ===== ============ ========= ========================================
+group            dir   mode  top's share  min delay top's part
+================ ===== ===== ============ ========= ========================================
+`in_valid`       in    func  68%, 680 ps  50 ps     grant and spine wire
+`in_kind`        in    func  70%, 700 ps  50 ps     lookup register, grant, select, wire
+`in_drain*`      in    func  65%, 650 ps  50 ps     drain command register and wire
+`in_stripe`      in    func  75%, 750 ps  50 ps     lookup register, grant, select, wire
+`in_word`        in    func  80%, 800 ps  50 ps     lookup register, grant, select, wire
+`in_data`        in    func  84%, 840 ps  50 ps     lookup register, grant, select, wire
+`in_coef`        in    func  80%, 800 ps  50 ps     lookup register, grant, select, wire
+`in_hold`,       out   func  75%, 750 ps  0         crossbar grant in the same cycle
+`in_wait_full`
+`out_*` drain    out   func  70%, 700 ps  0         egress
+`out_written`,   out   func  72%, 720 ps  0         stripe table
+`out_done*`
+`out_ready`      in    func  55%, 550 ps  50 ps     egress register down the spine
+`rst_n`          in    func  60%, 600 ps  50 ps     reset register beside the spine
+`scan_in`        in    func  62%, 620 ps  50 ps     top's scan port and feed
+`scan_out`       out   func  55%, 550 ps  0         feed to the top's scan port
+`scan_in`        in    shift 50%, 5 ns    50 ps     top's scan port and feed
+`scan_out`       out   shift 50%, 5 ns    0         feed to the top's scan port
+`scan_en`        in    both  50%          50 ps     held by case analysis in each mode
+`clk`            in    \-    \-           \-        trunk and branch to the bank pin, within
+                                                    395 ps of insertion
+================ ===== ===== ============ ========= ========================================
 
-`scan_en` is held by case analysis in each mode, so its budget binds only in the bank's views,
-where it is left free. `make eca-port-budget` checks every group in each of the four
-placements on the flat timing at SS in func mode and writes runs/reports/port_budget.txt. Its
-time zero is each copy's mean clock arrival at its own flops. On top layout f3efee9 it fails
-two groups:
+The top is laid out against a budget view of the bank, which times each budgeted pin at its
+share less 30 ps, so a bank that is later rebuilt to its own SDC cannot take the top past its
+share. `make eca-port-budget` checks both sides of every group in each of the four placements
+on the flat timing at SS, in func mode and, for the scan groups, in shift mode, and writes
+runs/reports/port_budget.txt. Each side must keep 20 ps.
 
-========= ======= ======= ======= ======= ======== ===========================================
-group     bank 0  bank 1  bank 2  bank 3  budget   worst path
-========= ======= ======= ======= ======= ======== ===========================================
-`in_*`    704.2   740.0   806.3   813.8   600 ps   port 0's `lookup_offset[1]` to bank 3's
-                                                   `in_data[10]`
-`scan_in` 536.6   546.2   318.2   326.5   500 ps   `scan_in[15]` port to bank 0
-========= ======= ======= ======= ======= ======== ===========================================
-
-The figures are the latest arrival at each copy's input buffer. Flat timing closes on these paths
-(the worst `in_*` path has +78.2 ps) because every bank input register sits behind one input
-buffer, so the bank uses far less than its share. The bank's views time its pins as built, so
-the top meets them; the budgets above bind only a bank that is re-implemented against its SDC.
-doc/plan.rst (Cycle and port budgets) gives the split by pin group and the way to a consistent
-one. All other groups keep their budgets in all four placements.
+On the layouts of commit 5371e34 every group keeps both margins in all four placements. The
+least is 33.6 ps, on the bank's side of `in_hold`, and the least on the top's side is 70.1 ps,
+on the drain stream (doc/plan.rst gives every group). The hand-off SDC of the bank carries the
+same shares, since it is written from constraints/eca_bank.sdc.
 
 Views
 -----
@@ -405,6 +403,17 @@ checks took them as their LEF pins, and DRC and LVS did not look inside them. Th
 models OR each write into the old word. The models in sim/ overwrite and stand for the macros
 in RTL and netlist simulation, so the function was verified with overwriting SRAMs.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes: 53 groups in each bank and 62 in the top,
+each of two `INVx1`, two `NAND2x1`, two `NOR2x1`, an `AOI22x1`, an `AO22x1` and, where
+registers stand near, a `DFFHQNx1` (40 in a bank, 27 in the top). Their instances and tie nets
+are named `spare_<tier>_<column>_<kind>` and `spare_<tier>_<column>_low`. Inputs are tied low
+through the group's `TIELOx1`, outputs are open, and the flops' clocks hang on the nearest clock
+leaf. They take 1.18% of the bank's cell area and 1.07% of the top's (doc/plan.rst, Spare
+cells), and they stand in the netlists, views and GDS of the hand-off.
+
 Open items
 ----------
 
@@ -414,20 +423,10 @@ item                                          figure and source
 `fragment_ordered_throughput`                 61.17 bytes per cycle against 64 when each port
                                               sends its stripe fragment after fragment
                                               (signoff/pending, bench `workload`)
-`abort_beside_correction_report`              not exercised, because the bank bench could not
-                                              make an abort report and a correction report
-                                              fall in one cycle (signoff/pending)
-surviving mutants                             bank 12, 14, 24, 99 and 103 (whole run of bank
-                                              layout 3c0af16), top 29, 97 and 109 (whole run of
-                                              top layout f3efee9). By reading of the RTL they
-                                              change nothing at the ports, which is not proved
-hold buffers on input ports                   1,740 of the top's 3,195, not yet fixed at their
-                                              cause (top layout f3efee9, record r14)
-bank port budgets                             the top's paths reach the banks' `in_*` pins up to
-                                              813.8 ps against 600 ps, and the northern banks'
-                                              `scan_in` pins at 546.2 ps against 500 ps
-                                              (runs/reports/port_budget.txt)
-flat clock skew                               93.0 ps against 100 ps (runs/reports/flat_clock.txt)
+MUTANTS_ROW
+hold buffers                                  3,484 in the top, 1,341 of them on chains from
+                                              input ports, kept with their cause (doc/plan.rst,
+                                              Clocking; layouts of 5371e34)
 DRC coverage                                  judged on the 329 of 1,645 windows that the
                                               sign-off drew on the top, 66 of 330 on the bank,
                                               not on the whole die

@@ -530,18 +530,31 @@ part                                       budget     measured
 ========================================== ========== ===============================
 insertion, port to every sink              595 ps     flat clock report
 skew over every sink                       100 ps     flat clock report
-bank tree, bank pin to its sinks           200 ps     185.9 ps (flat, SS: latest sink 422.8 ps
-                                                      less 236.9 ps at the root buffer)
-spread inside a bank, SRAM pins included   50 ps      35.8 ps (flat, SS)
-spread between banks and the top's flops   40 ps      2.7 ps between bank means, 4.1 ps to
+bank tree, bank pin to its sinks           200 ps     180.2 ps (flat, SS: latest sink 437.1 ps
+                                                      less 256.9 ps at the root buffer)
+spread inside a bank, SRAM pins included   50 ps      34.4 ps (flat, SS)
+spread between banks and the top's flops   40 ps      11.0 ps between bank means, 5.4 ps to
                                                       the top's flops (flat, SS)
 reserve                                    10 ps
 ========================================== ========== ===============================
 
-Measured figures are from top layout f3efee9 on bank layout 3c0af16 (runs/reports/flat_clock.txt
-and runs/reports/port_budget.txt). The bank's own routed timing reads 201.5 ps for its tree,
-because a bank timed alone has its `clk` port driven by a `BUFx4`, which adds 12 ps ahead of the
-root buffer.
+Measured figures are from the layouts of commit 5371e34 (runs/reports/flat_clock.txt): flat
+insertion 437.1 ps against 595 ps (157.9 ps to spare) and skew 45.3 ps against 100 ps (54.7 ps
+to spare). The top's own flops spread 21.3 ps. Each coefficient SRAM of the top is clocked
+through a tap beside the driver of a tree net that feeds only buffers, then a buffer beside its
+clock pin, so that the wire to the SRAM loads no leaf. Hung straight on a leaf, as on release
+1.0, that wire delayed the leaf's flops (port 3's coefficient capture registers) by about 50 ps
+and took the top's spread to 74.7 ps. The bank's own routed timing reads more for its tree
+than flat timing, because a bank timed alone has its `clk` port driven by a `BUFx4`.
+
+Most of the top's hold buffers sit on the ingress data inputs, into the skid registers. Their
+input budgets count from the mean clock arrival, which the timer takes early, while the skid
+registers are timed late, so the 5% derates over the whole insertion (about 40 ps at SS) fall
+on a path of one input buffer. Clocking those registers up to 24 ps earlier from higher in the
+tree moved the misses onto their short paths into the stage registers and added buffers
+(3,756 at 24 ps early against 1,469 at the mean, counted after the tree's repair), so they stay
+at the mean. The routed top of 5371e34 holds 3,484 hold buffers, 1,341 of them on chains from
+input ports (scripts/hold_buffers.tcl).
 
 `pclk` has its own small tree. Clock gates (`ICGx1`, test enable on `scan_en`) sit on every
 register group of 32 bits or more with one enable.
@@ -554,48 +567,103 @@ The write latency is the same for every bank, because all banks share one phase 
 and the crossbar path is one cycle for every bank.
 
 The crossbar path is the tightest crossing of the two levels: a lookup register in the spine,
-the grant (which reads the bank's hold), a 4:1 select and about 150 um of wire to the bank's
-input register. The bank's port budgets share each cycle with the top:
+the grant (which reads the bank's hold), a 4:1 select and up to 242 um of spine wire (next
+subsection), into the bank's input register behind one input buffer. The bank's port budgets
+share each cycle with the top. They are stated once, by pin group, in
+constraints/bank_budgets.tcl. The bank's SDC takes each share as its input or output delay,
+signoff/eca_bank.toml holds the same shares (`make bank-budgets` compares them), and the top is
+laid out against a budget view of the bank built from them.
 
-=================== ================= ============================================================
-bank port           budget            reason
-=================== ================= ============================================================
-`in_*` inputs       60% of the period the top's lookup register, grant, select and spine wire
-`in_hold`,          75% of the period leaves the crossbar's grant logic 750 ps in the same cycle
+A share is the top's part of the cycle, counted from the bank copy's mean clock arrival at its
+flops. For an input it is the latest arrival at the bank's input buffer. For an output the bank
+must deliver the pin by the period less the uncertainty less the share. Each share lies between
+what the top's path needs and what the bank's path needs, so that each side keeps at least 20 ps.
+The needs were read on the flat timing at SS of the release 1.0 layouts (340a0dc), by
+`make eca-port-budget`, with the worst of the four placements:
+
+============== ==== ===== ========= ========= ========= ==========================================
+group          dir  mode  top needs bank needs share     reason
+============== ==== ===== ========= ========= ========= ==========================================
+`in_valid`     in   func  639.4     726.6     68%       grant and spine wire, then the bank's
+                                                        input register clock-gate enable
+`in_kind`      in   func  558.5     865.7     70%       lookup register, grant, select, wire
+`in_drain*`    in   func  512.4     757.8     65%       drain command register and wire
+`in_stripe`    in   func  685.2     855.4     75%       lookup register, grant, select, wire
+`in_word`      in   func  756.5     860.9     80%       lookup register, grant, select, wire
+`in_data`      in   func  813.8     796.9     84%       lookup register, grant, select, wire
+`in_coef`      in   func  752.9     795.9     80%       lookup register, grant, select, wire
+`in_hold`,     out  func  679.3     174.1     75%       the crossbar's grant in the same cycle
 `in_wait_full`
-output
-`out_*` outputs     70% of the period the drain stream and reports run to the egress and stripe table
-`out_ready` input   50% of the period it comes from an egress register down the spine
-`rst_n`, `scan_*`   50% of the period registered on both sides
-=================== ================= ============================================================
+`out_*` drain  out  func  565.9     223.2     70%       drain stream to the egress
+`out_written`, out  func  694.9     221.1     72%       reports to the stripe table
+`out_done*`
+`out_ready`    in   func  459.5     633.0     55%       egress register down the spine
+`rst_n`        in   func  468.6     866.9     60%       reset register beside the spine
+`scan_in`      in   func  546.2     694.8     62%       the top's scan port delay and feed
+`scan_out`     out  func  470.6     334.8     55%       feed to the top's scan port
+`scan_in`,     both shift                     50%       scan ports and feeds at 10 ns
+`scan_out`
+============== ==== ===== ========= ========= ========= ==========================================
 
-The top's ports have the budgets of the specification: ingress inputs 450 ps (adjacent receive
-pipeline), egress outputs 500 ps (DMA across the die), APB 4 ns. Every budget counts from the
-mean clock arrival at the registers.
+For an input the top needs its latest arrival and the bank needs its earliest required time,
+both after the copy's mean clock. For an output the top needs the period less 30 ps of
+uncertainty less its earliest required time, and the bank needs its latest arrival. A split
+sits where each side has room, closer to the side whose figure rests on a path the flow had no
+reason to shorten. Given 600 ps, the bank had let its `in_data` and `in_coef` paths run to
+797 ps, so there the two needs overlapped, and the bank rebuilt against 84% and 80% meets them
+(its input registers take about 60 ps after their buffer).
 
-The closed layout does not keep the crossbar's split. `make eca-port-budget` reads each
-placement's pins on the flat timing at SS (runs/reports/port_budget.txt, top layout f3efee9 on
-bank layout 3c0af16): the top's paths reach the `in_*` pins up to 704.2, 740.0, 806.3 and
-813.8 ps after the bank's mean clock in banks 0 to 3, against 600 ps, and the top's `scan_in`
-ports reach the northern banks at 536.6 and 546.2 ps against 500 ps. Every other group keeps
-its budget. The crossbar's wire is up to 242 um rather than 150 um (next subsection), and its
-worst launch register (port 0's `lookup_offset[1]`) is clocked at 440.5 ps, 31 ps after bank 3's
-mean. Flat timing still closes (worst
-`in_*` path +78.2 ps, into bank 3), because the bank's input registers sit behind one input
-buffer and use about 53 ps of the 400 ps given to them. Taken group by group, `in_data` and
-`in_coef` reach 813.8 ps, `in_word` 756.5 ps, `in_stripe` 685.2 ps and `in_valid` 639.4 ps,
-while `in_kind` and `in_drain` keep 600 ps. A trial that gave the top 85% of every `in_*` pin
-left the bank 103.8 ps short at routing, on `in_valid` into the input register's clock-gate
-enable (80.5 ps of setup). A split set pin group by pin group from these arrivals (`in_kind` and `in_drain`
-60%, `in_valid` 68%, `in_stripe` 72%, `in_word` 80%, `in_data` and `in_coef` 85%, `scan_in` 60%)
-closed the bank at routing (+35.2 ps setup, +8.8 ps hold) and both levels flat (+42.9 ps setup,
-+10.4 ps hold, skew 83.0 ps), but the top rebuilt on the new bank views moved its arrivals, and
-`in_stripe`, `in_valid` and the `in_kind` and `in_drain` group then missed by 0.6 to 36.9 ps in
-some placements (that group reached 636.9 ps, against 558.5 ps before) (record r15, trial commit 7d92980, not merged). The top's layout times the bank
-pins only against the bank's views, never against the split, so a split fitted to one top
-layout does not hold on the next. Closing the budgets needs the top's layout to see them (a
-budget view of the bank for the top's flow), or the crossbar to take the spine repeater stage
-that the pipeline keeps.
+The top's layout never sees a share through the bank's own timing view, which times the pins
+as built. A top laid out against that view drifts past a split fitted by hand, which is what
+record r15 showed. The top's flow therefore reads a budget view of the bank at SS: the bank's
+slow view in which the setup of each budgeted input and the clock-to-output of each budgeted
+output are constants, set so that the top meets every share 30 ps inside it. The constants count
+from the bank's mean insertion from its clock pin at SS, which the bank's view session writes
+beside the views, and the output delays allow for the top's 10% derate on the bank's views. The
+30 ps are the 20 ps kept at sign-off and 10 ps for the change from estimated to extracted
+wires. The fast view stays the bank's own, for hold. Synthesis, placement, the clock tree and
+routing of the top all read the budget view, while sign-off and flat timing read the bank's own
+views and netlist.
+
+`scan_in` and `scan_out` are used in shift mode, where they get half of the 10 ns period. In
+func mode `scan_en` is held at 0, but the scan input of a chain's first flop is still timed, so
+the pins keep a func share that both sides meet. It covers the top's own scan port delay of 20%
+of the period and its feed to the northern banks. `make eca-port-budget` judges every group in
+func mode and the scan groups in shift mode as well, each in its own session. In shift mode the
+timer passes no clock edge through a clock gate whose test enable is held, so only the scan
+inputs whose first flop is ungated are timed there (1 of 8 in each bank). Sign-off's own timing
+covers the rest.
+
+On the layouts of commit 5371e34 every group keeps its share on both sides in all four
+placements (runs/reports/port_budget.txt). The least margin of each side over the four
+placements, in ps:
+
+============== ===== ============================ ========== ===========
+group          mode  top's figure, banks 0 to 3   top margin bank margin
+============== ===== ============================ ========== ===========
+`in_valid`     func  544.0, 559.1, 565.3, 584.0   96.0       86.1
+`in_kind`      func  458.2, 373.2, 532.0, 405.4   168.0      187.4
+`in_drain*`    func  420.7, 422.2, 473.9, 471.0   176.1      143.3
+`in_stripe`    func  591.2, 601.1, 635.7, 625.4   114.3      144.7
+`in_word`      func  631.4, 583.8, 674.7, 706.7   93.3       92.8
+`in_data`      func  718.2, 666.7, 757.4, 757.9   82.1       38.5
+`in_coef`      func  650.1, 580.9, 694.3, 699.3   100.7      64.7
+`in_hold`      func  588.7, 552.8, 608.0, 602.5   142.0      33.6
+`out_*` drain  func  628.6, 629.9, 385.0, 430.8   70.1       74.1
+`out_written`, func  624.7, 619.6, 606.9, 624.0   95.3       45.2
+`out_done*`
+`out_ready`    func  357.7, 419.0, 399.3, 352.1   131.0      123.9
+`rst_n`        func  462.8, 402.0, 342.9, 340.9   137.2      261.6
+`scan_in`      func  447.1, 467.9, 353.6, 358.7   152.1      126.7
+`scan_out`     func  409.3, 421.4, 382.9, 366.6   128.6      132.9
+`scan_in`      shift 2243.9 to 2264.7             2735.3     4746.7
+`scan_out`     shift 2169.8 to 2224.6             2775.4     4682.9
+`clk`          func  256.9, 250.9, 248.2, 246.2   138.1      \-
+============== ===== ============================ ========== ===========
+
+For an output the top's figure is its time from the pin to its register. For `clk` it is the
+arrival at the bank's root buffer, against 395 ps. The top's arrivals at the `in_*` pins fell
+from up to 813.8 ps to 757.9 ps once its layout was timed against the budget view.
 
 Spine wire delay
 ~~~~~~~~~~~~~~~~
@@ -677,6 +745,34 @@ so that a chain crosses between branches of the tree only where it leaves a leaf
 8 chains and the top 8 core chains and 1 APB chain in `pclk`, all at top-level ports. A chain never ends on a
 synchronizer's first stage. Scan ports are declared in the RTL with outputs tied low until
 stitched.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for logic changes after tape-out that are made in metal alone.
+A group holds two `INVx1`, two `NAND2x1`, two `NOR2x1`, an `AOI22x1`, an `AO22x1` (the library
+has no 2:1 multiplexer, so an AO22 with a spare inverter on its select serves as one) and a
+`DFFHQNx1` without scan, with every input on the group's own `TIELOx1` and every output open.
+One group stands near the centre of each tile of 20 um in the bank and 25 um at the top, so
+that any point of the logic lies within about 15 um of one, and a tile mostly under macros
+gets none. A group gets its flop only where a register of the design stands within 20 um. The
+flop's clock goes on `clk` at placement, is taken off while the tree is built and is then hung
+on the clock leaf with the nearest sink, so that the spares neither reshape the tree nor draw a
+leaf out. A flop with its clock tied would be an unclocked register, which the constraint
+checks reject. The cells are fixed and dont_touch, and so are their tie nets, so no repair
+moves or sizes them. Their names start with `spare_`.
+
+========== ====== ====== ========== ================= ===================================
+level      groups flops  cells      area (um2)        share of the design's cell area
+========== ====== ====== ========== ================= ===================================
+`eca_bank` 53     40     517        51.9              1.18%
+`eca`      62     27     585        54.9              1.07%
+========== ====== ====== ========== ================= ===================================
+
+The density keeps the spares near 1% of the cell area, which serves the few gates that a
+metal fix needs. The bank's placed utilization is 52.9% with the spares and 52.7% without
+(`make utilization`), within the 52% target. `make spare-cells` reports them on both routed
+levels (layouts of 5371e34).
 
 RTL freeze
 ----------
