@@ -1,5 +1,15 @@
 `timescale 1ns/1ps
 
+interface eca_tb_control;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+endinterface
+
 module eca_tb;
   import eca_ref_pkg::*;
 
@@ -121,6 +131,8 @@ module eca_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  eca_tb_control control();
 
   // bench state
   eca_ref model;
@@ -294,21 +306,21 @@ module eca_tb;
     error = 1'b0;
     rdata = '0;
     @(posedge pclk);
-    while (presetn !== 1'b1) @(posedge pclk);
+    while (control.presetn !== 1'b1) @(posedge pclk);
     #(APB_SKEW_NS);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
+    control.apb_psel = 1'b1;
+    control.apb_penable = 1'b0;
+    control.apb_pwrite = write;
+    control.apb_paddr = address;
+    control.apb_pwdata = wdata;
     @(posedge pclk);
     #(APB_SKEW_NS);
-    apb_penable = 1'b1;
+    control.apb_penable = 1'b1;
     waited = 0;
     do begin
       @(posedge pclk);
       waited++;
-      if (presetn !== 1'b1) begin
+      if (control.presetn !== 1'b1) begin
         aborted = 1'b1;
         break;
       end
@@ -322,9 +334,9 @@ module eca_tb;
     if (!aborted && $isunknown({apb_pslverr, write ? 32'd0 : apb_prdata}))
       fail($sformatf("APB access to 0x%03h ends with unknown bits", address));
     #(APB_SKEW_NS);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
+    control.apb_psel = 1'b0;
+    control.apb_penable = 1'b0;
+    control.apb_pwrite = 1'b0;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
@@ -564,7 +576,7 @@ module eca_tb;
 
   // resets
   task automatic core_reset_assert();
-    rst_n = 1'b0;
+    control.rst_n = 1'b0;
     core_in_reset = 1'b1;
     model.reset_core();
     current_drain = -1;
@@ -573,7 +585,7 @@ module eca_tb;
 
   task automatic core_reset_release();
     int waited;
-    rst_n = 1'b1;
+    control.rst_n = 1'b1;
     reset_release_cycle = cycle;
     waited = 0;
     while (!(rx_ready[0] === 1'b1 && rx_ready[1] === 1'b1 && rx_ready[2] === 1'b1 && rx_ready[3] === 1'b1)) begin
@@ -587,12 +599,12 @@ module eca_tb;
   endtask
 
   task automatic apb_reset_pulse(input real length_ns);
-    presetn = 1'b0;
+    control.presetn = 1'b0;
     model.reset_apb();
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    control.apb_psel = 1'b0;
+    control.apb_penable = 1'b0;
     #(length_ns);
-    presetn = 1'b1;
+    control.presetn = 1'b1;
   endtask
 
   task automatic power_on();
@@ -617,10 +629,10 @@ module eca_tb;
     for (int t = 0; t < 256; t++) ticket_open[t] = t == 0;
     #2.3;
     checks_on = 1'b1;
-    presetn = 1'b0;
+    control.presetn = 1'b0;
     core_reset_assert();
     #50.3;
-    presetn = 1'b1;
+    control.presetn = 1'b1;
     core_reset_release();
   endtask
 
@@ -1028,7 +1040,7 @@ module eca_tb;
       command_expect(s, CMD_CORRECT, 1'b1);
       begin
         @(negedge clk);
-        while (apb_psel !== 1'b1) @(negedge clk);
+        while (control.apb_psel !== 1'b1) @(negedge clk);
         repeat (lag) @(negedge clk);
         send(bank, s, lag % 2, offset);
       end
@@ -1118,7 +1130,7 @@ module eca_tb;
       command(s, CMD_CORRECT, taken);
       begin
         @(negedge clk);
-        while (!(apb_psel === 1'b1 && apb_paddr == ADDR_CMD)) @(negedge clk);
+        while (!(control.apb_psel === 1'b1 && control.apb_paddr == ADDR_CMD)) @(negedge clk);
         @(posedge pclk);
         offer = cycle + longint'(2.0 * PCLK_HALF_NS / period_ns);
         port_queue[added_port].push_back(make_beat(s, 2, 4 * (8 + round), random_data(), offer, 0, 1'b1));
@@ -1646,7 +1658,7 @@ module eca_tb;
       command_expect(6, CMD_OPEN, 1'b1);
       begin
         @(negedge clk);
-        while (apb_psel !== 1'b1) @(negedge clk);
+        while (control.apb_psel !== 1'b1) @(negedge clk);
         repeat ((3 * round) % 7) @(negedge clk);
         withdraw_ticket(stray_ticket);
       end
@@ -1835,7 +1847,7 @@ module eca_tb;
       command_expect(3, CMD_OPEN, 1'b1);
       begin
         @(negedge clk);
-        while (apb_psel !== 1'b1) @(negedge clk);
+        while (control.apb_psel !== 1'b1) @(negedge clk);
         repeat (200) @(negedge clk);
         if (port_queue[0].size() == 0) fail("the stray beats of slot 3 ran out before the open");
         withdraw_ticket(50);
@@ -2034,15 +2046,15 @@ module eca_tb;
     check_slot_registers(0);
 
     // an access in the first cycle after the reset ends
-    presetn = 1'b0;
+    control.presetn = 1'b0;
     model.reset_apb();
     #40.7;
-    presetn = 1'b1;
+    control.presetn = 1'b1;
     apb_access(1'b0, ADDR_ID, '0, value, error, aborted);
     if (error || value != ID_VALUE) fail($sformatf("ID read right after APB reset: pslverr %0d data 0x%08h", error, value));
-    presetn = 1'b0;
+    control.presetn = 1'b0;
     #43.1;
-    presetn = 1'b1;
+    control.presetn = 1'b1;
     reg_check(ADDR_IRQ_STATUS);
     check_works(1);
 
@@ -2101,11 +2113,11 @@ module eca_tb;
       busy_start(round + 2, 400);
       wait_cycles(150 + 11 * round);
       #(0.21 * round + 0.07);
-      presetn = 1'b0;
+      control.presetn = 1'b0;
       model.reset_apb();
       core_reset_assert();
       #40;
-      presetn = 1'b1;
+      control.presetn = 1'b1;
       core_reset_release();
       for (int i = 0; i < 4; i++) reg_check(ADDR_MATRIX + 12'(4 * i));
       check_all_free();
@@ -2139,6 +2151,19 @@ module eca_tb;
       wait_drained(20000);
     end
     finish_run();
+  end
+
+  // control to the design's inputs
+  initial forever begin
+    @(control.rst_n, control.presetn, control.apb_paddr, control.apb_psel, control.apb_penable, control.apb_pwrite,
+      control.apb_pwdata);
+    rst_n = control.rst_n;
+    presetn = control.presetn;
+    apb_paddr = control.apb_paddr;
+    apb_psel = control.apb_psel;
+    apb_penable = control.apb_penable;
+    apb_pwrite = control.apb_pwrite;
+    apb_pwdata = control.apb_pwdata;
   end
 
 endmodule
