@@ -10,6 +10,11 @@ interface eca_tb_control;
   logic [31:0] apb_pwdata = '0;
 endinterface
 
+// tasks and functions stay out of line (no_inline_task), because inlined into one process the bench's C++ took
+// most of an hour to compile. The simulator does not order the design's logic after writes from an out-of-line
+// task, so the tasks drive control, which the last process copies to the design's inputs. power_on sets the
+// ingress inputs itself and stays inline.
+/* verilator lint_off IMPURE */
 module eca_tb;
   import eca_ref_pkg::*;
 
@@ -174,11 +179,13 @@ module eca_tb;
 
   // reporting
   function automatic void fail(string message);
+    /* verilator no_inline_task */
     failures++;
     if (failures <= 40) $display("MISMATCH test=%s cycle=%0d time=%0t: %s", test_name, cycle, $time, message);
   endfunction
 
   task automatic finish_run();
+    /* verilator no_inline_task */
     if (model != null && model.unwritten_coef_uses != 0)
       fail($sformatf("%0d beats used coefficient words that the test never wrote", model.unwritten_coef_uses));
     if (failures == 0) $display("BENCH PASS");
@@ -190,6 +197,7 @@ module eca_tb;
   endtask
 
   task automatic start_watchdog(real limit_ns);
+    /* verilator no_inline_task */
     fork
       begin
         #(limit_ns);
@@ -301,6 +309,7 @@ module eca_tb;
   // APB master
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
+    /* verilator no_inline_task */
     int waited;
     aborted = 1'b0;
     error = 1'b0;
@@ -340,6 +349,7 @@ module eca_tb;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    /* verilator no_inline_task */
     logic [31:0] rdata;
     bit error;
     bit aborted;
@@ -352,11 +362,13 @@ module eca_tb;
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value, output bit error);
+    /* verilator no_inline_task */
     bit aborted;
     apb_access(1'b0, address, '0, value, error, aborted);
   endtask
 
   task automatic reg_check(input logic [11:0] address);
+    /* verilator no_inline_task */
     logic [31:0] value;
     logic [31:0] want;
     logic [31:0] mask;
@@ -370,21 +382,25 @@ module eca_tb;
   endtask
 
   task automatic check_slot_registers(input int s);
+    /* verilator no_inline_task */
     reg_check(ADDR_STRIPE_STATE + 12'(8 * s));
     reg_check(ADDR_STRIPE_SEEN + 12'(8 * s));
     reg_check(ADDR_STRIPE_CFG + 12'(4 * s));
   endtask
 
   task automatic set_arg(input int frag_mask, input int row_mask, input int expected);
+    /* verilator no_inline_task */
     reg_write(ADDR_ARG, {12'(expected), 4'(row_mask), 16'(frag_mask)});
   endtask
 
   task automatic set_matrix(input logic [31:0] matrix [4]);
+    /* verilator no_inline_task */
     for (int i = 0; i < 4; i++) reg_write(ADDR_MATRIX + 12'(4 * i), matrix[i]);
   endtask
 
   // a command whose outcome the model decides
   task automatic command(input int s, input logic [1:0] kind, output bit taken);
+    /* verilator no_inline_task */
     logic [31:0] rdata;
     bit error;
     bit aborted;
@@ -407,17 +423,20 @@ module eca_tb;
   endtask
 
   task automatic command_expect(input int s, input logic [1:0] kind, input bit want);
+    /* verilator no_inline_task */
     bit taken;
     command(s, kind, taken);
     if (taken != want) fail($sformatf("command %0d on slot %0d: outcome differs from the test's intent", kind, s));
   endtask
 
   task automatic open_slot(input int s, input int frag_mask, input int row_mask, input int expected);
+    /* verilator no_inline_task */
     set_arg(frag_mask, row_mask, expected);
     command_expect(s, CMD_OPEN, 1'b1);
   endtask
 
   task automatic coef_write(input int word, input logic [31:0] value);
+    /* verilator no_inline_task */
     logic [31:0] rdata;
     bit error;
     bit aborted;
@@ -429,6 +448,7 @@ module eca_tb;
   endtask
 
   task automatic wait_corrected(input int s);
+    /* verilator no_inline_task */
     logic [31:0] value;
     bit error;
     longint egress_before;
@@ -448,6 +468,7 @@ module eca_tb;
   endtask
 
   task automatic wait_closed(input int s);
+    /* verilator no_inline_task */
     logic [31:0] value;
     bit error;
     for (int i = 0; i < 200; i++) begin
@@ -463,6 +484,7 @@ module eca_tb;
 
   // takes the error count from the design after a window in which it was not fixed
   task automatic sync_errors(input int s);
+    /* verilator no_inline_task */
     logic [31:0] value;
     bit error;
     reg_read(ADDR_STRIPE_SEEN + 12'(8 * s), value, error);
@@ -471,10 +493,12 @@ module eca_tb;
   endtask
 
   task automatic wait_cycles(input int n);
+    /* verilator no_inline_task */
     repeat (n) @(posedge clk);
   endtask
 
   task automatic wait_ports_empty(input int limit);
+    /* verilator no_inline_task */
     int waited;
     waited = 0;
     while ((port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size()) != 0) begin
@@ -488,6 +512,7 @@ module eca_tb;
   endtask
 
   task automatic wait_drained(input int limit);
+    /* verilator no_inline_task */
     int waited;
     waited = 0;
     while (model.drains_pending()) begin
@@ -500,6 +525,7 @@ module eca_tb;
   endtask
 
   task automatic wait_slot_free(input int s, input int limit);
+    /* verilator no_inline_task */
     int waited;
     waited = 0;
     while (model.slot[s].state != STATE_FREE) begin
@@ -513,17 +539,20 @@ module eca_tb;
 
   // lets the pipeline settle so that the written counts meet the granted counts
   task automatic settle();
+    /* verilator no_inline_task */
     wait_ports_empty(20000);
     wait_cycles(40);
   endtask
 
   // traffic
   function automatic logic [255:0] random_data();
+    /* verilator no_inline_task */
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   endfunction
 
   function automatic beat_t make_beat(int s, int frag, int offset, logic [255:0] data, longint not_before = 0,
                                       int ticket = 0, bit after_command = 0);
+    /* verilator no_inline_task */
     beat_t item;
     item.stripe = s;
     item.frag = frag;
@@ -536,11 +565,13 @@ module eca_tb;
   endfunction
 
   function automatic void send(int p, int s, int frag, int offset, longint not_before = 0, int ticket = 0);
+    /* verilator no_inline_task */
     port_queue[p].push_back(make_beat(s, frag, offset, random_data(), not_before, ticket));
   endfunction
 
   // takes back the beats of a ticket that no port has taken yet; the one on offer may still be taken at the next edge
   task automatic withdraw_ticket(input int ticket);
+    /* verilator no_inline_task */
     ticket_open[ticket] = 1'b0;
     @(negedge clk);
     @(negedge clk);
@@ -550,6 +581,7 @@ module eca_tb;
   endtask
 
   function automatic logic [31:0] random_coef();
+    /* verilator no_inline_task */
     logic [31:0] value;
     value = $urandom;
     for (int r = 0; r < 4; r++) if (value[8*r +: 8] == 8'd0) value[8*r +: 8] = 8'd1;
@@ -557,12 +589,14 @@ module eca_tb;
   endfunction
 
   task automatic program_buffer(input int s, input int buffer, input int frags);
+    /* verilator no_inline_task */
     for (int f = 0; f < frags; f++) coef_write(eca_ref::coef_word(s, buffer, f), random_coef());
   endtask
 
   // loads the idle buffer with M times the active coefficients, so that a beat gives the same result whether
   // it was looked up before or after the command
   task automatic program_mapped(input int s, input logic [31:0] matrix [4], input int frags);
+    /* verilator no_inline_task */
     int active;
     active = model.slot[s].active_buffer;
     for (int f = 0; f < frags; f++)
@@ -571,11 +605,13 @@ module eca_tb;
   endtask
 
   function automatic void random_matrix(output logic [31:0] matrix [4]);
+    /* verilator no_inline_task */
     for (int i = 0; i < 4; i++) matrix[i] = $urandom;
   endfunction
 
   // resets
   task automatic core_reset_assert();
+    /* verilator no_inline_task */
     control.rst_n = 1'b0;
     core_in_reset = 1'b1;
     model.reset_core();
@@ -584,6 +620,7 @@ module eca_tb;
   endtask
 
   task automatic core_reset_release();
+    /* verilator no_inline_task */
     int waited;
     control.rst_n = 1'b1;
     reset_release_cycle = cycle;
@@ -599,6 +636,7 @@ module eca_tb;
   endtask
 
   task automatic apb_reset_pulse(input real length_ns);
+    /* verilator no_inline_task */
     control.presetn = 1'b0;
     model.reset_apb();
     control.apb_psel = 1'b0;
@@ -648,6 +686,7 @@ module eca_tb;
   longint window_beats;
 
   task automatic track_window(input longint phase_beats);
+    /* verilator no_inline_task */
     longint phase_first;
     longint beats_a_cycle_earlier;
     longint beats_before_start;
@@ -671,12 +710,14 @@ module eca_tb;
   endtask
 
   function automatic real window_rate();
+    /* verilator no_inline_task */
     return 32.0 * window_beats / (window_end - window_start);
   endfunction
 
   // a degraded read: the surviving fragments of a stripe arrive interleaved by offset, port p carrying the
   // offsets of bank p, so that the four ports always meet different banks
   function automatic void queue_interleaved(int s, int frags, int ticket);
+    /* verilator no_inline_task */
     for (int i = 0; i < OFFSETS / 4; i++)
       for (int p = 0; p < 4; p++)
         for (int f = 0; f < frags; f++)
@@ -685,12 +726,14 @@ module eca_tb;
 
   // one stripe on one port, fragment after fragment, offsets starting at the port's own bank
   function automatic void queue_fragment_ordered(int p, int s, int frags, int ticket);
+    /* verilator no_inline_task */
     for (int f = 0; f < frags; f++)
       for (int o = 0; o < OFFSETS; o++)
         send(p, s, f, (o + p) % OFFSETS, 0, ticket);
   endfunction
 
   task automatic test_workload();
+    /* verilator no_inline_task */
     int stripes;
     int rounds;
     int frags;
@@ -764,6 +807,7 @@ module eca_tb;
 
   // a lone beat per bank and phase, each in its own one-beat slot
   task automatic test_latency();
+    /* verilator no_inline_task */
     int worst [4];
     int overall;
     int best_of_worst;
@@ -827,6 +871,7 @@ module eca_tb;
 
   // beats that meet on one partial-sum word
   task automatic test_hazards();
+    /* verilator no_inline_task */
     int count;
     logic [255:0] data;
     start_watchdog(100000.0);
@@ -913,6 +958,7 @@ module eca_tb;
 
   // coefficient writes while lookups wait on a busy bank
   task automatic test_coef();
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     start_watchdog(100000.0);
     for (int s = 0; s < 8; s++) program_buffer(s, 0, 8);
@@ -968,6 +1014,7 @@ module eca_tb;
   // one correction with beats around the command; bank chooses one bank for all ports, else one bank per port
   task automatic correct_once(input int s, input int delay, input bit one_bank, input int frags, input int rows_before,
                               input int rows_after);
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     bit taken;
     longint base;
@@ -998,6 +1045,7 @@ module eca_tb;
   endtask
 
   task automatic test_correct();
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     int reached;
     start_watchdog(400000.0);
@@ -1029,6 +1077,7 @@ module eca_tb;
   // the beat goes to a word that no beat has written and reaches its bank close to the command, which may then
   // find the word not yet written; the beat must still be mapped
   task automatic correct_behind_beat(input int s, input int lag);
+    /* verilator no_inline_task */
     int bank;
     int offset;
     program_mapped(s, model.matrix, 2);
@@ -1059,6 +1108,7 @@ module eca_tb;
   // every word of the slot is written, so the rewrite takes a while; the slot goes to DRAINING with the command
   // and its drain must wait for the rewrite
   task automatic correct_to_written(input int s, input int round);
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     logic [31:0] value;
     bit error;
@@ -1090,6 +1140,7 @@ module eca_tb;
   // refused, and if the pair came late, fragment 3 would be granted from the new buffer and fragment 1 would take
   // its new coefficients, which are not M times the old ones.
   task automatic old_mask_round(input int round, inout int reached);
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     logic [31:0] seen_before;
     logic [31:0] seen_after;
@@ -1172,6 +1223,7 @@ module eca_tb;
 
   // one stripe corrected while others stream and the egress is held
   task automatic test_correct_traffic();
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     longint taken_before [8];
     longint window;
@@ -1239,6 +1291,7 @@ module eca_tb;
   longint correction_end;
 
   task automatic correct_timed(input int s);
+    /* verilator no_inline_task */
     int waited;
     reg_write(ADDR_IRQ_ENABLE, 32'h0001_0000);
     reg_write(ADDR_IRQ_STATUS, 32'h0001_0000);
@@ -1266,6 +1319,7 @@ module eca_tb;
   endtask
 
   function automatic longint beats_on_ports(int first_port);
+    /* verilator no_inline_task */
     longint total;
     total = 0;
     for (int p = first_port; p < 4; p++) total += accepted_per_port[p];
@@ -1273,6 +1327,7 @@ module eca_tb;
   endfunction
 
   function automatic longint beats_of_other_slots(int s);
+    /* verilator no_inline_task */
     longint total;
     total = 0;
     for (int k = 0; k < 8; k++) if (k != s) total += accepted_per_slot[k];
@@ -1280,6 +1335,7 @@ module eca_tb;
   endfunction
 
   task automatic wait_all_free(input int limit);
+    /* verilator no_inline_task */
     wait_ports_empty(limit);
     wait_drained(limit);
     for (int s = 0; s < 8; s++) wait_slot_free(s, limit);
@@ -1290,6 +1346,7 @@ module eca_tb;
   // of ports 1 to 3 over the same cycles of the stream.
   task automatic mix_a_pass(input bit corrected, input int ticket, inout longint offset, inout longint length,
                             output real rate);
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     longint stream_start;
     longint beats_then;
@@ -1331,6 +1388,7 @@ module eca_tb;
   endtask
 
   task automatic mix_a();
+    /* verilator no_inline_task */
     longint offset;
     longint length;
     real corrected_rate;
@@ -1352,6 +1410,7 @@ module eca_tb;
   // Mix B: every port sends one beat of each of slots 0 to 3 per offset, the ports starting at offsets 0, 33, 66
   // and 99, in three passes of four fragments each. Slot 2 is corrected after the stream_start pass.
   task automatic mix_b();
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     longint at_start [4];
     longint start_beats;
@@ -1390,6 +1449,7 @@ module eca_tb;
   // Slots 1 to 4 fill every bank in every slot, each beat reading a word that another beat wrote, while slot 0,
   // which holds a partial sum at every offset and gets no beat, is corrected.
   task automatic correction_starved();
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     longint beats_then;
     longint cycles;
@@ -1424,6 +1484,7 @@ module eca_tb;
 
   // abort mid-correction, release and reopen at once
   task automatic test_abort();
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     bit taken;
     start_watchdog(200000.0);
@@ -1502,6 +1563,7 @@ module eca_tb;
   // cycle. An abort that stopped a rewrite may leave a bank's sequencer mid-word, which must not end this
   // correction early.
   task automatic correct_uneven(input int s);
+    /* verilator no_inline_task */
     program_mapped(s, model.matrix, 4);
     open_slot(s, 16'h000F, 4'hF, 64);
     for (int k = 0; k < 32; k++) send(k % 4, s, k % 4, 4 * k + 3);
@@ -1520,6 +1582,7 @@ module eca_tb;
   // it, so with dma_ready high its egress starts soon after its last beat and never pauses for long. The rewrite
   // of 32 words per bank outlasts the abort's handshake and both bounds.
   task automatic beside_correction(input int corrected, input int aborted, input int drained);
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     random_matrix(matrix);
     set_matrix(matrix);
@@ -1560,6 +1623,7 @@ module eca_tb;
   // bank 0 is kept busy by both slots, so that the abort may wait for it; the lock is free once the abort is
   // taken, and the correction of the other slot must not reach a bank ahead of the abort
   task automatic abort_then_correct(input int aborted, input int kept, input int round);
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     logic [31:0] value;
     logic [31:0] status;
@@ -1621,6 +1685,7 @@ module eca_tb;
   // the open rises, before the interface can have sampled it, and any still held when the open reaches the core
   // must be dropped.
   task automatic stray_round(input int round, input bit after_drain);
+    /* verilator no_inline_task */
     int stray_ticket;
     int filler;
     stray_ticket = 200 + 10 * after_drain + round;
@@ -1677,6 +1742,7 @@ module eca_tb;
 
   // excess beats on several ports in the cycle that completes the stripe
   task automatic test_excess();
+    /* verilator no_inline_task */
     logic [255:0] data;
     start_watchdog(100000.0);
     for (int s = 0; s < 8; s++) program_buffer(s, 0, 4);
@@ -1714,6 +1780,7 @@ module eca_tb;
 
   // refused commands in every slot state
   task automatic test_refuse();
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     logic [31:0] value;
     bit error;
@@ -1862,6 +1929,7 @@ module eca_tb;
 
   // drains under random egress backpressure and register programming
   task automatic test_drain_apb();
+    /* verilator no_inline_task */
     logic [31:0] value;
     bit error;
     int rows [4];
@@ -1938,11 +2006,13 @@ module eca_tb;
 
   // starts some traffic and firmware activity so that a reset meets a busy design
   task automatic busy_start(input int s, input int beats);
+    /* verilator no_inline_task */
     open_slot(s, 16'h00FF, 4'hF, 1024);
     for (int k = 0; k < beats; k++) send(k % 4, s, k % 8, (k + k / 4) % OFFSETS);
   endtask
 
   task automatic check_all_free();
+    /* verilator no_inline_task */
     for (int s = 0; s < 8; s++) check_slot_registers(s);
     reg_check(ADDR_IRQ_STATUS);
     reg_check(ADDR_IRQ_ENABLE);
@@ -1950,6 +2020,7 @@ module eca_tb;
 
   // normal operation after a reset
   task automatic check_works(input int s);
+    /* verilator no_inline_task */
     open_slot(s, 16'h00FF, 4'h9, 32);
     for (int k = 0; k < 32; k++) send(k % 4, s, k % 8, (5 * k) % OFFSETS);
     settle();
@@ -1958,6 +2029,7 @@ module eca_tb;
   endtask
 
   task automatic test_reset_core();
+    /* verilator no_inline_task */
     logic [31:0] matrix [4];
     logic [31:0] value;
     bit error;
@@ -2026,6 +2098,7 @@ module eca_tb;
   endtask
 
   task automatic test_reset_apb();
+    /* verilator no_inline_task */
     logic [31:0] value;
     bit error;
     bit aborted;
