@@ -74,8 +74,8 @@ throttle() {
   done
 }
 
-# Verilator compiles its C++ without optimization: the top bench's main file (23 MB) took over
-# 20 minutes at the default level and 3 at none, and each run stays within seconds
+# Verilator compiles its C++ without optimization, which builds quickest, and each run stays
+# within seconds
 VERILATOR_MAKE="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 # builds: Verilator's top and bank benches, and the first four-state run of each bench, which
