@@ -26,17 +26,19 @@ eca,setup_slack_ns,0.055813
 eca,synth_cells,20770
 eca,timed_endpoints,30356
 eca,wire_length_um,692446
+eca_bank,bench_abort_correction_nearest_cycles,2
+eca_bank,bench_abort_on_last_step_offsets,2
 eca_bank,bench_starved_correction_cycles,2889
 eca_bank,bench_starved_correction_waiting_cycles,2491
-eca_bank,cell_area_um2,4406.78
+eca_bank,cell_area_um2,4442.37
 eca_bank,core_area_um2,29552.8
 eca_bank,die_area_um2,29933.2
 eca_bank,excepted_endpoints,0
 eca_bank,exceptions,2
-eca_bank,hold_slack_ns,0.011209
+eca_bank,hold_slack_ns,0.00727
 eca_bank,period_ns,1
-eca_bank,power_mw,59.6715
-eca_bank,setup_slack_ns,0.077654
-eca_bank,synth_cells,22574
+eca_bank,power_mw,59.7207
+eca_bank,setup_slack_ns,0.038519
+eca_bank,synth_cells,22513
 eca_bank,timed_endpoints,26310
-eca_bank,wire_length_um,311193
+eca_bank,wire_length_um,313582

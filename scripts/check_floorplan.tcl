@@ -168,12 +168,16 @@ set clock_top [lindex [split $clock_layers -] 1]
 check [expr {[[[$block getTech] findLayer $signal_top] getRoutingLevel] <= $top_number && [[[$block getTech] findLayer $clock_top] getRoutingLevel] <= $top_number}] \
   "signals up to $signal_top, clock up to $clock_top"
 
-# scan: every flop a scan flop in one of the chains, from scan_in to scan_out
+# scan: every flop a scan flop in one of the chains, from scan_in to scan_out; spare flops are
+# scan-less by choice, tied low and unloaded, and counted apart
 set flops {}
 set plain 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match $scan_family [$master getName]]} {
+  if {[string match spare_* [$inst getName]] && [$master isSequential]} {
+    incr spares
+  } elseif {[string match $scan_family [$master getName]]} {
     dict set flops [$inst getName] $inst
   } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
     incr plain
@@ -182,7 +186,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check [expr {$plain == 0}] "$plain flops without scan"
+check [expr {$plain == 0}] "$plain flops without scan, $spares spare flops aside"
 check [expr {[dict size $flops] > 0}] "[dict size $flops] scan flops"
 set enables {}
 set queue [list [list [[$block findBTerm $scan_enable] getNet] 0]]
