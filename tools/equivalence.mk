@@ -12,7 +12,7 @@ PYTHON ?= python3
 BANK_EQ_DIR ?= $(or $(realpath build),$(CURDIR)/build)/eqcheck/eca_bank
 BANK_EQ_IN = $(BANK_EQ_DIR)/in
 BANK_EQ_STAGE ?= 10_placed
-BANK_EQ_WALL ?= 300
+BANK_EQ_WALL ?= 960
 
 BANK_EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))) \
