@@ -22,6 +22,10 @@ write_db $build/3_2_stitched.odb
 # repair
 estimate_parasitics -placement
 buffer_ports
+
+# Setup repair removed the buffer behind dma_ready, and every input port must keep one, so the
+# port nets stay as buffer_ports left them
+set_dont_touch [get_nets -of_objects [all_inputs -no_clocks]]
 repair_design
 repair_timing -setup -setup_margin 0
 write_db $build/3_3_repaired.odb
