@@ -317,9 +317,9 @@ share. `make eca-port-budget` checks both sides of every group in each of the fo
 on the flat timing at SS, in func mode and, for the scan groups, in shift mode, and writes
 runs/reports/port_budget.txt. Each side must keep 20 ps.
 
-On the layouts of commit 5371e34 every group keeps both margins in all four placements. The
-least is 33.6 ps, on the bank's side of `in_hold`, and the least on the top's side is 70.1 ps,
-on the drain stream (doc/plan.rst gives every group). The hand-off SDC of the bank carries the
+On the layouts of commit 308be4c every group keeps both margins in all four placements. The
+least is 36.0 ps, on the bank's side of `in_data`, and the least on the top's side is 65.6 ps,
+on `in_data` as well (doc/plan.rst gives every group). The hand-off SDC of the bank carries the
 same shares, since it is written from constraints/eca_bank.sdc.
 
 Views
@@ -411,7 +411,7 @@ each of two `INVx1`, two `NAND2x1`, two `NOR2x1`, an `AOI22x1`, an `AO22x1` and,
 registers stand near, a `DFFHQNx1` (40 in a bank, 27 in the top). Their instances and tie nets
 are named `spare_<tier>_<column>_<kind>` and `spare_<tier>_<column>_low`. Inputs are tied low
 through the group's `TIELOx1`, outputs are open, and the flops' clocks hang on the nearest clock
-leaf. They take 1.18% of the bank's cell area and 1.07% of the top's (doc/plan.rst, Spare
+leaf. They take 1.18% of the bank's cell area and 1.11% of the top's (doc/plan.rst, Spare
 cells), and they stand in the netlists, views and GDS of the hand-off.
 
 Open items
@@ -424,9 +424,9 @@ item                                          figure and source
                                               sends its stripe fragment after fragment
                                               (signoff/pending, bench `workload`)
 MUTANTS_ROW
-hold buffers                                  3,484 in the top, 1,341 of them on chains from
+hold buffers                                  4,156 in the top, 2,657 of them on chains from
                                               input ports, kept with their cause (doc/plan.rst,
-                                              Clocking; layouts of 5371e34)
+                                              Clocking; layouts of 308be4c)
 DRC coverage                                  judged on the 329 of 1,645 windows that the
                                               sign-off drew on the top, 66 of 330 on the bank,
                                               not on the whole die

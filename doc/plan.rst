@@ -530,17 +530,17 @@ part                                       budget     measured
 ========================================== ========== ===============================
 insertion, port to every sink              595 ps     flat clock report
 skew over every sink                       100 ps     flat clock report
-bank tree, bank pin to its sinks           200 ps     180.2 ps (flat, SS: latest sink 437.1 ps
-                                                      less 256.9 ps at the root buffer)
+bank tree, bank pin to its sinks           200 ps     180.3 ps (flat, SS: latest sink 429.5 ps
+                                                      less 249.2 ps at the root buffer)
 spread inside a bank, SRAM pins included   50 ps      34.4 ps (flat, SS)
-spread between banks and the top's flops   40 ps      11.0 ps between bank means, 5.4 ps to
+spread between banks and the top's flops   40 ps      10.3 ps between bank means, 16.9 ps to
                                                       the top's flops (flat, SS)
 reserve                                    10 ps
 ========================================== ========== ===============================
 
-Measured figures are from the layouts of commit 5371e34 (runs/reports/flat_clock.txt): flat
-insertion 437.1 ps against 595 ps (157.9 ps to spare) and skew 45.3 ps against 100 ps (54.7 ps
-to spare). The top's own flops spread 21.3 ps. Each coefficient SRAM of the top is clocked
+Measured figures are from the layouts of commit 308be4c (runs/reports/flat_clock.txt): flat
+insertion 450.6 ps against 595 ps (144.4 ps to spare) and skew 65.8 ps against 100 ps (34.2 ps
+to spare). The top's own flops spread 41.7 ps. Each coefficient SRAM of the top is clocked
 through a tap beside the driver of a tree net that feeds only buffers, then a buffer beside its
 clock pin, so that the wire to the SRAM loads no leaf. Hung straight on a leaf, as on release
 1.0, that wire delayed the leaf's flops (port 3's coefficient capture registers) by about 50 ps
@@ -553,8 +553,10 @@ registers are timed late, so the 5% derates over the whole insertion (about 40 p
 on a path of one input buffer. Clocking those registers up to 24 ps earlier from higher in the
 tree moved the misses onto their short paths into the stage registers and added buffers
 (3,756 at 24 ps early against 1,469 at the mean, counted after the tree's repair), so they stay
-at the mean. The routed top of 5371e34 holds 3,484 hold buffers, 1,341 of them on chains from
-input ports (scripts/hold_buffers.tcl).
+at the mean. The routed top of 308be4c holds 4,156 hold buffers, 2,657 of them on chains from
+input ports (scripts/hold_buffers.tcl), against 3,195 and 2,443 on release 1.0. Placement now
+keeps every input port's net as buffer_ports left it, so that each port keeps its buffer, and
+hold repair then adds its delay behind that buffer.
 
 `pclk` has its own small tree. Clock gates (`ICGx1`, test enable on `scan_en`) sit on every
 register group of 32 bits or more with one enable.
@@ -634,36 +636,36 @@ timer passes no clock edge through a clock gate whose test enable is held, so on
 inputs whose first flop is ungated are timed there (1 of 8 in each bank). Sign-off's own timing
 covers the rest.
 
-On the layouts of commit 5371e34 every group keeps its share on both sides in all four
+On the layouts of commit 308be4c every group keeps its share on both sides in all four
 placements (runs/reports/port_budget.txt). The least margin of each side over the four
 placements, in ps:
 
 ============== ===== ============================ ========== ===========
 group          mode  top's figure, banks 0 to 3   top margin bank margin
 ============== ===== ============================ ========== ===========
-`in_valid`     func  544.0, 559.1, 565.3, 584.0   96.0       86.1
-`in_kind`      func  458.2, 373.2, 532.0, 405.4   168.0      187.4
-`in_drain*`    func  420.7, 422.2, 473.9, 471.0   176.1      143.3
-`in_stripe`    func  591.2, 601.1, 635.7, 625.4   114.3      144.7
-`in_word`      func  631.4, 583.8, 674.7, 706.7   93.3       92.8
-`in_data`      func  718.2, 666.7, 757.4, 757.9   82.1       38.5
-`in_coef`      func  650.1, 580.9, 694.3, 699.3   100.7      64.7
-`in_hold`      func  588.7, 552.8, 608.0, 602.5   142.0      33.6
-`out_*` drain  func  628.6, 629.9, 385.0, 430.8   70.1       74.1
-`out_written`, func  624.7, 619.6, 606.9, 624.0   95.3       45.2
+`in_valid`     func  602.5, 594.1, 602.7, 601.6   77.3       83.4
+`in_kind`      func  476.3, 402.2, 528.9, 439.0   171.1      184.0
+`in_drain*`    func  443.8, 445.4, 408.3, 403.8   204.6      141.0
+`in_stripe`    func  633.0, 649.2, 651.5, 653.0   97.0       141.5
+`in_word`      func  681.3, 624.7, 716.1, 724.8   75.2       91.5
+`in_data`      func  717.1, 698.0, 774.0, 774.4   65.6       36.0
+`in_coef`      func  635.5, 612.9, 732.8, 734.0   66.0       62.7
+`in_hold`      func  594.8, 574.4, 606.2, 581.7   143.8      38.5
+`out_*` drain  func  575.7, 566.7, 392.7, 393.4   124.3      71.8
+`out_written`, func  609.1, 595.5, 615.3, 612.1   104.7      50.8
 `out_done*`
-`out_ready`    func  357.7, 419.0, 399.3, 352.1   131.0      123.9
-`rst_n`        func  462.8, 402.0, 342.9, 340.9   137.2      261.6
-`scan_in`      func  447.1, 467.9, 353.6, 358.7   152.1      126.7
-`scan_out`     func  409.3, 421.4, 382.9, 366.6   128.6      132.9
-`scan_in`      shift 2243.9 to 2264.7             2735.3     4746.7
-`scan_out`     shift 2169.8 to 2224.6             2775.4     4682.9
-`clk`          func  256.9, 250.9, 248.2, 246.2   138.1      \-
+`out_ready`    func  381.1, 356.2, 379.6, 388.5   161.5      123.6
+`rst_n`        func  526.8, 436.7, 399.1, 316.3   73.2       265.5
+`scan_in`      func  430.9, 420.5, 320.9, 326.6   189.1      129.0
+`scan_out`     func  438.5, 418.2, 348.6, 330.5   111.5      133.2
+`scan_in`      shift 2122.5 to 2232.4             2767.6     4749.0
+`scan_out`     shift 2128.9 to 2237.0             2763.0     4683.2
+`clk`          func  249.2, 242.3, 240.6, 239.1   145.8      \-
 ============== ===== ============================ ========== ===========
 
 For an output the top's figure is its time from the pin to its register. For `clk` it is the
 arrival at the bank's root buffer, against 395 ps. The top's arrivals at the `in_*` pins fell
-from up to 813.8 ps to 757.9 ps once its layout was timed against the budget view.
+from up to 813.8 ps to 774.4 ps once its layout was timed against the budget view.
 
 Spine wire delay
 ~~~~~~~~~~~~~~~~
@@ -766,13 +768,13 @@ moves or sizes them. Their names start with `spare_`.
 level      groups flops  cells      area (um2)        share of the design's cell area
 ========== ====== ====== ========== ================= ===================================
 `eca_bank` 53     40     517        51.9              1.18%
-`eca`      62     27     585        54.9              1.07%
+`eca`      62     27     585        54.9              1.11%
 ========== ====== ====== ========== ================= ===================================
 
 The density keeps the spares near 1% of the cell area, which serves the few gates that a
 metal fix needs. The bank's placed utilization is 52.9% with the spares and 52.7% without
 (`make utilization`), within the 52% target. `make spare-cells` reports them on both routed
-levels (layouts of 5371e34).
+levels (layouts of 308be4c).
 
 RTL freeze
 ----------

@@ -27,6 +27,9 @@ r14   eca_bank   routed       3c0af16    +56.0 0       +11.4 FF   1        0    
 r14   eca_bank   sign-off     3c0af16    +77.7 0       +11.2 FF   \-       \-    52.7%   top grid, sign-off
 r14   eca        routed       f3efee9    +58.3 0       +9.3 FF    28       0     \-      top grid, sign-off
 r14   eca        sign-off     f3efee9    +55.8 0       +9.0 FF    \-       \-    \-      top grid, sign-off
+r16   eca_bank   routed       5371e34    +36.7 0       +8.1 FF    \-       0     52.9%   budgets, spares
+r16   eca_bank   sign-off     5371e34    +38.5 0       +7.3 FF    \-       \-    52.9%   budgets, spares
+r16   eca        routed       308be4c    +35.5 0       +7.7 FF    37       0     \-      budgets, spares
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give
