@@ -773,7 +773,10 @@ level      groups flops  cells      area (um2)        share of the design's cell
 
 The density keeps the spares near 1% of the cell area, which serves the few gates that a
 metal fix needs. The bank's placed utilization is 52.9% with the spares and 52.7% without
-(`make utilization`), within the 52% target. `make spare-cells` reports them on both routed
+(`make utilization`), within the 52% target. Every sign-off check that reads the netlists
+passed with the spares in (structure, equivalence, gate-level simulation, LVS, electrical and
+the constraint checks, whole runs of record r16), and the floorplan check counts the spare
+flops apart from the design's flops, which must all be scan flops. `make spare-cells` reports them on both routed
 levels (layouts of 308be4c).
 
 RTL freeze

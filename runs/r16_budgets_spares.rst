@@ -60,4 +60,24 @@ bank utilization                 52.7%             52.9%             52.9% (52.7
 
 The first rebuild is the layouts of 5371e34; the bank did not change after it.
 
-Not run here: a clean `make signoff`. The whole runs below were made in the working build.
+Whole sign-off
+--------------
+
+Both levels ran their whole sign-off with `--record` in the working build, one after the other
+(runs/reports/signoff_eca_bank.txt, runs/reports/signoff_eca.txt):
+
+========== ============== ====== ============ =========== ======== =================== ==========
+level      verdict        passed setup (ps)   hold (ps)   power    drop VDD / VSS      time (s)
+========== ============== ====== ============ =========== ======== =================== ==========
+`eca_bank` SIGNOFF PASS   28     +38.5        +7.3        59.7 mW  0.283% / 0.248%     4,157
+`eca`      SIGNOFF PASS   29     +43.8        +7.5        266.8 mW 0.712% / 0.730%     4,417
+========== ============== ====== ============ =========== ======== =================== ==========
+
+A first top run on the layouts of 5371e34 failed `electrical` on `dma_ready` (above) and was
+stopped during DRC. The bank run took most of its time in three builds of the top bench, which
+compiled for about 50 minutes each before the bench kept its tasks out of line; the top run
+came after that change. Mutant survivors are bank 12, 14, 24 and 99 and top 29, 97 and 109.
+Own checks, flat timing and clock, the budget check and every bad case passed on these layouts.
+CI from a clean clone of 308be4c passed 10 of 10 in 1,012 s.
+
+Not run: a clean `make signoff` at one commit, which release 1.1 needs.

@@ -30,6 +30,7 @@ r14   eca        sign-off     f3efee9    +55.8 0       +9.0 FF    \-       \-   
 r16   eca_bank   routed       5371e34    +36.7 0       +8.1 FF    \-       0     52.9%   budgets, spares
 r16   eca_bank   sign-off     5371e34    +38.5 0       +7.3 FF    \-       \-    52.9%   budgets, spares
 r16   eca        routed       308be4c    +35.5 0       +7.7 FF    37       0     \-      budgets, spares
+r16   eca        sign-off     308be4c    +43.8 0       +7.5 FF    \-       \-    \-      budgets, spares
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give

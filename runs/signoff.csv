@@ -13,19 +13,19 @@ eca,bench_quiet_drain_cycles,512
 eca,bench_sustained_bytes_per_cycle,60.52
 eca,bench_write_latency_cycles,9
 eca,bench_write_latency_spread_cycles,0
-eca,cell_area_um2,4935.32
+eca,cell_area_um2,5012.39
 eca,core_area_um2,159815
 eca,die_area_um2,159815
 eca,excepted_endpoints,1000
 eca,exceptions,10
-eca,hold_slack_ns,0.008974
+eca,hold_slack_ns,0.007549
 eca,max_delays_ns,27.5
 eca,period_ns,1
-eca,power_mw,266.309
-eca,setup_slack_ns,0.055813
-eca,synth_cells,20770
+eca,power_mw,266.828
+eca,setup_slack_ns,0.043816
+eca,synth_cells,20731
 eca,timed_endpoints,30356
-eca,wire_length_um,692446
+eca,wire_length_um,710031
 eca_bank,bench_abort_correction_nearest_cycles,2
 eca_bank,bench_abort_on_last_step_offsets,2
 eca_bank,bench_starved_correction_cycles,2889
