@@ -63,9 +63,9 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(call handoff_name,$(pair))
 	cat $(HANDOFF)/MANIFEST.txt; \
 	if [ -n "$$failed" ]; then echo "handoff: missing or empty:$$failed"; exit 1; fi
 
-# full sign-off: every level rebuilt to GDS, then the signoff command on each level, one run at a
-# time, then the own checks with their bad inputs; every step runs, and the target fails if any
-# step failed (an open verdict exits 0)
+# full sign-off: every level rebuilt to GDS, then the signoff command on each level with the release
+# bars (an extra bench counts for nothing, and nothing may be open), one run at a time, then the own
+# checks with their bad inputs; every step runs, and the target fails if any step failed
 SIGNOFF_LEVELS = eca_bank eca
 SIGNOFF_OWN = own-checks eca-flat-timing eca-flat-clock eca-port-budget eca-port-budget-bad eca-spine-buses eca-spine-buses-bad \
   bank-instances bank-instances-bad scan-flush-bad reset-x-bad vt-share-bad utilization-bad bump-sources-bad \
@@ -79,7 +79,7 @@ signoff: bank-final bank-views eca-final
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_SUMMARY)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$level 2>&1 \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$level 2>&1 \
 	    | tee $(SIGNOFF_BUILD)/$$level.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  verdict=$$(grep -v '^\s*$$' $(SIGNOFF_BUILD)/$$level.log | tail -n 1); \
