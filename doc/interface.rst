@@ -269,8 +269,8 @@ address         name           access content
                                       `paddr[9:2]`
 =============== ============== ====== ========================================================
 
-Bits not listed read as 0. A write to a read-only register has no effect and no error, and a
-read of `CMD` returns 0.
+Bits not listed read as 0, and a read of `CMD` returns 0. A write to a read-only (RO) register
+completes with `apb_pslverr` high and has no effect.
 
 A write to `CMD` completes with `apb_pslverr` high when the command is refused.
 
