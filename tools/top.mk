@@ -97,10 +97,13 @@ $(ECA_BUILD)/7_fill.odb: $(ECA_BUILD)/6_route.odb flow/top/fill.tcl $(ECA_LOAD)
 	$(ECA_PNR) -log $(ECA_BUILD)/7_fill.log flow/top/fill.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECA_BUILD)/7_fill.log; exit 1)
 
+# in the build folder of a metal-only change the patch stage of tools/eco.mk makes final.odb
+ifndef ECO_PATCH
 $(ECA_BUILD)/final.odb: $(ECA_BUILD)/7_fill.odb flow/top/final.tcl $(ECA_LOAD)
 	$(ECA_PNR) -log $(ECA_BUILD)/final.log flow/top/final.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECA_BUILD)/final.log; exit 1)
 	@grep -E '^(final|worst slack|tns)|DRT-990[35]' $(ECA_BUILD)/final.log
+endif
 
 # GDS: the cells' and the banks' own layouts, the coefficient rams stay black boxes
 KLAYOUT ?= klayout
