@@ -14,7 +14,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(ECA_RTL))
 ECO_LAYERS ?= M2-M3
 ECO_SOURCES = $(shell find rtl model tb -type f)
 
-.PHONY: eco-base eco-source eco-final eco-synth eco-full eco-bad
+.PHONY: eco-base eco-source eco-final eco-synth eco-full eco-bad eco-picture
 
 # the base: the release's own files, built as that release built them
 $(ECO_BASE_DB):
@@ -71,3 +71,13 @@ eco-bad: $(ECO_BASE_DB)
 	@if $(PYTHON) eco/find_nets.py $(ECO_DIR)/bad_base.v $(ECO_DIR)/bad_nets.tcl; then \
 	  echo "eco-bad: the net search accepted a base with paddr[7:6] swapped"; exit 1; \
 	  else echo "eco-bad: refused as it must be"; fi
+
+# picture of the patched region, the touched nets highlighted, by openroad
+doc/images/eca_eco_patch.png: $(ECO_BUILD)/final.odb eco/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEFS="$(ECA_LEFS)" DEF=$(ECO_BUILD)/final.def PNG=$@ AREA="170 205 200 265" \
+	  NETS="$$(sed -n 's/^nets_touched [0-9]*: //p' $(ECO_BUILD)/patch.rpt)" \
+	  $(VIEWER) -gui -exit -no_init -threads $(THREADS) eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/picture.log; exit 1)
+
+eco-picture: doc/images/eca_eco_patch.png
