@@ -72,7 +72,7 @@ A pad is joined through vias over its whole footprint to every M9 strap of its o
 lies wholly under it (three straps, two for the westmost VDD column), and the other rail's
 straps pass under it unconnected. The bump map `eca_bumps.csv` of the hand-off (rail, x and y
 of the centre, pad side, in um) is printed by scripts/bump_sources.py, which also writes the
-drop check's feed points into signoff/eca.toml and checks that the two agree.
+drop check's feed points into signoff/eca_common.toml and checks that the two agree.
 
 ==== ===== ================= ================= ==========================
 rail bumps x (um)            y (um)            feed points in the check
@@ -413,6 +413,22 @@ are named `spare_<tier>_<column>_<kind>` and `spare_<tier>_<column>_low`. Inputs
 through the group's `TIELOx1`, outputs are open, and the flops' clocks hang on the nearest clock
 leaf. They take 1.18% of the bank's cell area and 1.11% of the top's (doc/plan.rst, Spare
 cells), and they stand in the netlists, views and GDS of the hand-off.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the APB interface: a write to `ID`, `STRIPE_STATE`,
+`STRIPE_SEEN` or `STRIPE_CFG` now completes with `apb_pslverr` high, where release 1.1 completed
+it without an error. Such a write still has no effect, and reads, every other write, wait
+states, command refusals and the behaviour in reset are unchanged (doc/interface.rst,
+Registers).
+
+The change is made in metal alone, on M1 to M4 and the vias V1 to V3, with three of the top's
+spare cells (doc/plan.rst, Metal-only change of release 1.2). The top's outline, pins, ports,
+placement, clock tree and base layers are those of release 1.1. The top's netlist, SPEF,
+constraints by mode, views and GDS of the hand-off come from the patched database. The bank's
+views, netlist, SPEF, constraints and GDS did not change: its routed layout is the one of
+release 1.1.
 
 Open items
 ----------

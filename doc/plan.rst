@@ -726,7 +726,7 @@ pad above M9 and joins, through vias over the pad's whole footprint, every M9 st
 rail that lies wholly under the pad (three straps 2 um wide and 6.25 um apart, two for the westmost VDD column); the other rail's
 straps pass under the pad unconnected. The static drop check models each bump by that footprint,
 as feed points on the centre line of each such strap every 3.5 um along the pad
-(`scripts/bump_sources.py`, which writes them into `signoff/eca.toml`, prints the bump map for
+(`scripts/bump_sources.py`, which writes them into `signoff/eca_common.toml`, prints the bump map for
 integration and checks that the two agree). A single point a bump, the model before, spreads
 each bump's current from one spot of one 2 um strap and overstates the drop near every bump.
 
@@ -793,3 +793,61 @@ level      die (um)             core (um)            core area (um2)   channels
 `eca_bank` 141.048 x 212.22     139.968 x 211.14     29,553            \-
 `eca`      342.144 x 467.1      342.144 x 467.1      159,815           2.16 um, plain
 ========== ==================== ==================== ================= =====================
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 differs from release 1.1 in one rule: a write to a read-only register (`ID`,
+`STRIPE_STATE`, `STRIPE_SEEN`, `STRIPE_CFG`) completes with `apb_pslverr` high. The bank, the
+placement and every base layer of release 1.1 stay as they are, and the change is made in metal
+with the top's spare cells.
+
+The sources of release 1.1 stay in `rtl/`, `model/` and `tb/`, so that `make` rebuilds the
+base. The new RTL, model and bench are the patches in `eco/`, which `make eco-source` applies to
+a copy in `build/eco/src`. In the new RTL the error is decoded from `paddr` and `pwrite` on the
+`pclk` side of `eca_apb` and ORed into `apb_pslverr`. Neither domain carries out such a write,
+so the `clk`/`pclk` handshake is untouched and a core register keeps its wait states.
+
+The base is the routed top of tag `v1.1` with its bank. `make eco-base` extracts the files of
+the tag into `build/eco/base` and builds them there with their own `make eca-final`, and a
+checkout without the tag stops with a plain message. The rebuilt `final.def` of both levels
+equals that of the release 1.1 run. The patch stage (`make eco-final`) works in
+`build/eco/top`:
+
+1. `eco/find_nets.py` reads the base netlist and evaluates every net whose cone holds only
+   `apb_paddr[11:2]` and `apb_pwrite`. It takes the nets that give `paddr[11:8]` all zero, an
+   address other than `ID`, the stripe-register decode and `pwrite`. It also follows
+   `apb_pslverr` back through its buffers to the gate that drives them, and it proves the
+   composition below against the rule before the layout is touched. A base whose decode
+   differs is refused (`make eco-bad` swaps two address bits).
+2. `eco/patch.tcl` picks the free spare group nearest to those nets, and builds
+   `read_only = NAND2(not_id, NAND2(upper_zero, stripe))` and
+   `pslverr = AO22(pwrite, read_only, old, old)`. The AO22's output takes over the first
+   output buffer from the old gate.
+3. The touched nets are routed again incrementally. Global routes are limited to M2 and M3,
+   and the detailed router keeps the base's range, because a narrower range reroutes every net
+   above it. The nets that lost a pin (the old output and the group's tie net) lose their
+   wires, and the router connects the new pins of the tapped nets. No cell is added, removed,
+   resized or moved, the fill stays, and the power wires are not touched.
+
+The stage leaves `final.odb`, `final.def`, `final.v` and `patch.rpt` in `build/eco/top`,
+and `make eco-final` streams the GDS with the bank's unchanged layout. The views, SPEF and
+constraints of the hand-off are made from that database.
+
+========================== ===================================================================
+item                       release 1.2 patch (records in runs/)
+========================== ===================================================================
+spare group                `spare_10_7`, 6.6 um from the logic's centre at (187.7, 254.8) um
+spares used                `spare_10_7_nand0`, `spare_10_7_nand1`, `spare_10_7_ao`
+spares left                520 gates and flops of 523
+nets rerouted              9, of which 3 are new
+layers changed             M1, V1, M2, V2, M3, V3, M4
+slack at the router        setup +35.5 ps, hold +7.7 ps, before and after
+========================== ===================================================================
+
+Each spare lies within 6.1 um of the nearest pin of every net it joins, except for the AO22's
+output. That wire runs 48 um to the first output buffer, along the path that the old gate's
+output took. The product of release 1.2 is the patched top of `make eco-final`
+(`build/eco/top`) with the bank of release 1.1. `make eco-full` lays the new RTL out on all
+layers in `build/eco/full`, for the next all-layer revision, and `make eca-final` still builds
+release 1.1.

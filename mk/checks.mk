@@ -28,7 +28,7 @@ utilization-bad:
 	! $(UTILIZATION) --target 46 --tolerance 2
 
 bump-sources:
-	$(BUMP_SOURCES) signoff/eca.toml
+	$(BUMP_SOURCES) signoff/eca_common.toml
 
 bump-sources-bad:
 	! $(BUMP_SOURCES) tests/cases/eca_point_sources.toml

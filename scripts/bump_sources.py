@@ -8,9 +8,9 @@ pass under it unconnected. The M9 straps (flow/top/pdn.tcl) are 2 um wide, run n
 repeat every 6.25 um: the first VDD strap at 7.125 um, the first VSS strap at 4.0 um. A pad is modelled as feed points on
 the centre line of each such strap, every 3.5 um along the pad's height.
 
-  bump_sources.py toml     prints the sources.VDD and sources.VSS lines of signoff/eca.toml
+  bump_sources.py toml     prints the sources.VDD and sources.VSS lines of signoff/eca_common.toml
   bump_sources.py csv      prints the bump map (rail, x, y of each bump centre, pad side), in um
-  bump_sources.py check    exits 1 unless signoff/eca.toml holds exactly the printed lines
+  bump_sources.py check    exits 1 unless signoff/eca_common.toml holds exactly the printed lines
 """
 import sys
 
@@ -78,7 +78,7 @@ def main():
             for x, y in bumps(rail):
                 print("%s,%g,%g,%g" % (rail, x, y, PAD))
     elif what == "check":
-        path = sys.argv[2] if len(sys.argv) > 2 else "signoff/eca.toml"
+        path = sys.argv[2] if len(sys.argv) > 2 else "signoff/eca_common.toml"
         text = open(path).read().splitlines()
         missing = [line[:40] for line in toml_lines() if line not in text]
         if missing:

@@ -19,9 +19,12 @@ mkdir -p "$build/logs" "$build/results"
 rm -f "$build"/results/*
 
 # file lists: the design's own files, then the memory models and the bench
+# (BENCH_DESIGN names another design file, such as the patched sources of eco/eca_eco.json)
 files=$build/files.f
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$files"
-cat tb/files.f >> "$files"
+design=${BENCH_DESIGN:-design.json}
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$files"
+grep '^sim/' tb/files.f >> "$files"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design" >> "$files"
 bank_files=$build/bank_files.f
 python3 -c 'import json; print("\n".join(json.load(open("designs/eca_bank.json"))["files"]))' > "$bank_files"
 printf '%s\n' sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv model/eca_ref_pkg.sv tb/eca_bank_tb.sv >> "$bank_files"
