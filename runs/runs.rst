@@ -31,6 +31,8 @@ r16   eca_bank   routed       5371e34    +36.7 0       +8.1 FF    \-       0    
 r16   eca_bank   sign-off     5371e34    +38.5 0       +7.3 FF    \-       \-    52.9%   budgets, spares
 r16   eca        routed       308be4c    +35.5 0       +7.7 FF    37       0     \-      budgets, spares
 r16   eca        sign-off     308be4c    +43.8 0       +7.5 FF    \-       \-    \-      budgets, spares
+r17   eca_bank   release      c821c86    +38.5 0       +7.3 FF    \-       \-    52.9%   release 1.1
+r17   eca        release      c821c86    +43.8 0       +7.5 FF    \-       \-    \-      release 1.1
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give

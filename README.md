@@ -12,61 +12,75 @@ hardened bank partition `eca_bank`, each with eight 256x128 partial-sum SRAMs.
 
 ## Status
 
-Both levels read SIGNOFF PASS in whole runs on the current layouts, but neither is signed off at a release commit yet. The current layouts are those of commit
-`308be4c` (bank layout unchanged since `5371e34`), built with the bank port budgets held by a
-budget view, spare cells in both levels and the top's new clock tree (`runs/r16_budgets_spares.rst`).
-Their whole sign-off runs were made in the working build, one level after the other, not by a
-clean `make signoff`:
+Release 1.1 is signed off. It is commit `c821c86`, tag `v1.1`. One clean `make signoff` ran
+there from a fresh clone, with an empty build folder and HOME and the release bars
+(`--release`). Both levels read SIGNOFF PASS and every own check passed (9,311 s,
+`runs/r17_release_1_1.rst`, `runs/reports/release_summary.txt`).
 
-| level | whole run on the current layouts | checks passed | failed |
-|---|---|---|---|
-| `eca_bank` | SIGNOFF PASS (`runs/reports/signoff_eca_bank.txt`) | 28 | none |
-| `eca` | SIGNOFF PASS (`runs/reports/signoff_eca.txt`) | 29 | none |
-
-Release 1.1 (one clean `make signoff` reading SIGNOFF PASS at both levels, tag `v1.1`) has not
-been made: `runs/signoff.csv` now holds the figures of both whole runs above, which such a run
-compares against.
-
-Closed on the current layouts:
-- Bank port budgets: each pin group's share is stated once in `constraints/bank_budgets.tcl`,
-  read by the bank's SDC, compared with `signoff/eca_bank.toml` (`make bank-budgets`) and built into
-  a budget view of the bank that the top's flow reads. `make eca-port-budget` passes in all four
-  placements with both sides keeping at least 20 ps: least margins 36.0 ps on the bank's side and
-  65.6 ps on the top's, scan pins judged in func and shift mode (`runs/reports/port_budget.txt`).
-- Flat timing: +37.0 ps setup at SS, +7.5 ps hold at FF (func and shift). Flat clock: insertion
-  450.6 ps (144.4 ps to spare), skew 65.8 ps (34.2 ps to spare), down from 93.0 ps, because the
-  top's coefficient SRAMs hang on taps rather than on flop leaves.
-- Spare cells: 53 groups in each bank and 62 in the top (inverters, NAND2, NOR2, AOI22, AO22 as
-  the multiplexer, a scan-less flop where registers stand near), 1.18% and 1.11% of the cell area,
-  bank utilization 52.9% with them and 52.7% without (`doc/plan.rst`, Spare cells).
-- The abort and correction reports of a bank never fall in one cycle: the bank bench's `report`
-  run sweeps an abort across a correction's last step and every bank run checks their spacing, so
-  the pending row `abort_beside_correction_report` is closed.
-- CI (`bash .ci/run`) from a clean clone of `308be4c` with an empty HOME: 10 passed, 0 failed in
-  1,012 s, beside a whole top sign-off run on the same machine. It runs the lock, design, bench,
-  coverage and mutant checks of both levels. The top bench compiles in under a minute instead of
-  about 50, after its tasks were kept out of line.
-- No file outside `tools/` names the synthesis, layout, simulation or equivalence tools; the
-  sign-off, hand-off and own-check rules that call them through `tools/` stand in `mk/`.
+Release 1.2 is in work and not released. It is a metal-only change on release 1.1: a write to a
+read-only register now completes with `apb_pslverr` high (`doc/plan.rst`, Metal-only change of
+release 1.2; `runs/r18_metal_eco.rst`). The patched top and its sign-off configuration
+`signoff/eca_eco.toml` are built, and `make signoff` now signs off the bank and that variant. The
+checks run so far on the patched layout are listed under Release 1.2 below. No clean release 1.2
+run has been made and there is no tag `v1.2`.
 
 Open:
 - `fragment_ordered_throughput` in `signoff/pending`: 61.17 bytes per cycle against 64 when each
   port sends its stripe fragment after fragment. Keeping 64 would need 16 to 112 words of drain
   buffer per bank, which does not fit the outline (`doc/plan.rst`, Partial-sum SRAM edge budget).
-- Surviving mutants: bank 12, 14, 24 and 99 (whole bank run above); top 29, 97 and 109 (whole top run above). By reading
-  of the RTL they change nothing at the ports, which is not proved.
+- Surviving mutants at release 1.1: bank 12, 14 and 24 (all) and 99, 103 and 110 (control),
+  since the release bars count the bank's own bench alone; top 29, 97 and 109. By reading of the
+  RTL they change nothing at the ports, which is not proved.
 - Hold buffers: the top holds 4,156, 2,657 of them on chains from input ports (3,195 and 2,443 on
-  release 1.0). Their cause is written in `doc/plan.rst` (Clocking); clocking the ingress skid
+  release 1.0). Their cause is written in `doc/plan.rst` (Clocking). Clocking the ingress skid
   registers earlier added buffers instead.
 - The bank's hold slack at sign-off is +7.3 ps (release 1.0: +11.2 ps).
 - In mix B a port keeps its order, so beats of other stripes behind a waiting beat of the
-  corrected stripe in the same port wait with it; the specification states this and its bound.
+  corrected stripe in the same port wait with it. The specification states this and its bound.
 - The DRC is judged on the windows drawn by the sign-off, not on the whole die.
+- The clean runs were made in folders without the locked limits beside them, so `lock` reads
+  not applicable there. The same commits passed `lock` from a clone beside them.
+
+## Release 1.2 (in work)
+
+The sources of release 1.1 stay in `rtl/`, `model/` and `tb/`. The new RTL, reference model and
+bench are the patches in `eco/`, which `make eco-source` applies to a copy. `make eco-base`
+rebuilds the routed top of tag `v1.1` from the tag's files. Its `final.def` equals that of the
+release 1.1 run at both levels. `make eco-final` then rewires three spare cells of group
+`spare_10_7` (two NAND2 and the AO22), each within 6.1 um of its logic, and reroutes 9 nets.
+Only M1 to M4 and V1 to V3 change. No cell is added, removed, resized or moved, and the router's
+slack is +35.5 ps setup and +7.7 ps hold, before and after the patch. `make eco-full` lays the
+new RTL out on all layers for the next revision. The hand-off of release 1.2 takes the top from
+the patched database and the bank unchanged.
+
+Checks on the patched layout, in the working build:
+- the bench patch fails `refuse`, `drain_apb` and `reset_core` on the release 1.1 RTL and
+  passes all twelve runs in both simulators on the new RTL;
+- sign-off `frozen` (19 of 19, nets_rerouted 9, no cell added, removed, resized or moved),
+  `equiv`, `rtl`, `structure`, `design`, `bench`, `coverage` (99.64% lines, 99.69% branches) and
+  `mutants` (29 of 30, 18 of 20) passed;
+- `make eco-bad`: the net search refuses a base with `paddr[7:6]` swapped.
+
+## Release 1.1
+
+Figures of the clean `make signoff` at `c821c86` (`runs/r17_release_1_1.rst`):
+
+| step | result |
+|---|---|
+| `eca_bank` | SIGNOFF PASS, 28 passed: setup +38.5 ps, hold +7.3 ps, 59.7 mW, IR drop 0.283% VDD, 0.248% VSS |
+| `eca` | SIGNOFF PASS, 29 passed: setup +43.8 ps, hold +7.5 ps, 266.8 mW, IR drop 0.712% VDD, 0.730% VSS |
+| flat timing and clock | setup +37.0 ps (func, SS), hold +7.5 ps (func, FF); insertion 450.6 ps, skew 65.8 ps |
+| bank port budgets | pass in all four placements; least margins 36.0 ps bank side, 65.6 ps top side (`in_data`) |
+| own checks, bad cases, hand-off | all pass |
+| CI from a fresh clone of `v1.1`, empty HOME | 10 passed, 0 failed, 675 s |
+
+The rebuilt layouts equal the working ones (same `final.def` at both levels), so the flow
+repeats at its pinned thread counts.
 
 ## Release 1.0
 
 Release 1.0 is commit `340a0dc` (tag `v1.0`). `make signoff` ran once from a clean checkout of
-it with an empty build folder (14,829 s, `runs/r15_release.rst`, `runs/reports/release_summary.txt`).
+it with an empty build folder (14,829 s, `runs/r15_release.rst`).
 The bank read SIGNOFF PASS (29 checks passed) and the top SIGNOFF FAIL on the `record` check
 alone (29 checks passed), because a bench figure was missing from `runs/signoff.csv`.
 `make eca-port-budget` failed on that layout. CI from a clean clone of `340a0dc` passed 10 of 10
@@ -74,9 +88,10 @@ in 3,864 s.
 
 ## Targets and results
 
-Figures are from the current layouts (`308be4c`): sign-off figures from the whole runs named in
-Status, flat figures from the project's own scripts (`runs/reports/flat_*.txt`), bench figures
-from the runs of `eca_tb` and `eca_bank_tb` named in the row.
+Figures are from the clean release 1.1 run at `c821c86` (tag `v1.1`, `runs/r17_release_1_1.rst`):
+sign-off figures from its whole runs, flat figures from the project's own scripts in that run
+(`runs/reports/flat_*.txt`), bench figures from the runs of `eca_tb` and `eca_bank_tb` named in
+the row.
 
 | target | required | measured | where |
 |---|---|---|---|
@@ -118,6 +133,7 @@ a reason from a report, a review or a failing test, given in its commit and in `
 | `flow/` | floorplan, power grid, placement, clock tree, routing and check scripts by level |
 | `scripts/` | own checks (floorplan and scan targets, flat timing and clock report, bump feed points) and the grid drop solve |
 | `signoff/` | sign-off configurations, locked limits, pending lists |
+| `eco/` | the release 1.2 change: patches of RTL, model and bench, the net search, the patch stage, the design file of the patched sources |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, protocol models |
 | `runs/` | table of layout runs and a record of each run that decided something |
 | `tools/` | make includes and scripts that call the tools, with their versions |
@@ -130,11 +146,12 @@ The tools are the synthesis, layout, simulation and equivalence tools listed in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the continuous-integration test: sign-off groups lock, design, bench, coverage and mutants of both levels, the bench in the four-state simulator (the bench checks make its Verilator runs), the bank through placement with its gates, equivalence and early sign-off of both levels; 1,012 s from a clean clone of `308be4c` |
+| `bash .ci/run` | the continuous-integration test: sign-off groups lock, design, bench, coverage and mutants of the bank and of the top as release 1.2 patches it, that bench in the four-state simulator (the bench checks make its Verilator runs), the bank through placement with its gates, equivalence and early sign-off of both levels; 675 s from a fresh clone of `v1.1`, whose CI checked the top of release 1.1 |
 | `make bench` | the twelve runs of the top's bench and the eleven of the bank's bench, in both simulators |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make eca-place` | each level from synthesis to repaired placement |
 | `make bank-final`, `make eca-final` | each level to routed GDS |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and the supply bump map in `build/handoff` |
-| `make signoff` | every level rebuilt to GDS, the whole sign-off of each, and the own checks |
+| `make signoff` | release 1.2: the bank and the patched top rebuilt to GDS (the base from tag `v1.1`), the whole sign-off of each with the release bars, and the own checks on the patched top |
+| `make eco-base`, `make eco-source`, `make eco-final`, `make eco-full` | the release 1.1 base, the patched sources, the metal-only patch, and the new RTL on all layers |
 | `make own-checks`, `make eca-flat-timing`, `make eca-flat-clock` | the project's own checks |
