@@ -1,28 +1,28 @@
 {
   "top": "eca",
   "files": [
-    "build/eco/src/rtl/eca_pkg.sv",
-    "build/eco/src/rtl/lib/eca_psum_ram.sv",
-    "build/eco/src/rtl/lib/eca_coef_ram.sv",
-    "build/eco/src/rtl/lib/eca_clock_gate.sv",
-    "build/eco/src/rtl/lib/eca_sync.sv",
-    "build/eco/src/rtl/lib/eca_reset_sync.sv",
-    "build/eco/src/rtl/bank/eca_gf_mul.sv",
-    "build/eco/src/rtl/bank/eca_bank_input.sv",
-    "build/eco/src/rtl/bank/eca_bank_stage.sv",
-    "build/eco/src/rtl/bank/eca_bank_row.sv",
-    "build/eco/src/rtl/bank/eca_bank_drain.sv",
-    "build/eco/src/rtl/bank/eca_bank_correct.sv",
-    "build/eco/src/rtl/bank/eca_bank_wait.sv",
-    "build/eco/src/rtl/bank/eca_bank_control.sv",
-    "build/eco/src/rtl/bank/eca_bank.sv",
-    "build/eco/src/rtl/top/eca_ingress.sv",
-    "build/eco/src/rtl/top/eca_crossbar.sv",
-    "build/eco/src/rtl/top/eca_stripe_table.sv",
-    "build/eco/src/rtl/top/eca_egress.sv",
+    "rtl/eca_pkg.sv",
+    "rtl/lib/eca_psum_ram.sv",
+    "rtl/lib/eca_coef_ram.sv",
+    "rtl/lib/eca_clock_gate.sv",
+    "rtl/lib/eca_sync.sv",
+    "rtl/lib/eca_reset_sync.sv",
+    "rtl/bank/eca_gf_mul.sv",
+    "rtl/bank/eca_bank_input.sv",
+    "rtl/bank/eca_bank_stage.sv",
+    "rtl/bank/eca_bank_row.sv",
+    "rtl/bank/eca_bank_drain.sv",
+    "rtl/bank/eca_bank_correct.sv",
+    "rtl/bank/eca_bank_wait.sv",
+    "rtl/bank/eca_bank_control.sv",
+    "rtl/bank/eca_bank.sv",
+    "rtl/top/eca_ingress.sv",
+    "rtl/top/eca_crossbar.sv",
+    "rtl/top/eca_stripe_table.sv",
+    "rtl/top/eca_egress.sv",
     "build/eco/src/rtl/top/eca_apb.sv",
-    "build/eco/src/rtl/top/eca_apb_bridge.sv",
-    "build/eco/src/rtl/top/eca.sv"
+    "rtl/top/eca_apb_bridge.sv",
+    "rtl/top/eca.sv"
   ],
   "inc": [],
   "clocks": [

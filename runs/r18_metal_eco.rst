@@ -66,4 +66,27 @@ Runs of `signoff/eca_eco.toml` in the working build, on the layout of `make eco-
 - A first run listed M1 to M4 and V1 to V3 under `layers` and failed exactly those, 6 to 9
   changes each: the table lists the layers that must stay unchanged.
 
-The whole run with `--record` is given in the README with its verdict.
+Whole run
+---------
+
+A whole run of `signoff/eca_eco.toml` with `--record` (runs/reports/signoff_eca_eco.txt) passed
+29 checks, among them frozen, equiv, rtl, bench (16 items), coverage, mutants, gatesim, slack
+(setup +43.8 ps, hold +7.5 ps, as at release 1.1), electrical, ir, lvs and drc. It wrote the 27
+figures of `eca_eco` into runs/signoff.csv. It failed `levels` alone::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail eca_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+The bank's GDS of the working build had been streamed again by `make eco-final` after the bank's
+last whole run, and the stream is not byte for byte repeatable (the three bank GDS files of the
+working build, the release 1.1 clone and the base differ, while their DEFs are equal). In
+`make signoff` the bank's run judges the same GDS just before. The design file of the patched
+sources now takes every file that no patch touches from `rtl/`, so that the bank's RTL is the
+same files that the bank's run judged.
+
+Own checks on the patched top
+-----------------------------
+
+The own checks of `make signoff` were run on `build/eco/top` in the working build; the results
+are in the README. `make eco-full` laid the new RTL out on all layers: the router reports +34.1 ps
+setup, +9.8 ps hold and no DRC violation.

@@ -42,3 +42,30 @@ eca_bank,setup_slack_ns,0.038519
 eca_bank,synth_cells,22513
 eca_bank,timed_endpoints,26310
 eca_bank,wire_length_um,313582
+eca_eco,bench_correction_other_bytes_per_cycle,13.54
+eca_eco,bench_correction_starved_cycles,2869
+eca_eco,bench_cycles,9746
+eca_eco,bench_fragment_ordered_bytes_per_cycle,61.17
+eca_eco,bench_ingress_bytes_per_cycle,64
+eca_eco,bench_mix_a_other_bytes_per_cycle,62.74
+eca_eco,bench_mix_a_plain_bytes_per_cycle,48.05
+eca_eco,bench_mix_a_ratio_percent,130.6
+eca_eco,bench_mix_b_other_bytes_per_cycle,50.87
+eca_eco,bench_old_mask_rounds_reached,4
+eca_eco,bench_quiet_drain_cycles,512
+eca_eco,bench_sustained_bytes_per_cycle,60.52
+eca_eco,bench_write_latency_cycles,9
+eca_eco,bench_write_latency_spread_cycles,0
+eca_eco,cell_area_um2,5012.39
+eca_eco,core_area_um2,159815
+eca_eco,die_area_um2,159815
+eca_eco,excepted_endpoints,1000
+eca_eco,exceptions,10
+eca_eco,hold_slack_ns,0.007549
+eca_eco,max_delays_ns,27.5
+eca_eco,period_ns,1
+eca_eco,power_mw,27.942
+eca_eco,setup_slack_ns,0.043816
+eca_eco,synth_cells,21004
+eca_eco,timed_endpoints,30356
+eca_eco,wire_length_um,710061
