@@ -439,11 +439,11 @@ item                                          figure and source
 `fragment_ordered_throughput`                 61.17 bytes per cycle against 64 when each port
                                               sends its stripe fragment after fragment
                                               (signoff/pending, bench `workload`)
-surviving mutants                             bank 12, 14, 24 and 99 (whole run of bank
-                                              layout 5371e34), top 29, 97 and 109 (whole run
-                                              of top layout 308be4c). By reading of the RTL
-                                              they change nothing at the ports, which is not
-                                              proved
+surviving mutants                             bank 12, 14 and 24 (all) and 99, 103 and 110
+                                              (control), top 29, 97 and 109 (release 1.1 run,
+                                              whose bars count the bank's own bench alone).
+                                              By reading of the RTL they change nothing at the
+                                              ports, which is not proved
 hold buffers                                  4,156 in the top, 2,657 of them on chains from
                                               input ports, kept with their cause (doc/plan.rst,
                                               Clocking; layouts of 308be4c)

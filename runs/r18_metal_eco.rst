@@ -87,6 +87,11 @@ same files that the bank's run judged.
 Own checks on the patched top
 -----------------------------
 
-The own checks of `make signoff` were run on `build/eco/top` in the working build; the results
-are in the README. `make eco-full` laid the new RTL out on all layers: the router reports +34.1 ps
+The own checks of `make signoff` ran one by one on `build/eco/top` in the working build, as
+`make signoff` runs them, and all passed. Flat timing and clock read as at release 1.1 (setup
++37.0 ps, hold +7.5 ps, insertion 450.6 ps, skew 65.8 ps), since the patch adds no clocked cell
+and its path runs at 10 ns. The hand-off took the top from the patched database.
+
+After a new whole run of the bank in the working build (SIGNOFF PASS, 29 passed, working bars),
+`signoff run signoff/eca_eco.toml --only levels` passed. `make eco-full` laid the new RTL out on all layers: the router reports +34.1 ps
 setup, +9.8 ps hold and no DRC violation.

@@ -53,13 +53,27 @@ slack is +35.5 ps setup and +7.7 ps hold, before and after the patch. `make eco-
 new RTL out on all layers for the next revision. The hand-off of release 1.2 takes the top from
 the patched database and the bank unchanged.
 
-Checks on the patched layout, in the working build:
-- the bench patch fails `refuse`, `drain_apb` and `reset_core` on the release 1.1 RTL and
-  passes all twelve runs in both simulators on the new RTL;
-- sign-off `frozen` (19 of 19, nets_rerouted 9, no cell added, removed, resized or moved),
-  `equiv`, `rtl`, `structure`, `design`, `bench`, `coverage` (99.64% lines, 99.69% branches) and
-  `mutants` (29 of 30, 18 of 20) passed;
-- `make eco-bad`: the net search refuses a base with `paddr[7:6]` swapped.
+Checks on the patched layout, in the working build (`runs/r18_metal_eco.rst`):
+- The bench patch fails `refuse`, `drain_apb` and `reset_core` on the release 1.1 RTL. All twelve
+  runs pass in both simulators on the new RTL.
+- A whole run of `signoff/eca_eco.toml` with `--record` (`runs/reports/signoff_eca_eco.txt`)
+  passed 29 checks and failed `levels` alone. `frozen` passed 19 of 19, with nets_rerouted 9 and
+  no cell added, removed, resized or moved. `equiv` and `rtl` proved the patched netlist against
+  the new RTL. Setup is +43.8 ps and hold +7.5 ps. Coverage is 99.64% of lines and 99.69% of
+  branches, and 29 of 30 and 18 of 20 mutants were caught.
+- `levels` failed because the bank's GDS had been streamed again after the bank's last run, and
+  the stream is not byte for byte repeatable. After a new whole run of the bank (SIGNOFF PASS, 29
+  passed, working bars), `--only levels` passed. In `make signoff` the bank's run comes first.
+- Every own check of `make signoff` passed on the patched top: flat setup +37.0 ps and hold
+  +7.5 ps, insertion 450.6 ps, skew 65.8 ps, port budgets, spine buses, bank placements, every
+  bad case with `make eco-bad`, and the hand-off from the patched database.
+- `make eco-full`: the new RTL routed on all layers at +34.1 ps setup and +9.8 ps hold at the
+  router, with no DRC violation.
+- CI from a fresh clone of `1043fcb`, with an empty HOME, passed 10 of 10 in 1,019 s. It ran
+  beside a whole bank run.
+
+Still to do for release 1.2: one clean `make signoff` with the release bars at one commit, its
+record, and the tag `v1.2`. The run takes about three hours.
 
 ## Release 1.1
 
@@ -146,7 +160,7 @@ The tools are the synthesis, layout, simulation and equivalence tools listed in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the continuous-integration test: sign-off groups lock, design, bench, coverage and mutants of the bank and of the top as release 1.2 patches it, that bench in the four-state simulator (the bench checks make its Verilator runs), the bank through placement with its gates, equivalence and early sign-off of both levels; 675 s from a fresh clone of `v1.1`, whose CI checked the top of release 1.1 |
+| `bash .ci/run` | the continuous-integration test: sign-off groups lock, design, bench, coverage and mutants of the bank and of the top as release 1.2 patches it, that bench in the four-state simulator (the bench checks make its Verilator runs), the bank through placement with its gates, equivalence and early sign-off of both levels; 1,019 s from a fresh clone of `1043fcb` (675 s from `v1.1`, whose CI checked the top of release 1.1) |
 | `make bench` | the twelve runs of the top's bench and the eleven of the bank's bench, in both simulators |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make eca-place` | each level from synthesis to repaired placement |
