@@ -28,8 +28,8 @@ bad cases, hand-off    pass
 
 The release bars count no extra bench. The bank's own bench then catches 27 of 30 mutants drawn
 over all modules and 17 of 20 in control logic (bars 26 and 14). The survivors are 12, 14 and 24
-in all modules and 99, 103 and 110 in control. Mutants 103 and 110 were caught only by the top's
-bench, which the working runs counted as an extra bench. The bank's coverage without that bench
+in all modules and 99, 103 and 110 in control. Mutant 110 was caught only by the top's bench,
+which the working runs counted as an extra bench; 103 survives with that bench too. The bank's coverage without that bench
 is 99.17% of lines and 99.38% of branches. The top's mutants read 29 of 30 and 18 of 20 (survivors
 29, 97 and 109), and its coverage 99.64% and 99.69%.
 
