@@ -13,6 +13,7 @@ module eca_bank_tb;
   localparam int REPORT_LATENCY = 7;
   localparam int WAIT_RISE = 2;
   localparam int ABORT_WAIT_LIMIT = 4;
+  localparam int FORCED_GAP = 2 * (20 + 1);
   localparam longint NEVER = 64'h1000_0000_0000_0000;
 
   localparam int KIND_BEAT = 0;
@@ -895,7 +896,12 @@ module eca_bank_tb;
   task automatic test_starve();
     longint sent;
     longint taken;
+    longint last_row;
+    longint longest_gap;
+    longint rows_before;
     int k;
+    int held;
+    bit held_before;
     int next_word;
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < 4; s++) fill_words(s, '1);
@@ -936,6 +942,53 @@ module eca_bank_tb;
       drain_all();
       settle();
     end
+
+    // A drain alone against beats that read in every slot. No read edge is spare, so every word waits 16 slots and
+    // then takes a slot through in_hold, which carries no transfer. A word then leaves every 20 slots, and one slot
+    // more is allowed for the start.
+    ready_percent = 100;
+    for (int s = 1; s < 4; s++) fill_words(s, '1);
+    wait_idle();
+    tick_until_free();
+    start_drain(3, 4'hF);
+    send_beat(1, 0);
+    sent = cycle;
+    k = 1;
+    held = 0;
+    held_before = 1'b0;
+    rows_before = rows_checked;
+    last_row = cycle;
+    longest_gap = 0;
+    while (draining >= 0) begin
+      tick();
+      if (rows_checked != rows_before) begin
+        if (cycle - last_row > longest_gap) longest_gap = cycle - last_row;
+        last_row = cycle;
+        rows_before = rows_checked;
+      end
+      if (cycle - last_row > FORCED_GAP)
+        fail($sformatf("no drain row for %0d cycles against beats in every slot, expected %0d at most",
+                       cycle - last_row, FORCED_GAP));
+      if (in_hold === 1'b1 && held_before) begin
+        held++;
+        held_before = 1'b0;
+      end else begin
+        held_before = in_hold === 1'b1;
+      end
+      if (in_hold === 1'b0) begin
+        send_beat(1 + k % 2, (k / 2) % WORDS);
+        k++;
+      end
+    end
+    taken = cycle - sent;
+    $display("drain against beats in every slot: %0d beats, %0d slots held, reported after %0d cycles, longest gap %0d",
+             k, held, taken, longest_gap);
+    $display("FIGURE forced_drain_cycles %0d", taken);
+    $display("FIGURE forced_drain_gap_cycles %0d", longest_gap);
+    if (held != WORDS) fail($sformatf("drain of %0d words held %0d slots against beats in every slot", WORDS, held));
+    wait_idle();
+    drain_all();
+    settle();
   endtask
 
   // full-rate beats, twelve to each word in turn as fragments arrive interleaved, each stripe drained while the
