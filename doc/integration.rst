@@ -439,9 +439,9 @@ item                                          figure and source
 `fragment_ordered_throughput`                 61.17 bytes per cycle against 64 when each port
                                               sends its stripe fragment after fragment
                                               (signoff/pending, bench `workload`)
-surviving mutants                             bank 12, 14 and 24 (all) and 99, 103 and 110
-                                              (control), top 29, 97 and 109 (release 1.1 run,
-                                              whose bars count the bank's own bench alone).
+surviving mutants                             bank 12, 14 and 24 (all) and 99 and 103
+                                              (control), by the bank's own bench, which the
+                                              release bars count alone; top 29, 97 and 109.
                                               By reading of the RTL they change nothing at the
                                               ports, which is not proved
 hold buffers                                  4,156 in the top, 2,657 of them on chains from

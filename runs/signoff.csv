@@ -28,6 +28,8 @@ eca,timed_endpoints,30356
 eca,wire_length_um,710031
 eca_bank,bench_abort_correction_nearest_cycles,2
 eca_bank,bench_abort_on_last_step_offsets,2
+eca_bank,bench_forced_drain_cycles,1277
+eca_bank,bench_forced_drain_gap_cycles,39
 eca_bank,bench_starved_correction_cycles,2889
 eca_bank,bench_starved_correction_waiting_cycles,2491
 eca_bank,cell_area_um2,4442.37

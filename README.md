@@ -28,9 +28,9 @@ Open:
 - `fragment_ordered_throughput` in `signoff/pending`: 61.17 bytes per cycle against 64 when each
   port sends its stripe fragment after fragment. Keeping 64 would need 16 to 112 words of drain
   buffer per bank, which does not fit the outline (`doc/plan.rst`, Partial-sum SRAM edge budget).
-- Surviving mutants at release 1.1: bank 12, 14 and 24 (all) and 99, 103 and 110 (control);
-  110 is caught only by the top's bench, which the release bars do not count. Top 29, 97 and 109. By reading of the
-  RTL they change nothing at the ports, which is not proved.
+- Surviving mutants: bank 12, 14 and 24 (all) and 99 and 103 (control), by the bank's own bench
+  (`runs/r19_bank_forced_drain.rst`; release 1.1 also left 110, which that bench now catches);
+  top 29, 97 and 109. By reading of the RTL they change nothing at the ports, which is not proved.
 - Hold buffers: the top holds 4,156, 2,657 of them on chains from input ports (3,195 and 2,443 on
   release 1.0). Their cause is written in `doc/plan.rst` (Clocking). Clocking the ingress skid
   registers earlier added buffers instead.
