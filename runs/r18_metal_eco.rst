@@ -72,7 +72,10 @@ Whole run
 A whole run of `signoff/eca_eco.toml` with `--record` (runs/reports/signoff_eca_eco.txt) passed
 29 checks, among them frozen, equiv, rtl, bench (16 items), coverage, mutants, gatesim, slack
 (setup +43.8 ps, hold +7.5 ps, as at release 1.1), electrical, ir, lvs and drc. It wrote the 27
-figures of `eca_eco` into runs/signoff.csv. It failed `levels` alone::
+figures of `eca_eco` into runs/signoff.csv. Its `power_mw` of 27.942 mW left out the four banks,
+since no run of the bank had judged that bank GDS (see `levels` below); the release 1.2 run failed
+`record` on it and the figure was written again (runs/r20_release_1_2.rst). It failed `levels`
+alone::
 
   FAIL  levels       0 of 1 items passed, 0 s
           fail eca_bank: no run of its own has judged this GDS; see 'signoff help levels'

@@ -66,7 +66,7 @@ eca_eco,exceptions,10
 eca_eco,hold_slack_ns,0.007549
 eca_eco,max_delays_ns,27.5
 eca_eco,period_ns,1
-eca_eco,power_mw,27.942
+eca_eco,power_mw,266.825
 eca_eco,setup_slack_ns,0.043816
 eca_eco,synth_cells,21004
 eca_eco,timed_endpoints,30356
