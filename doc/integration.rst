@@ -428,7 +428,8 @@ spare cells (doc/plan.rst, Metal-only change of release 1.2). The top's outline,
 placement, clock tree and base layers are those of release 1.1. The top's netlist, SPEF,
 constraints by mode, views and GDS of the hand-off come from the patched database. The bank's
 views, netlist, SPEF, constraints and GDS did not change: its routed layout is the one of
-release 1.1.
+release 1.1. Release 1.2 is tag `v1.2` (commit 2180f0b); its sign-off run is record
+runs/r20_release_1_2.rst.
 
 Open items
 ----------
@@ -439,9 +440,10 @@ item                                          figure and source
 `fragment_ordered_throughput`                 61.17 bytes per cycle against 64 when each port
                                               sends its stripe fragment after fragment
                                               (signoff/pending, bench `workload`)
-surviving mutants                             bank 12, 14 and 24 (all) and 99 and 103
-                                              (control), by the bank's own bench, which the
-                                              release bars count alone; top 29, 97 and 109.
+surviving mutants                             bank 12, 14 and 24 (all) and 99 (control), by
+                                              the bank's own bench, which the release bars
+                                              count alone; top 29, 97 and 109 (release 1.2
+                                              run, runs/r20_release_1_2.rst).
                                               By reading of the RTL they change nothing at the
                                               ports, which is not proved
 hold buffers                                  4,156 in the top, 2,657 of them on chains from

@@ -15,7 +15,7 @@ same SHA-256 as the one built from 3c0af16, and the top's the same as that of f3
 the whole run of r14 lists among its inputs.
 
 ====================== ==========================================================================
-step                   result (runs/reports/release_summary.txt)
+step                   result (runs/reports/release_summary.txt as committed with this record)
 ====================== ==========================================================================
 `eca_bank`             SIGNOFF PASS, 29 passed: setup +77.7 ps, hold +11.2 ps, 59.7 mW, drop 0.295%
 `eca`                  SIGNOFF FAIL, 29 passed, `record` failed: setup +55.8 ps, hold +9.0 ps,

@@ -13,7 +13,7 @@ bad case. It ran from 21:24 to 23:59 UTC on 2026-12-24 (9,311 s) and exited 0. T
 stands on c821c86.
 
 ====================== ==========================================================================
-step                   result (runs/reports/release_summary.txt)
+step                   result (runs/reports/release_summary_1_1.txt)
 ====================== ==========================================================================
 `eca_bank`             SIGNOFF PASS, 28 passed: setup +38.5 ps, hold +7.3 ps, 59.7 mW, drop
                        0.283% VDD and 0.248% VSS

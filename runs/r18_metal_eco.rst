@@ -69,7 +69,7 @@ Runs of `signoff/eca_eco.toml` in the working build, on the layout of `make eco-
 Whole run
 ---------
 
-A whole run of `signoff/eca_eco.toml` with `--record` (runs/reports/signoff_eca_eco.txt) passed
+A whole run of `signoff/eca_eco.toml` with `--record` (runs/reports/signoff_eca_eco_r18.txt) passed
 29 checks, among them frozen, equiv, rtl, bench (16 items), coverage, mutants, gatesim, slack
 (setup +43.8 ps, hold +7.5 ps, as at release 1.1), electrical, ir, lvs and drc. It wrote the 27
 figures of `eca_eco` into runs/signoff.csv. Its `power_mw` of 27.942 mW left out the four banks,

@@ -32,4 +32,5 @@ alone: 99.2% of lines, 99.4% of branches.
 Mutant 103 (`~phase` stuck at 1 in the enable of `old_load_half1`) is not caught by either bench.
 Its extra load of the correction buffer's half 1 falls in the phase-0 cycle, where the operand
 stage reads half 0 only, and the regular load at the next edge overwrites it before any use. This
-is an argument from the RTL, not a proof.
+run left it as a survivor. The release 1.2 run, with the release bars, proved it equivalent
+(its mutant check lists 103 as proved equivalent; runs/r20_release_1_2.rst).

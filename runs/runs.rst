@@ -33,6 +33,8 @@ r16   eca        routed       308be4c    +35.5 0       +7.7 FF    37       0    
 r16   eca        sign-off     308be4c    +43.8 0       +7.5 FF    \-       \-    \-      budgets, spares
 r17   eca_bank   release      c821c86    +38.5 0       +7.3 FF    \-       \-    52.9%   release 1.1
 r17   eca        release      c821c86    +43.8 0       +7.5 FF    \-       \-    \-      release 1.1
+r20   eca_bank   release      2180f0b    +38.5 0       +7.3 FF    \-       \-    52.9%   release 1.2
+r20   eca        release      2180f0b    +43.8 0       +7.5 FF    \-       \-    \-      release 1.2
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give

@@ -12,25 +12,25 @@ hardened bank partition `eca_bank`, each with eight 256x128 partial-sum SRAMs.
 
 ## Status
 
-Release 1.1 is signed off. It is commit `c821c86`, tag `v1.1`. One clean `make signoff` ran
-there from a fresh clone, with an empty build folder and HOME and the release bars
-(`--release`). Both levels read SIGNOFF PASS and every own check passed (9,311 s,
-`runs/r17_release_1_1.rst`, `runs/reports/release_summary.txt`).
+Release 1.2 is signed off. It is commit `2180f0b`, tag `v1.2`: release 1.1 with a metal-only
+change, after which a write to a read-only register completes with `apb_pslverr` high
+(`doc/plan.rst`, Metal-only change of release 1.2). One clean `make signoff` ran there from a
+fresh clone beside the locked limits, with an empty build folder and HOME and the release bars
+(`--release`). The bank and the patched top (`signoff/eca_eco.toml`, its `frozen` check
+included) read SIGNOFF PASS, and every own check passed (6,995 s, `runs/r20_release_1_2.rst`,
+`runs/reports/release_summary.txt`).
 
-Release 1.2 is in work and not released. It is a metal-only change on release 1.1: a write to a
-read-only register now completes with `apb_pslverr` high (`doc/plan.rst`, Metal-only change of
-release 1.2; `runs/r18_metal_eco.rst`). The patched top and its sign-off configuration
-`signoff/eca_eco.toml` are built, and `make signoff` now signs off the bank and that variant. The
-checks run so far on the patched layout are listed under Release 1.2 below. No clean release 1.2
-run has been made and there is no tag `v1.2`.
+Release 1.1 is commit `c821c86`, tag `v1.1` (`runs/r17_release_1_1.rst`); it still builds from
+its tag, and `make eco-base` builds it as the base of release 1.2.
 
 Open:
 - `fragment_ordered_throughput` in `signoff/pending`: 61.17 bytes per cycle against 64 when each
   port sends its stripe fragment after fragment. Keeping 64 would need 16 to 112 words of drain
   buffer per bank, which does not fit the outline (`doc/plan.rst`, Partial-sum SRAM edge budget).
-- Surviving mutants: bank 12, 14 and 24 (all) and 99 and 103 (control), by the bank's own bench
-  (`runs/r19_bank_forced_drain.rst`; release 1.1 also left 110, which that bench now catches);
-  top 29, 97 and 109. By reading of the RTL they change nothing at the ports, which is not proved.
+- Surviving mutants at release 1.2, by each level's own bench: bank 12, 14 and 24 (all) and 99
+  (control); top 29, 97 and 109. By reading of the RTL they change nothing at the ports, which is
+  not proved. Of release 1.1's other bank survivors, the bank's bench now catches 110
+  (`runs/r19_bank_forced_drain.rst`), and the release run proved 103 equivalent.
 - Hold buffers: the top holds 4,156, 2,657 of them on chains from input ports (3,195 and 2,443 on
   release 1.0). Their cause is written in `doc/plan.rst` (Clocking). Clocking the ingress skid
   registers earlier added buffers instead.
@@ -38,42 +38,40 @@ Open:
 - In mix B a port keeps its order, so beats of other stripes behind a waiting beat of the
   corrected stripe in the same port wait with it. The specification states this and its bound.
 - The DRC is judged on the windows drawn by the sign-off, not on the whole die.
-- The clean runs were made in folders without the locked limits beside them, so `lock` reads
-  not applicable there. The same commits passed `lock` from a clone beside them.
+- The clean runs of releases 1.0 and 1.1 were made in folders without the locked limits beside
+  them, so `lock` read not applicable there; the same commits passed `lock` from a clone beside
+  them. The release 1.2 run stood beside them and passed `lock` at both levels.
 
-## Release 1.2 (in work)
+## Release 1.2
+
+Figures of the clean `make signoff` at `2180f0b` (`runs/r20_release_1_2.rst`):
+
+| step | result |
+|---|---|
+| `eca_bank` | SIGNOFF PASS, 29 passed: setup +38.5 ps, hold +7.3 ps, 59.7 mW, IR drop 0.283% VDD, 0.248% VSS |
+| `eca_eco` | SIGNOFF PASS, 31 passed: `frozen` 19 of 19, setup +43.8 ps, hold +7.5 ps, 266.8 mW, IR drop 0.712% VDD, 0.730% VSS |
+| patch | cells added, removed, resized and moved 0; nets rerouted 9 (3 new); layers changed M1, V1, M2, V2, M3, V3, M4 |
+| spares used | `spare_10_7_nand0` (NAND2, 6.10 um from its logic), `spare_10_7_nand1` (NAND2, 5.62 um), `spare_10_7_ao` (AO22, 4.59 um at its inputs, 48.14 um from its output to the output buffer along the old path); 520 of 523 left |
+| slack before and after the patch | router +35.5 ps setup, +7.7 ps hold, both; sign-off +43.8 ps and +7.5 ps |
+| flat timing and clock | setup +37.0 ps (func, SS), hold +7.5 ps (func, FF); insertion 450.6 ps, skew 65.8 ps |
+| bank port budgets | pass in all four placements; least margins 36.0 ps bank side, 65.6 ps top side (`in_data`) |
+| mutants and coverage, own benches | bank 27 of 30 and 19 of 20 (2 proved equivalent), top 29 of 30 and 18 of 20; coverage bank 99.17% / 99.38%, top 99.64% / 99.69% |
+| own checks, bad cases, hand-off | all pass; the top's views come from the patched database, the bank's are those of release 1.1 |
+| CI from a fresh clone of `v1.2`, empty HOME | 10 passed, 0 failed, 436 s |
+
+The base rebuilt in the clone from the files of `v1.1` has the same `final.def` as the release
+1.1 run at both levels, and the patched top's `final.def` equals the working build's. A first
+clean run at `7597854` failed `record` at the top alone: the recorded `power_mw` of `eca_eco` had
+been written by a run that counted no bank power. The figure was written again by a run of
+signoff with `--record` and the run was repeated (`runs/r20_release_1_2.rst`).
 
 The sources of release 1.1 stay in `rtl/`, `model/` and `tb/`. The new RTL, reference model and
 bench are the patches in `eco/`, which `make eco-source` applies to a copy. `make eco-base`
-rebuilds the routed top of tag `v1.1` from the tag's files. Its `final.def` equals that of the
-release 1.1 run at both levels. `make eco-final` then rewires three spare cells of group
-`spare_10_7` (two NAND2 and the AO22), each within 6.1 um of its logic, and reroutes 9 nets.
-Only M1 to M4 and V1 to V3 change. No cell is added, removed, resized or moved, and the router's
-slack is +35.5 ps setup and +7.7 ps hold, before and after the patch. `make eco-full` lays the
-new RTL out on all layers for the next revision. The hand-off of release 1.2 takes the top from
-the patched database and the bank unchanged.
-
-Checks on the patched layout, in the working build (`runs/r18_metal_eco.rst`):
-- The bench patch fails `refuse`, `drain_apb` and `reset_core` on the release 1.1 RTL. All twelve
-  runs pass in both simulators on the new RTL.
-- A whole run of `signoff/eca_eco.toml` with `--record` (`runs/reports/signoff_eca_eco.txt`)
-  passed 29 checks and failed `levels` alone. `frozen` passed 19 of 19, with nets_rerouted 9 and
-  no cell added, removed, resized or moved. `equiv` and `rtl` proved the patched netlist against
-  the new RTL. Setup is +43.8 ps and hold +7.5 ps. Coverage is 99.64% of lines and 99.69% of
-  branches, and 29 of 30 and 18 of 20 mutants were caught.
-- `levels` failed because the bank's GDS had been streamed again after the bank's last run, and
-  the stream is not byte for byte repeatable. After a new whole run of the bank (SIGNOFF PASS, 29
-  passed, working bars), `--only levels` passed. In `make signoff` the bank's run comes first.
-- Every own check of `make signoff` passed on the patched top: flat setup +37.0 ps and hold
-  +7.5 ps, insertion 450.6 ps, skew 65.8 ps, port budgets, spine buses, bank placements, every
-  bad case with `make eco-bad`, and the hand-off from the patched database.
-- `make eco-full`: the new RTL routed on all layers at +34.1 ps setup and +9.8 ps hold at the
-  router, with no DRC violation.
-- CI from a fresh clone of `1043fcb`, with an empty HOME, passed 10 of 10 in 1,019 s. It ran
-  beside a whole bank run.
-
-Still to do for release 1.2: one clean `make signoff` with the release bars at one commit, its
-record, and the tag `v1.2`. The run takes about three hours.
+rebuilds the routed top of tag `v1.1` from the tag's files, and `make eco-final` rewires the
+three spares and reroutes the nine nets. The bench patch fails `refuse`, `drain_apb` and
+`reset_core` on the release 1.1 RTL (`runs/r18_metal_eco.rst`). `make eco-full` lays the new RTL
+out on all layers for the next revision (+34.1 ps setup, +9.8 ps hold at the router, no DRC
+violation); the product of release 1.2 is the patched layout (`doc/plan.rst`).
 
 ## Release 1.1
 
@@ -102,7 +100,7 @@ in 3,864 s.
 
 ## Targets and results
 
-Figures are from the clean release 1.1 run at `c821c86` (tag `v1.1`, `runs/r17_release_1_1.rst`):
+Figures are from the clean release 1.2 run at `2180f0b` (tag `v1.2`, `runs/r20_release_1_2.rst`):
 sign-off figures from its whole runs, flat figures from the project's own scripts in that run
 (`runs/reports/flat_*.txt`), bench figures from the runs of `eca_tb` and `eca_bank_tb` named in
 the row.
@@ -122,7 +120,7 @@ the row.
 | channels between banks | at most 12 um, plain | 2.16 um | floorplan |
 | SLVT share | at most 35% at each level | bank 5.0%, top 11.6% | `make vt-share` |
 | static IR drop | 0.5% in a bank, 1.5% top grid | bank 0.283% VDD, 0.248% VSS; top 0.712% VDD, 0.730% VSS | sign-off `ir` |
-| cells | about 112,000 and 36 SRAMs | bank 22,513 synthesized (x 4), top 20,731 synthesized, 36 SRAMs | sign-off `size` |
+| cells | about 112,000 and 36 SRAMs | bank 22,513 synthesized (x 4), top 20,731 synthesized at release 1.1 and kept by the patch (the new RTL synthesizes to 21,004, which `equiv` compares with), 36 SRAMs | sign-off `size` |
 | power | none stated | bank 59.7 mW, top 266.8 mW with the banks | sign-off `power` |
 | spare cells | for metal-only changes | bank 517 cells (1.18%), top 585 (1.11%) | `make spare-cells` |
 | port budgets of the top | ingress 450 ps, egress 500 ps, APB 4 ns | in the SDC, met in flat timing | constraints |
@@ -160,7 +158,7 @@ The tools are the synthesis, layout, simulation and equivalence tools listed in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the continuous-integration test: sign-off groups lock, design, bench, coverage and mutants of the bank and of the top as release 1.2 patches it, that bench in the four-state simulator (the bench checks make its Verilator runs), the bank through placement with its gates, equivalence and early sign-off of both levels; 1,019 s from a fresh clone of `1043fcb` (675 s from `v1.1`, whose CI checked the top of release 1.1) |
+| `bash .ci/run` | the continuous-integration test: sign-off groups lock, design, bench, coverage and mutants of the bank and of the top as release 1.2 patches it, that bench in the four-state simulator (the bench checks make its Verilator runs), the bank through placement with its gates, equivalence and early sign-off of both levels; 436 s from a fresh clone of `v1.2` with an empty HOME (675 s from `v1.1`, whose CI checked the top of release 1.1) |
 | `make bench` | the twelve runs of the top's bench and the eleven of the bank's bench, in both simulators |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make eca-place` | each level from synthesis to repaired placement |
