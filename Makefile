@@ -10,7 +10,6 @@ include tools/top.mk
 include tools/ci.mk
 include tools/equivalence.mk
 include tools/checks.mk
-include tools/eco.mk
 include tools/handoff.mk
 include mk/checks.mk
 include mk/handoff.mk

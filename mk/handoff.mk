@@ -63,20 +63,19 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(call handoff_name,$(pair))
 	cat $(HANDOFF)/MANIFEST.txt; \
 	if [ -n "$$failed" ]; then echo "handoff: missing or empty:$$failed"; exit 1; fi
 
-# full sign-off of release 1.2: the bank and the top's metal-only change rebuilt to GDS (the base
-# from the files of release 1.1), then the signoff command on each with the release bars (an extra
-# bench counts for nothing, and nothing may be open), one run at a time, then the own checks with
-# their bad inputs on the patched top; every step runs, and the target fails if any step failed
-SIGNOFF_LEVELS = eca_bank eca_eco
+# full sign-off: both levels built to GDS, then the signoff command on each with the release bars
+# (an extra bench counts for nothing, and nothing may be open), one run at a time, then the own
+# checks with their bad inputs; every step runs, and the target fails if any step failed
+SIGNOFF_LEVELS = eca_bank eca
 SIGNOFF_OWN = own-checks eca-flat-timing eca-flat-clock eca-port-budget eca-port-budget-bad eca-spine-buses eca-spine-buses-bad \
   bank-instances bank-instances-bad scan-flush-bad reset-x-bad vt-share-bad utilization-bad bump-sources-bad \
-  spare-cells-bad bank-budgets bank-budgets-bad eco-bad handoff
+  spare-cells-bad bank-budgets bank-budgets-bad handoff
 SIGNOFF_SUMMARY = $(SIGNOFF_BUILD)/summary.txt
 
 # make -n still runs the own checks' sub-makes, as dry runs, which must leave the summary alone
 dry_run = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
-signoff: bank-final bank-views eco-final eco-synth eco-source
+signoff: bank-final bank-views eca-final
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_SUMMARY)
 	@for level in $(SIGNOFF_LEVELS); do \

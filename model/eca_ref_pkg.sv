@@ -431,11 +431,17 @@ package eca_ref_pkg;
              (a >= ADDR_STRIPE_STATE && a < ADDR_STRIPE_CFG + 32) || a >= ADDR_COEF && a < 12'h800;
     endfunction
 
-    // register writes other than CMD and COEF; returns 1 when the address is not mapped
+    function bit is_read_only(logic [11:0] address);
+      logic [11:0] a;
+      a = {address[11:2], 2'b00};
+      return a == ADDR_ID || (a >= ADDR_STRIPE_STATE && a < ADDR_STRIPE_CFG + 32);
+    endfunction
+
+    // register writes other than CMD and COEF; returns the expected pslverr
     function bit write(logic [11:0] address, logic [31:0] value);
       logic [11:0] a;
       a = {address[11:2], 2'b00};
-      if (a == ADDR_ID || (a >= ADDR_STRIPE_STATE && a < ADDR_STRIPE_CFG + 32)) return 0;
+      if (is_read_only(a)) return 1;
       if (a == ADDR_ARG) arg = value;
       else if (a >= ADDR_MATRIX && a < ADDR_MATRIX + 16) matrix[(a - ADDR_MATRIX) / 4] = value;
       else if (a == ADDR_IRQ_STATUS) begin

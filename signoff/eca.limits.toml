@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000   # twice the top's own estimate of 16,000
+cells = 16000   # the top's own estimate
 
 [[timing.clock]]
 name = "clk"

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000   # twice the bank estimate of 24,000
+cells = 24000   # the bank estimate
 
 [[timing.clock]]
 name = "clk"

@@ -19,7 +19,7 @@ mkdir -p "$build/logs" "$build/results"
 rm -f "$build"/results/*
 
 # file lists: the design's own files, then the memory models and the bench
-# (BENCH_DESIGN names another design file, such as the patched sources of eco/eca_eco.json)
+# (BENCH_DESIGN names another design file)
 files=$build/files.f
 design=${BENCH_DESIGN:-design.json}
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$files"
