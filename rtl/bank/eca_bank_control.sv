@@ -140,11 +140,13 @@ module eca_bank_control
   assign in_addr = {in_stripe, in_word};
   assign in_beat = in_full & (in_kind == KIND_BEAT);
 
-  // the waiting beat goes first once its word is rewritten, and takes the forward from the last step
+  // Once its word is rewritten, the waiting beat takes a slot that the input register leaves,
+  // so that it never delays another port's beat. When every slot is taken it gets the
+  // correction's forced slot, and a correct waits until it has gone.
   logic wait_go;
   logic [7:0] wait_addr;
 
-  assign wait_go = wait_valid & ~pending[wait_word];
+  assign wait_go = wait_valid & ~pending[wait_word] & ~in_go;
   assign wait_addr = {corr_stripe, wait_word};
 
   // A beat of the corrected stripe whose word is still to be rewritten moves into the wait
@@ -161,12 +163,12 @@ module eca_bank_control
     in_stall = 1'b0;
     case (in_kind)
       KIND_BEAT: in_stall = demand & wait_valid;
-      KIND_CORRECT: in_stall = corr_active;
+      KIND_CORRECT: in_stall = corr_active | wait_valid;
       default: in_stall = 1'b0;
     endcase
   end
 
-  assign in_go = in_full & ~in_stall & ~wait_go;
+  assign in_go = in_full & ~in_stall;
   assign in_move = in_go & demand;
   assign in_issue = in_go & (in_kind == KIND_BEAT) & ~demand;
 
@@ -277,7 +279,8 @@ module eca_bank_control
     end
   end
 
-  // hold requests for the next slot; the rewrite takes a slot of its own after eight without one
+  // hold requests for the next slot; the rewrite, or a waiting beat left after it, takes a slot
+  // of its own after eight without a step
   logic in_keep;
   logic drain_force;
   logic corr_served;
@@ -289,7 +292,7 @@ module eca_bank_control
   assign in_keep = in_full & ~in_go;
   assign drain_force = drain_read_want & ~drain_go & (drain_wait == 4'd15);
   assign corr_served = pseudo_go | corr_go;
-  assign corr_force = corr_active & ~corr_served & (corr_wait == 3'd7);
+  assign corr_force = (corr_active | wait_valid) & ~corr_served & (corr_wait == 3'd7);
   assign hold_want = in_keep | drain_force | corr_force;
   assign pending_after = pending & ~(32'b1 << rewrite_word);
   assign rewrite_last = pseudo_go & (rewrite_step == 2'd3) & (pending_after == '0);
@@ -373,7 +376,7 @@ module eca_bank_control
     if (!rst_n) begin
       corr_wait <= '0;
     end else if (slot_edge) begin
-      if (~corr_active | corr_served) begin
+      if (~(corr_active | wait_valid) | corr_served) begin
         corr_wait <= '0;
       end else if (corr_wait != 3'd7) begin
         corr_wait <= corr_wait + 3'd1;

@@ -88,6 +88,9 @@ module eca
   logic [3:0]            lookup_dropped;
   logic [3:0][7:0]       held_slots;
   logic [7:0]            port_slots;
+  logic [3:0]            held_marked;
+  logic                  port_marked;
+  logic                  open_mark;
 
   logic [7:0]            slot_open;
   logic [7:0][15:0]      frag_mask;
@@ -215,7 +218,10 @@ module eca
       .lookup_coef   (lookup_coef[p]),
       .lookup_buffer (lookup_buffer[p]),
       .lookup_leave  (lookup_leave[p]),
-      .port_slots    (held_slots[p])
+      .port_slots    (held_slots[p]),
+      .mark          (open_mark),
+      .mark_slot     (access_wdata[2:0]),
+      .port_marked   (held_marked[p])
     );
 
     // a coefficient write goes to all four copies in the same cycle
@@ -230,6 +236,7 @@ module eca
   end
 
   assign port_slots = held_slots[0] | held_slots[1] | held_slots[2] | held_slots[3];
+  assign port_marked = |held_marked;
 
   eca_crossbar u_crossbar (
     .clk             (clk),
@@ -294,6 +301,8 @@ module eca
     .port_stripe     (lookup_stripe),
     .port_frag       (lookup_frag),
     .port_slots      (port_slots),
+    .port_marked     (port_marked),
+    .open_mark       (open_mark),
     .slot_hold       (slot_hold),
     .slot_open       (slot_open),
     .frag_mask       (frag_mask),

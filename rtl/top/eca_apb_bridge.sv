@@ -81,9 +81,11 @@ module eca_apb_bridge (
     access_arg <= arg;
   end
 
+  // In reset the error answer is loaded only at the edge that acknowledges a request, so that a
+  // response already acknowledged stays put until pclk has captured it.
   eca_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (finished | ~rst_n),
+    .enable      (finished | (~rst_n & (request_sync != acknowledge))),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );

@@ -36,7 +36,12 @@ module eca_ingress (
   input  logic         lookup_leave,
 
   // slots of the beats held anywhere in the port
-  output logic [7:0]   port_slots
+  output logic [7:0]   port_slots,
+
+  // beats of one slot marked when an open arrives, until they leave
+  input  logic         mark,
+  input  logic [2:0]   mark_slot,
+  output logic         port_marked
 );
 
   localparam int ENTRY_BITS = 270;
@@ -203,6 +208,37 @@ module eca_ingress (
       lookup_valid <= stage_move | (lookup_valid & ~lookup_leave);
     end
   end
+
+  // the beats of a slot held here when its open arrives; the marks move with the beats
+  logic [1:0] skid_mark;
+  logic [1:0] skid_match;
+  logic       stage_mark;
+  logic       lookup_mark;
+  logic [1:0] skid_mark_now;
+  logic       stage_mark_now;
+  logic       lookup_mark_now;
+
+  assign skid_match[0] = skid_valid[0] & (skid_entry0[269:267] == mark_slot);
+  assign skid_match[1] = skid_valid[1] & (skid_entry1[269:267] == mark_slot);
+  assign skid_mark_now = skid_mark | ({2{mark}} & skid_match);
+  assign stage_mark_now = stage_mark | (mark & stage_valid & (stage_stripe == mark_slot));
+  assign lookup_mark_now = lookup_mark | (mark & lookup_valid & (lookup_stripe == mark_slot));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_mark <= '0;
+      stage_mark <= 1'b0;
+      lookup_mark <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        skid_mark[i] <= skid_mark_now[i] & skid_valid_next[i] & ~(push & (write_ptr == 1'(i)));
+      end
+      stage_mark <= pop ? skid_mark_now[read_ptr] : stage_mark_now & stage_valid & ~stage_move;
+      lookup_mark <= stage_move ? stage_mark_now : lookup_mark_now & lookup_valid & ~lookup_leave;
+    end
+  end
+
+  assign port_marked = |skid_mark | stage_mark | lookup_mark;
 
   // an open of any of these slots waits until they have left
   always_comb begin

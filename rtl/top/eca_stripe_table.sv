@@ -28,6 +28,8 @@ module eca_stripe_table
   input  logic [3:0][2:0]       port_stripe,
   input  logic [3:0][3:0]       port_frag,
   input  logic [7:0]            port_slots,
+  input  logic                  port_marked,
+  output logic                  open_mark,
   output logic [7:0]            slot_hold,
 
   // state seen by the ports
@@ -114,6 +116,7 @@ module eca_stripe_table
   logic [11:0]      arg_expected;
   logic             open_ok;
   logic             open_wait;
+  logic             open_waiting_q;
   logic             correct_ok;
   logic             abort_ok;
   logic             release_ok;
@@ -201,10 +204,21 @@ module eca_stripe_table
   assign abort_ok = state_q[cmd_slot] == SLOT_OPEN;
   assign release_ok = (state_q[cmd_slot] == SLOT_CLOSING) & closed_q[cmd_slot];
 
-  // An open waits while a port still holds a beat of the slot, which must be dropped and not
-  // counted in the new stripe. Such beats leave without waiting for their bank.
-  assign open_wait = cmd_access & (cmd_code == CMD_OPEN) & open_ok & port_slots[cmd_slot];
+  // An open waits until the beats of the slot that the ports held at its first cycle have left,
+  // since they must be dropped and not counted in the new stripe. The ports mark those beats,
+  // and later ones do not hold the open.
+  assign open_wait = cmd_access & (cmd_code == CMD_OPEN) & open_ok
+                   & (open_waiting_q ? port_marked : port_slots[cmd_slot]);
+  assign open_mark = open_wait & ~open_waiting_q;
   assign access_wait = open_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_waiting_q <= 1'b0;
+    end else begin
+      open_waiting_q <= open_wait;
+    end
+  end
 
   assign do_open = cmd_access & (cmd_code == CMD_OPEN) & open_ok & ~open_wait;
   assign do_correct = cmd_access & (cmd_code == CMD_CORRECT) & correct_ok;
