@@ -100,4 +100,11 @@ module eca_apb_bridge (
     end
   end
 
+  // The response crosses to pclk as a payload, so it may change only at an edge that
+  // acknowledges a request; pclk takes it before it sends the next one.
+  response_held: assert property (@(posedge clk)
+    !$isunknown($past({response_rdata, response_error, acknowledge}))
+    && !$stable({response_rdata, response_error}) |-> !$stable(acknowledge))
+    else $error("APB response changed without an acknowledge");
+
 endmodule
