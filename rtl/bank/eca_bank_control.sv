@@ -140,15 +140,6 @@ module eca_bank_control
   assign in_addr = {in_stripe, in_word};
   assign in_beat = in_full & (in_kind == KIND_BEAT);
 
-  // Once its word is rewritten, the waiting beat takes a slot that the input register leaves,
-  // so that it never delays another port's beat. When every slot is taken it gets the
-  // correction's forced slot, and a correct waits until it has gone.
-  logic wait_go;
-  logic [7:0] wait_addr;
-
-  assign wait_go = wait_valid & ~pending[wait_word] & ~in_go;
-  assign wait_addr = {corr_stripe, wait_word};
-
   // A beat of the corrected stripe whose word is still to be rewritten moves into the wait
   // register, so that it never blocks the input register for the other stripes.
   logic demand;
@@ -171,6 +162,15 @@ module eca_bank_control
   assign in_go = in_full & ~in_stall;
   assign in_move = in_go & demand;
   assign in_issue = in_go & (in_kind == KIND_BEAT) & ~demand;
+
+  // Once its word is rewritten, the waiting beat takes a slot that the input register leaves,
+  // so that it never delays another port's beat. When every slot is taken it gets the
+  // correction's forced slot, and a correct waits until it has gone.
+  logic wait_go;
+  logic [7:0] wait_addr;
+
+  assign wait_go = wait_valid & ~pending[wait_word] & ~in_go;
+  assign wait_addr = {corr_stripe, wait_word};
 
   // slot issue: the waiting beat, the input register, or a pseudo-beat of the rewrite in a slot they leave free
   logic pseudo_go;
@@ -292,7 +292,7 @@ module eca_bank_control
   assign in_keep = in_full & ~in_go;
   assign drain_force = drain_read_want & ~drain_go & (drain_wait == 4'd15);
   assign corr_served = pseudo_go | corr_go;
-  assign corr_force = (corr_active | wait_valid) & ~corr_served & (corr_wait == 3'd7);
+  assign corr_force = (corr_active | (wait_valid & ~wait_go)) & ~corr_served & (corr_wait == 3'd7);
   assign hold_want = in_keep | drain_force | corr_force;
   assign pending_after = pending & ~(32'b1 << rewrite_word);
   assign rewrite_last = pseudo_go & (rewrite_step == 2'd3) & (pending_after == '0);
