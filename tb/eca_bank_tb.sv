@@ -15,6 +15,14 @@ module eca_bank_tb;
   localparam int ABORT_WAIT_LIMIT = 4;
   localparam int FORCED_GAP = 2 * (20 + 1);
   localparam longint NEVER = 64'h1000_0000_0000_0000;
+  localparam int WRITE_LATENCY = 6;
+  localparam int CORRECT_FORCE_SLOTS = 8;
+  localparam int DRAIN_FORCE_SLOTS = 16;
+
+  // The last rewrite step issues 5 cycles before the correction report. A beat still waiting
+  // then counts 8 slots without a read or step, the 8th raises in_hold, and the beat takes the
+  // 9th slot edge, 18 cycles after the step's, so in_wait_full falls 13 cycles after the report.
+  localparam int WAIT_AFTER_REPORT = 2 * (CORRECT_FORCE_SLOTS + 1) - 5;
 
   localparam int KIND_BEAT = 0;
   localparam int KIND_CORRECT = 1;
@@ -151,6 +159,31 @@ module eca_bank_tb;
   bit wait_was_high = 1'b0;
   longint wait_rises = 0;
   longint longest_wait = 0;
+  int wait_stripe = -1;
+  bit wait_at_report = 1'b0;
+  longint wait_report_tick = 0;
+  longint waits_at_report = 0;
+  longint longest_wait_after_report = 0;
+
+  // slot edges seen from the ports, newest in bit 0, for the causes of in_hold
+  bit load_known = 1'b0;
+  longint last_load = 0;
+  bit slot_sent = 1'b0;
+  int slot_sent_kind = 0;
+  bit slot_wait_high = 1'b0;
+  bit slot_correcting = 1'b0;
+  bit slot_draining = 1'b0;
+  bit slot_refused = 1'b0;
+  bit slot_refused_held = 1'b0;
+  bit correct_held = 1'b0;
+  logic [DRAIN_FORCE_SLOTS-1:0] busy_slots = '0;
+  logic [DRAIN_FORCE_SLOTS-1:0] correct_slots = '0;
+  logic [DRAIN_FORCE_SLOTS-1:0] wait_slots = '0;
+  logic [DRAIN_FORCE_SLOTS-1:0] drain_slots = '0;
+  int slots_seen = 0;
+  longint held_for_correct = 0;
+  longint held_for_drain = 0;
+  longint held_commands = 0;
 
   written_t written_queue [$];
   done_t done_list [$];
@@ -240,6 +273,13 @@ module eca_bank_tb;
     corrected_beat_id = -1;
     wait_abort_tick = -100;
     wait_was_high = 1'b0;
+    wait_stripe = -1;
+    wait_at_report = 1'b0;
+    load_known = 1'b0;
+    slot_sent = 1'b0;
+    slot_refused = 1'b0;
+    correct_held = 1'b0;
+    slots_seen = 0;
     for (int k = 0; k < 4; k++) last_done_tick[k] = -NEVER;
     written_queue.delete();
     done_list.delete();
@@ -259,6 +299,12 @@ module eca_bank_tb;
     end
   endfunction
 
+  // While in_wait_full is high, beats of the corrected stripe are held, and so are those of the
+  // waiting beat's stripe once its correction has been reported.
+  function automatic bit held_by_wait(int s);
+    return in_wait_full !== 1'b0 && (s == correcting || s == wait_stripe);
+  endfunction
+
   // commands, offered for the next edge
   function automatic void send_beat(int s, int w);
     logic [255:0] data;
@@ -276,8 +322,8 @@ module eca_bank_tb;
     in_flight[s]++;
 
     // a beat of the corrected stripe may wait for the rewrite of its word
+    if (held_by_wait(s)) fail($sformatf("bench sent a beat of stripe %0d with in_wait_full high", s));
     if (s == correcting) begin
-      if (in_wait_full !== 1'b0) fail($sformatf("bench sent a beat of stripe %0d with in_wait_full high", s));
       corrected_beat_tick = cycle;
       corrected_beat_id = beats;
       written_queue.push_back('{stripe: s, start: cycle, deadline: correct_deadline + REPORT_WINDOW, id: beats,
@@ -345,6 +391,9 @@ module eca_bank_tb;
         end
       end
       correcting = -1;
+    end else if (waiting_id >= 0 && wait_stripe == s) begin
+      foreach (written_queue[i]) if (written_queue[i].id == waiting_id) written_queue[i].optional = 1'b1;
+      wait_abort_tick = cycle;
     end
     done_list.push_back('{kind: KIND_ABORT, stripe: s, optional: 1'b0, start: cycle,
                           deadline: cycle + REPORT_WINDOW});
@@ -394,8 +443,14 @@ module eca_bank_tb;
         fail($sformatf("out_written for stripe %0d, expected stripe %0d", s, written_queue[i].stripe));
     end
     if (found < 0) fail($sformatf("out_written for stripe %0d with no beat outstanding", s));
-    if (!written_queue[found].waited && cycle - written_queue[found].start > longest_written)
-      longest_written = cycle - written_queue[found].start;
+
+    // a beat that did not wait issues at the next slot edge, so a kept input register shows as a late report
+    if (!written_queue[found].waited) begin
+      if (cycle - written_queue[found].start > longest_written) longest_written = cycle - written_queue[found].start;
+      if (cycle - written_queue[found].start != WRITE_LATENCY)
+        fail($sformatf("beat of stripe %0d written %0d cycles after its transfer, expected %0d", s,
+                       cycle - written_queue[found].start, WRITE_LATENCY));
+    end
     written_queue.delete(found);
     in_flight[s]--;
   endfunction
@@ -426,7 +481,11 @@ module eca_bank_tb;
     if (kind == KIND_CORRECT && !done_list[found].optional) begin
       correcting = -1;
       if (cycle - done_list[found].start > longest_correct) longest_correct = cycle - done_list[found].start;
-      if (in_wait_full !== 1'b0) fail($sformatf("in_wait_full high at the correction report of stripe %0d", s));
+      if (in_wait_full === 1'b1) begin
+        wait_at_report = 1'b1;
+        wait_report_tick = cycle;
+        waits_at_report++;
+      end
     end
     if (kind == KIND_ABORT) begin
       reported[s] = 1'b1;
@@ -463,24 +522,109 @@ module eca_bank_tb;
         fail($sformatf("in_wait_full rose %0d cycles after the last beat of the corrected stripe, expected %0d",
                        cycle - corrected_beat_tick, WAIT_RISE));
       waiting_id = corrected_beat_id;
+      wait_stripe = correcting;
       waiting_since = cycle;
       wait_rises++;
       foreach (written_queue[i]) if (written_queue[i].id == waiting_id) written_queue[i].waited = 1'b1;
     end
     if (in_wait_full) begin
       if (cycle - waiting_since > longest_wait) longest_wait = cycle - waiting_since;
-      if (correcting < 0 && cycle - wait_abort_tick > ABORT_WAIT_LIMIT)
+      if (wait_at_report && cycle - wait_report_tick > WAIT_AFTER_REPORT)
+        fail($sformatf("in_wait_full still high %0d cycles after the correction report of stripe %0d, expected %0d at most",
+                       cycle - wait_report_tick, wait_stripe, WAIT_AFTER_REPORT));
+      if (correcting < 0 && !wait_at_report && cycle - wait_abort_tick > ABORT_WAIT_LIMIT)
         fail("in_wait_full high with no correction running");
     end else begin
+      if (wait_at_report && cycle - wait_report_tick > longest_wait_after_report)
+        longest_wait_after_report = cycle - wait_report_tick;
+      wait_at_report = 1'b0;
       waiting_id = -1;
+      wait_stripe = -1;
     end
     wait_was_high = in_wait_full;
+  endfunction
+
+  // In_hold high in a load cycle, one in which it may be low, refuses a transfer. The bank may do so
+  // only to keep a correct behind the waiting beat, or for a forced slot. A correction forces one
+  // after 8 slot edges without a read or step, and each such edge issued a transfer or the waiting
+  // beat, or was forced. A drain forces one after 16 edges without its read, each of which issued a
+  // transfer or the waiting beat, or had a correction running.
+  function automatic void record_slot();
+    bit moved;
+    bit issued;
+    bit waiting_went;
+    bit busy;
+    moved = slot_sent && slot_sent_kind == KIND_BEAT && !slot_wait_high && in_wait_full === 1'b1;
+    waiting_went = slot_wait_high && in_wait_full === 1'b0;
+    issued = 1'b0;
+    if (slot_sent && slot_sent_kind == KIND_CORRECT && slot_wait_high) begin
+      correct_held = 1'b1;
+    end else if (slot_sent) begin
+      issued = !moved;
+    end else if (correct_held && !slot_wait_high) begin
+      correct_held = 1'b0;
+      issued = 1'b1;
+    end
+    busy = issued || waiting_went || (slot_refused && !slot_refused_held);
+    busy_slots = {busy_slots[DRAIN_FORCE_SLOTS-2:0], busy};
+    correct_slots = {correct_slots[DRAIN_FORCE_SLOTS-2:0], slot_correcting};
+    wait_slots = {wait_slots[DRAIN_FORCE_SLOTS-2:0], slot_wait_high};
+    drain_slots = {drain_slots[DRAIN_FORCE_SLOTS-2:0], slot_draining};
+    slots_seen++;
+  endfunction
+
+  function automatic void check_refusal();
+    logic [CORRECT_FORCE_SLOTS-1:0] correct_due;
+    logic [DRAIN_FORCE_SLOTS-1:0] drain_due;
+    correct_due = busy_slots[CORRECT_FORCE_SLOTS-1:0]
+                & (correct_slots[CORRECT_FORCE_SLOTS-1:0] | wait_slots[CORRECT_FORCE_SLOTS-1:0]);
+    drain_due = drain_slots & (busy_slots | correct_slots);
+    if (correct_held) held_commands++;
+    else if (slots_seen >= CORRECT_FORCE_SLOTS && &correct_due) held_for_correct++;
+    else if (slots_seen >= DRAIN_FORCE_SLOTS && &drain_due) held_for_drain++;
+    else fail($sformatf("in_hold high with no forced slot due: busy %b correcting %b waiting %b draining %b",
+                        busy_slots, correct_slots, wait_slots, drain_slots));
+  endfunction
+
+  function automatic void observe_slot();
+    bit load;
+    if (rst_n !== 1'b1) begin
+      load_known = 1'b0;
+      return;
+    end
+
+    // a transfer taken at the last edge meets the next slot edge
+    if (in_valid === 1'b1) begin
+      slot_sent = 1'b1;
+      slot_sent_kind = int'(in_kind);
+    end
+
+    load = in_hold === 1'b0 || (load_known && cycle - last_load == 2);
+    if (in_hold === 1'b0 && load_known && (cycle - last_load) % 2 != 0) fail("in_hold low out of phase");
+    if (load && load_known && cycle - last_load == 2) begin
+      record_slot();
+      if (in_hold !== 1'b0) check_refusal();
+    end
+    if (load) begin
+      last_load = cycle;
+      load_known = 1'b1;
+      slot_sent = 1'b0;
+      slot_wait_high = in_wait_full === 1'b1;
+      slot_correcting = correcting >= 0;
+      slot_draining = draining >= 0;
+      slot_refused = in_hold !== 1'b0;
+      slot_refused_held = correct_held;
+    end else if (load_known && cycle - last_load == 1) begin
+      slot_correcting |= correcting >= 0;
+      slot_draining |= draining >= 0;
+    end
   endfunction
 
   function automatic void observe();
     if (in_hold !== 1'b1 && hold_was_low) fail("in_hold low in two cycles in a row");
     hold_was_low = in_hold !== 1'b1;
     observe_wait();
+    observe_slot();
 
     if (quiet) begin
       quiet_cycles++;
@@ -604,7 +748,7 @@ module eca_bank_tb;
         end else begin
           w = below(words_used);
         end
-        if (state[s] == OPEN && !(s == correcting && in_wait_full !== 1'b0)) send_beat(s, w);
+        if (state[s] == OPEN && !held_by_wait(s)) send_beat(s, w);
       end
     end
 
@@ -724,7 +868,8 @@ module eca_bank_tb;
     while (in_wait_full === 1'b1) begin
       tick();
       s = below(SLOTS);
-      if (in_hold === 1'b0 && stripes[s] && state[s] == OPEN && s != correcting && s != draining) send_beat(s, below(WORDS));
+      if (in_hold === 1'b0 && stripes[s] && state[s] == OPEN && s != correcting && s != draining && !held_by_wait(s))
+        send_beat(s, below(WORDS));
       if (cycle - start > CORRECT_LIMIT) fail("a beat waited longer than a correction takes");
     end
   endtask
@@ -1035,7 +1180,7 @@ module eca_bank_tb;
         for (int s = 0; s < SLOTS; s++) begin
           if (in_valid || state[s] != OPEN || s == draining) continue;
           if (correcting < 0) send_correct(s);
-          else if (s != correcting) send_beat(s, below(WORDS));
+          else if (s != correcting && !held_by_wait(s)) send_beat(s, below(WORDS));
         end
       end
       for (int s = SLOTS - 1; s >= 0; s--) if (can_drain(s)) start_drain(s, 4'hF);
@@ -1156,6 +1301,10 @@ module eca_bank_tb;
     $display("eca_bank_tb: longest write report %0d cycles, longest correction %0d cycles, %0d quiet cycles",
              longest_written, longest_correct, quiet_cycles);
     $display("eca_bank_tb: %0d beats waited for their word, the longest for %0d cycles", wait_rises, longest_wait);
+    $display("eca_bank_tb: %0d waits outlasted the correction report, the longest by %0d cycles", waits_at_report,
+             longest_wait_after_report);
+    $display("eca_bank_tb: in_hold refused %0d slots for a correction, %0d for a drain, %0d behind a kept correct",
+             held_for_correct, held_for_drain, held_commands);
     $display("BENCH PASS");
     $finish;
   end

@@ -25,10 +25,26 @@ module eca_tb;
   localparam int READY_WAIT_CYCLES = 200;
   localparam int APB_WAIT_CYCLES = 400;
   localparam real PCLK_HALF_NS = 5.0;
+  // pclk rises 0.207 ns after a clk edge at the 1 ns clk period, far from the next one, so every command is taken
+  // at the fourth clk edge after the second pclk edge of its access
   localparam real PCLK_PHASE_NS = 3.7071;
   localparam real CLK_SKEW = 0.1;
   localparam real APB_SKEW_NS = 1.0;
-  localparam int MIX_FRAGS = 16;
+  localparam int ORDERED_ROUNDS = 6;
+  localparam int MIX_FRAGS = 12;
+  localparam int MIX_A_LEAD = 500;
+  localparam int MIX_A_TAKE_POINTS = 5;
+  localparam int MIX_A_FIRST_TAKE = 600;
+  localparam int MIX_A_LAST_TAKE = 830;
+  localparam real MIX_A_GOAL_PERCENT = 95.0;
+  localparam int TAKE_EDGE = 4;
+  // An OPEN waits for the beats of its slot that the ports hold at its take edge, at most four in each port, which
+  // leave a cycle apart because beats of a slot that is not OPEN do not wait for their bank. Eight cycles are less
+  // than a pclk period, so the write gets at most one wait state more than the 4 or 5 of an access to the core.
+  localparam int OPEN_WAIT_CYCLES = 8;
+  localparam int OPEN_WAIT_STATES = 6;
+  localparam int STREAM_LEAD = 20;
+  localparam int STREAM_FRAG = 15;
 
   typedef struct {
     int stripe;
@@ -156,6 +172,9 @@ module eca_tb;
   beat_t port_queue [4][$];
   int current_drain = -1;
   int apb_wait_states = 0;
+  realtime last_clk_rise_ns = 0;
+  longint access_take_cycle = -1;
+  realtime access_lead_ns = 0;
 
   longint accepted_beats = 0;
   longint accepted_per_port [4];
@@ -216,6 +235,7 @@ module eca_tb;
     bit present;
 
     cycle = cycle + 1;
+    last_clk_rise_ns = $realtime;
 
     if (checks_on && rst_n === 1'b0) begin
       for (int p = 0; p < 4; p++) if (rx_ready[p] !== 1'b0) fail($sformatf("rx%0d_ready not low in core reset", p));
@@ -294,7 +314,7 @@ module eca_tb;
         rx_offset[p] = 7'($urandom);
       end
     end
-    if (ready_toggle) dma_ready = !dma_ready;
+    if (ready_toggle) dma_ready = (cycle - reset_release_cycle) % 2 == 0;
     else dma_ready = $urandom_range(99) < ready_percent;
     if (scan_noise) scan_in = {$urandom, $urandom};
   end
@@ -306,6 +326,92 @@ module eca_tb;
       if (dma_valid !== 1'b0) fail("dma_valid not low at once in core reset");
     end
   end
+
+  // Beats taken by each port and slot at every cycle while history_on is set, so that a window found afterwards
+  // can be counted. Entry i holds the counts after the edge of cycle history_first + i.
+  typedef struct {
+    longint port [4];
+    longint slot [8];
+  } beat_counts_t;
+
+  bit history_on = 1'b0;
+  longint history_first = -1;
+  beat_counts_t beat_history [$];
+
+  always @(negedge clk) begin
+    beat_counts_t counts;
+    if (history_on) begin
+      if (beat_history.size() == 0) history_first = cycle;
+      counts.port = accepted_per_port;
+      counts.slot = accepted_per_slot;
+      beat_history.push_back(counts);
+    end
+  end
+
+  task automatic start_history();
+    /* verilator no_inline_task */
+    beat_history.delete();
+    history_first = -1;
+    history_on = 1'b1;
+  endtask
+
+  function automatic beat_counts_t counts_at(longint c);
+    /* verilator no_inline_task */
+    beat_counts_t none;
+    if (history_first < 0 || c < history_first || c - history_first >= beat_history.size()) begin
+      fail($sformatf("no beat counts kept for cycle %0d", c));
+      foreach (none.port[p]) none.port[p] = 0;
+      foreach (none.slot[k]) none.slot[k] = 0;
+      return none;
+    end
+    return beat_history[c - history_first];
+  endfunction
+
+  // beats taken at the edges after cycle first, up to and including cycle last
+  function automatic longint port_beats_between(longint first, longint last, int first_port);
+    /* verilator no_inline_task */
+    beat_counts_t earlier;
+    beat_counts_t later;
+    longint total;
+    earlier = counts_at(first);
+    later = counts_at(last);
+    total = 0;
+    for (int p = first_port; p < 4; p++) total += later.port[p] - earlier.port[p];
+    return total;
+  endfunction
+
+  function automatic longint slot_beats_between(longint first, longint last, int s);
+    /* verilator no_inline_task */
+    beat_counts_t earlier;
+    beat_counts_t later;
+    earlier = counts_at(first);
+    later = counts_at(last);
+    return later.slot[s] - earlier.slot[s];
+  endfunction
+
+  function automatic longint other_slot_beats_between(longint first, longint last, int s);
+    /* verilator no_inline_task */
+    beat_counts_t earlier;
+    beat_counts_t later;
+    longint total;
+    earlier = counts_at(first);
+    later = counts_at(last);
+    total = 0;
+    for (int k = 0; k < 8; k++) if (k != s) total += later.slot[k] - earlier.slot[k];
+    return total;
+  endfunction
+
+  // A correction runs from the take edge of its CMD write until correcting clears. IRQ_STATUS.corrected is set as
+  // it clears, and with corrected alone enabled apb_irq follows through the two pclk registers of its
+  // synchronizer, so the clear falls one to two pclk periods before the rise; a clk register ahead of the
+  // synchronizer would still leave it in that span. Rates count the beats up to the earliest clear over the
+  // longest window, so they are lower bounds, and lengths are upper bounds.
+  longint correction_take = -1;
+  longint clear_earliest = -1;
+  longint clear_latest = -1;
+  longint irq_rise_cycle = -1;
+
+  always @(posedge apb_irq) irq_rise_cycle = cycle;
 
   // APB master
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -329,6 +435,10 @@ module eca_tb;
     waited = 0;
     do begin
       @(posedge pclk);
+      if (waited == 0) begin
+        access_take_cycle = cycle + TAKE_EDGE;
+        access_lead_ns = period_ns - ($realtime - last_clk_rise_ns);
+      end
       waited++;
       if (control.presetn !== 1'b1) begin
         aborted = 1'b1;
@@ -349,6 +459,15 @@ module eca_tb;
     control.apb_penable = 1'b0;
     control.apb_pwrite = 1'b0;
   endtask
+
+  // take edge of the last access to the core, from its second pclk edge
+  function automatic longint take_edge();
+    /* verilator no_inline_task */
+    if (access_lead_ns < 0.5 * period_ns)
+      fail($sformatf("the second pclk edge of an access came %0.3f ns before a clk edge, too close to know its take edge",
+                     access_lead_ns));
+    return access_take_cycle;
+  endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
     /* verilator no_inline_task */
@@ -783,7 +902,6 @@ module eca_tb;
   task automatic test_workload();
     /* verilator no_inline_task */
     int stripes;
-    int rounds;
     int frags;
     int ticket;
     int s;
@@ -794,9 +912,8 @@ module eca_tb;
     real ordered_rate;
 
     stripes = 12;
-    rounds = 3;
     frags = 12;
-    start_watchdog(200000.0);
+    start_watchdog(600000.0);
     for (s = 0; s < 8; s++) program_buffer(s, 0, frags);
 
     // interleaved stripes, each slot reopened as soon as its drain ends
@@ -825,17 +942,17 @@ module eca_tb;
     if (egress_beats != stripes * 4 * OFFSETS) fail("not every stripe drained");
     for (s = 0; s < 8; s++) check_slot_registers(s);
 
-    // fragment-ordered stripes, one per port; the drain then competes with beats for partial-sum reads and
-    // the figure is recorded only
+    // Fragment-ordered stripes, one per port in every round, slots 0 to 3 and 4 to 7 taking turns. The drain then
+    // competes with beats for partial-sum reads, and the figure is recorded only.
     phase_beats = accepted_beats;
     phase_egress = egress_beats;
     ticket = 100;
-    for (int r = 0; r < rounds; r++)
+    for (int r = 0; r < ORDERED_ROUNDS; r++)
       for (int p = 0; p < 4; p++) queue_fragment_ordered(p, (4 * r + p) % 8, frags, ticket + 4 * r + p);
     fork
       track_window(phase_beats);
     join_none
-    for (int r = 0; r < rounds; r++)
+    for (int r = 0; r < ORDERED_ROUNDS; r++)
       for (int p = 0; p < 4; p++) begin
         s = (4 * r + p) % 8;
         wait_slot_free(s, 100000);
@@ -844,12 +961,14 @@ module eca_tb;
       end
     while (window_end < 0) @(negedge clk);
     ordered_rate = window_rate();
-    $display("fragment-ordered window %0d to %0d, %0d beats", window_start, window_end, window_beats);
+    $display("fragment-ordered window %0d to %0d, %0d beats over %0d rounds", window_start, window_end, window_beats,
+             ORDERED_ROUNDS);
     wait_ports_empty(100000);
     wait_drained(20000);
     $display("FIGURE fragment_ordered_bytes_per_cycle %0.2f", ordered_rate);
-    if (accepted_beats - phase_beats != rounds * 4 * frags * OFFSETS) fail("not every fragment-ordered beat was accepted");
-    if (egress_beats - phase_egress != rounds * 4 * 4 * OFFSETS) fail("not every fragment-ordered stripe drained");
+    if (accepted_beats - phase_beats != ORDERED_ROUNDS * 4 * frags * OFFSETS)
+      fail("not every fragment-ordered beat was accepted");
+    if (egress_beats - phase_egress != ORDERED_ROUNDS * 4 * 4 * OFFSETS) fail("not every fragment-ordered stripe drained");
     for (s = 0; s < 8; s++) check_slot_registers(s);
   endtask
 
@@ -1273,11 +1392,10 @@ module eca_tb;
   task automatic test_correct_traffic();
     /* verilator no_inline_task */
     logic [31:0] matrix [4];
-    longint taken_before [8];
     longint window;
-    longint window_start;
-    longint other_beats;
-    start_watchdog(200000.0);
+    longint slot2_beats;
+    longint slot3_beats;
+    start_watchdog(300000.0);
     for (int s = 0; s < 4; s++) program_buffer(s, 0, 8);
     random_matrix(matrix);
     set_matrix(matrix);
@@ -1298,22 +1416,20 @@ module eca_tb;
     end
 
     // slots 0 and 1 complete and wait on the egress; 2 and 3 are streaming
+    watch_corrected_irq();
     while (!(accepted_per_slot[3] > 300)) @(negedge clk);
     set_arg(16'h00FF, 4'hF, 0);
-    for (int s = 0; s < 8; s++) taken_before[s] = accepted_per_slot[s];
-    window_start = cycle;
-    command_expect(3, CMD_CORRECT, 1'b1);
-    wait_corrected(3);
-    window = cycle - window_start;
-    other_beats = 0;
-    for (int s = 0; s < 8; s++) if (s != 3) other_beats += accepted_per_slot[s] - taken_before[s];
-    $display("FIGURE correction_other_bytes_per_cycle %0.2f", 32.0 * other_beats / window);
-    $display("correction window %0d cycles: slot 2 took %0d beats, slot 3 took %0d", window,
-             accepted_per_slot[2] - taken_before[2], accepted_per_slot[3] - taken_before[3]);
-    if (accepted_per_slot[2] - taken_before[2] < window / 8)
-      fail($sformatf("slot 2 took %0d beats in the %0d cycles of the correction", accepted_per_slot[2] - taken_before[2],
-                     window));
-    if (accepted_per_slot[3] - taken_before[3] == 0) fail("slot 3 stopped during its correction");
+    correct_measured(3);
+    window = clear_latest - correction_take;
+    slot2_beats = slot_beats_between(correction_take, clear_earliest, 2);
+    slot3_beats = slot_beats_between(correction_take, clear_earliest, 3);
+    $display("FIGURE correction_other_bytes_per_cycle %0.2f",
+             32.0 * other_slot_beats_between(correction_take, clear_earliest, 3) / window);
+    $display("correction window at most %0d cycles: slot 2 took %0d beats, slot 3 took %0d", window, slot2_beats,
+             slot3_beats);
+    if (slot2_beats < window / 8)
+      fail($sformatf("slot 2 took %0d beats in the %0d cycles of the correction", slot2_beats, window));
+    if (slot3_beats == 0) fail("slot 3 stopped during its correction");
     if (egress_beats != 0) fail("egress beats with dma_ready low");
     settle();
     wait_cycles(2000);
@@ -1332,13 +1448,13 @@ module eca_tb;
     ready_toggle = 1'b0;
   endtask
 
-  // The window of a correction runs from the end of the CMD write to the rise of apb_irq, with only corrected
-  // enabled. The command is taken beats_then the write completes and the interrupt is seen a synchronizer after the
-  // bit is set, so the two delays roughly cancel.
-  longint correction_start;
-  longint correction_end;
+  function automatic int pclk_cycles();
+    /* verilator no_inline_task */
+    return int'(2.0 * PCLK_HALF_NS / period_ns);
+  endfunction
 
-  task automatic correct_timed(input int s);
+  // corrected alone enabled, and its status and apb_irq clear
+  task automatic watch_corrected_irq();
     /* verilator no_inline_task */
     int waited;
     reg_write(ADDR_IRQ_ENABLE, 32'h0001_0000);
@@ -1351,16 +1467,28 @@ module eca_tb;
         finish_run();
       end
     end
+  endtask
+
+  // a CORRECT of slot s that must be taken, its take edge and the span in which correcting cleared
+  task automatic correct_measured(input int s);
+    /* verilator no_inline_task */
+    start_history();
+    irq_rise_cycle = -1;
     command_expect(s, CMD_CORRECT, 1'b1);
-    correction_start = cycle;
-    while (apb_irq !== 1'b1) begin
-      @(posedge clk);
-      if (cycle - correction_start > 20000) begin
+    correction_take = take_edge();
+    while (irq_rise_cycle < 0) begin
+      @(negedge clk);
+      if (cycle - correction_take > 20000) begin
         fail($sformatf("no corrected interrupt for slot %0d", s));
         finish_run();
       end
     end
-    correction_end = cycle;
+    history_on = 1'b0;
+    clear_earliest = irq_rise_cycle - 2 * pclk_cycles();
+    clear_latest = irq_rise_cycle - pclk_cycles();
+    if (clear_earliest <= correction_take)
+      fail($sformatf("corrected interrupt at cycle %0d, too soon after the take edge at %0d to bound the correction",
+                     irq_rise_cycle, correction_take));
     wait_corrected(s);
     reg_write(ADDR_IRQ_STATUS, 32'h0001_0000);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_0000);
@@ -1374,14 +1502,6 @@ module eca_tb;
     return total;
   endfunction
 
-  function automatic longint beats_of_other_slots(int s);
-    /* verilator no_inline_task */
-    longint total;
-    total = 0;
-    for (int k = 0; k < 8; k++) if (k != s) total += accepted_per_slot[k];
-    return total;
-  endfunction
-
   task automatic wait_all_free(input int limit);
     /* verilator no_inline_task */
     wait_ports_empty(limit);
@@ -1389,79 +1509,185 @@ module eca_tb;
     for (int s = 0; s < 8; s++) wait_slot_free(s, limit);
   endtask
 
-  // Mix A: port p streams slot p fragment after fragment. The stream_start pass corrects slot 0 once every slot holds a
-  // partial sum at every offset; the second pass repeats the traffic without the correction and counts the beats
-  // of ports 1 to 3 over the same cycles of the stream.
-  task automatic mix_a_pass(input bit corrected, input int ticket, inout longint offset, inout longint length,
-                            output real rate);
+  task automatic core_reset_pulse();
     /* verilator no_inline_task */
-    logic [31:0] matrix [4];
-    longint stream_start;
-    longint beats_then;
-    longint start_beats;
-    longint at_start [4];
-    if (corrected) begin
-      random_matrix(matrix);
-      set_matrix(matrix);
-      program_mapped(0, matrix, MIX_FRAGS);
-    end
-    for (int p = 0; p < 4; p++) open_slot(p, 16'hFFFF, p == 0 ? 4'hF : 4'h1, MIX_FRAGS * OFFSETS);
-    for (int p = 0; p < 4; p++) queue_fragment_ordered(p, p, MIX_FRAGS, ticket);
-    for (int p = 0; p < 4; p++) at_start[p] = accepted_per_port[p];
-    beats_then = accepted_beats;
-    ticket_open[ticket] = 1'b1;
-    while (accepted_beats == beats_then) @(negedge clk);
-    stream_start = last_accept_cycle;
-
-    if (corrected) begin
-      for (int p = 0; p < 4; p++) while (accepted_per_port[p] - at_start[p] < OFFSETS) @(negedge clk);
-      wait_cycles(16);
-      set_arg(16'hFFFF, 4'hF, 0);
-      start_beats = beats_on_ports(1);
-      correct_timed(0);
-      offset = correction_start - stream_start;
-      length = correction_end - correction_start;
-      rate = 32.0 * (beats_on_ports(1) - start_beats) / length;
-    end else begin
-      while (cycle < stream_start + offset) @(posedge clk);
-      start_beats = beats_on_ports(1);
-      while (cycle < stream_start + offset + length) @(posedge clk);
-      rate = 32.0 * (beats_on_ports(1) - start_beats) / length;
-    end
-    for (int p = 1; p < 4; p++)
-      if (port_queue[p].size() == 0)
-        fail($sformatf("mix A: port %0d ran out of beats beats_then the end of the window", p));
-    wait_all_free(40000);
-    for (int p = 0; p < 4; p++) check_slot_registers(p);
+    core_reset_assert();
+    #40;
+    core_reset_release();
   endtask
+
+  // Mix A. Every pass starts from a core reset, and the four ports start together MIX_A_LEAD cycles after it
+  // ends, port p streaming slot p fragment after fragment. The reset ends at a chosen point of the pclk period,
+  // so that a CORRECT of slot 0 started at a pclk edge is taken exactly take_point cycles after the first beat.
+  // The reference pass (take_point < 0) sends the same traffic without the correction and keeps the count of
+  // ports 1 to 3 at every cycle up to record_until, so that each window is compared over the same cycles.
+  // Cycles are counted from the first beat.
+  longint mix_a_reference [$];
+
+  typedef struct {
+    longint take;
+    longint clear_earliest;
+    longint clear_latest;
+    real rate;
+  } mix_a_window_t;
+
+  // cycles from a pclk edge to the take edge of an access started right after it: the access has its second
+  // pclk edge three periods later, and a write is carried out at the fourth clk edge after that one
+  function automatic int take_after_pclk_edge();
+    /* verilator no_inline_task */
+    return 3 * pclk_cycles() + TAKE_EDGE;
+  endfunction
+
+  task automatic mix_a_pass(input int take_point, input longint record_until, output mix_a_window_t window);
+    /* verilator no_inline_task */
+    int take_after;
+    int steps;
+    int shift;
+    longint base;
+    longint first_beat;
+    longint beats_before;
+    take_after = take_after_pclk_edge();
+    steps = 0;
+    shift = 0;
+    if (take_point >= 0) begin
+      steps = (take_point + MIX_A_LEAD - take_after + pclk_cycles() - 1) / pclk_cycles();
+      shift = steps * pclk_cycles() + take_after - MIX_A_LEAD - take_point;
+    end
+    window.take = -1;
+    window.clear_earliest = -1;
+    window.clear_latest = -1;
+    window.rate = 0.0;
+
+    core_reset_assert();
+    #40;
+    @(posedge pclk);
+    base = cycle;
+    #(shift * period_ns + 0.4);
+    core_reset_release();
+    first_beat = base + shift + MIX_A_LEAD;
+    set_arg(16'h0FFF, 4'hF, MIX_FRAGS * OFFSETS);
+    for (int p = 0; p < 4; p++) command_expect(p, CMD_OPEN, 1'b1);
+    if (cycle >= first_beat - 1) fail($sformatf("mix A: the opens ended at cycle %0d, after the stream began", cycle));
+    beats_before = accepted_beats;
+    for (int p = 0; p < 4; p++)
+      for (int f = 0; f < MIX_FRAGS; f++)
+        for (int o = 0; o < OFFSETS; o++) send(p, p, f, o, first_beat - 1);
+    set_arg(16'h0FFF, 4'hF, 0);
+    while (cycle < first_beat) @(negedge clk);
+    if (accepted_beats - beats_before != 4 || last_accept_cycle != first_beat)
+      fail($sformatf("mix A: %0d beats by cycle %0d, where the four ports were to start together",
+                     accepted_beats - beats_before, first_beat));
+
+    if (take_point >= 0) begin
+      watch_corrected_irq();
+      while (cycle < base + steps * pclk_cycles() - 3) @(posedge clk);
+      @(posedge pclk);
+      if (cycle != base + steps * pclk_cycles())
+        fail($sformatf("mix A: the correction starts at cycle %0d, planned %0d", cycle, base + steps * pclk_cycles()));
+      correct_measured(0);
+      window.take = correction_take - first_beat;
+      window.clear_earliest = clear_earliest - first_beat;
+      window.clear_latest = clear_latest - first_beat;
+      window.rate = 32.0 * port_beats_between(correction_take, clear_earliest, 1) / (clear_latest - correction_take);
+      if (window.take != take_point)
+        fail($sformatf("mix A: correction taken %0d cycles after the first beat, planned %0d", window.take, take_point));
+      for (int p = 1; p < 4; p++)
+        if (port_queue[p].size() == 0) fail($sformatf("mix A: port %0d ran out of beats before the end of the window", p));
+      wait_all_free(40000);
+      for (int p = 0; p < 4; p++) check_slot_registers(p);
+    end else begin
+      mix_a_reference.delete();
+      while (cycle <= first_beat + record_until) begin
+        mix_a_reference.push_back(beats_on_ports(1));
+        @(negedge clk);
+      end
+      if (mix_a_reference.size() != record_until + 1) fail("mix A: the reference pass missed cycles");
+      for (int p = 1; p < 4; p++)
+        if (port_queue[p].size() == 0) fail($sformatf("mix A: port %0d ran out of beats in the reference pass", p));
+      core_reset_pulse();
+    end
+  endtask
+
+  // the highest reference rate over the windows that the span of the clear allows
+  function automatic real mix_a_plain_rate(mix_a_window_t window);
+    /* verilator no_inline_task */
+    real rate;
+    real highest;
+    highest = 0.0;
+    for (longint c = window.clear_earliest; c <= window.clear_latest; c++) begin
+      rate = 32.0 * (mix_a_reference[c] - mix_a_reference[window.take]) / (c - window.take);
+      if (rate > highest) highest = rate;
+    end
+    return highest;
+  endfunction
 
   task automatic mix_a();
     /* verilator no_inline_task */
-    longint offset;
-    longint length;
-    real corrected_rate;
+    logic [31:0] matrix [4];
+    mix_a_window_t window [MIX_A_TAKE_POINTS];
+    mix_a_window_t reference;
     real plain_rate;
-    for (int p = 0; p < 4; p++) program_buffer(p, model.slot[p].active_buffer, MIX_FRAGS);
+    real ratio;
+    real worst_ratio;
+    int worst;
+    longint last_clear;
+    int take_point;
+
+    // after a core reset every active buffer is 0
+    core_reset_pulse();
+    for (int p = 0; p < 4; p++) program_buffer(p, 0, MIX_FRAGS);
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(0, matrix, MIX_FRAGS);
+
     ready_toggle = 1'b1;
-    mix_a_pass(1'b1, 60, offset, length, corrected_rate);
-    mix_a_pass(1'b0, 61, offset, length, plain_rate);
+    last_clear = 0;
+    for (int i = 0; i < MIX_A_TAKE_POINTS; i++) begin
+      take_point = MIX_A_FIRST_TAKE + i * (MIX_A_LAST_TAKE - MIX_A_FIRST_TAKE) / (MIX_A_TAKE_POINTS - 1);
+      mix_a_pass(take_point, 0, window[i]);
+      if (window[i].clear_latest > last_clear) last_clear = window[i].clear_latest;
+    end
+    mix_a_pass(-1, last_clear, reference);
     ready_toggle = 1'b0;
-    $display("mix A: correction of slot 0 over %0d cycles from cycle %0d of the stream", length, offset);
-    $display("FIGURE mix_a_other_bytes_per_cycle %0.2f", corrected_rate);
+
+    worst = 0;
+    worst_ratio = 1.0e9;
+    for (int i = 0; i < MIX_A_TAKE_POINTS; i++) begin
+      plain_rate = mix_a_plain_rate(window[i]);
+      ratio = 100.0 * window[i].rate / plain_rate;
+      $display("mix A: correction taken at cycle %0d of the stream, cleared at %0d to %0d, %s", window[i].take,
+               window[i].clear_earliest, window[i].clear_latest,
+               $sformatf("ports 1 to 3 at least %0.2f bytes per cycle against at most %0.2f, %0.1f%%", window[i].rate,
+                         plain_rate, ratio));
+      if (ratio < worst_ratio) begin
+        worst = i;
+        worst_ratio = ratio;
+      end
+    end
+    plain_rate = mix_a_plain_rate(window[worst]);
+    $display("FIGURE mix_a_other_bytes_per_cycle %0.2f", window[worst].rate);
     $display("FIGURE mix_a_plain_bytes_per_cycle %0.2f", plain_rate);
-    $display("FIGURE mix_a_ratio_percent %0.1f", 100.0 * corrected_rate / plain_rate);
-    if (corrected_rate < 0.95 * plain_rate)
-      fail($sformatf("mix A: ports 1 to 3 took %0.2f bytes per cycle during the correction, below 95%% of %0.2f",
-                     corrected_rate, plain_rate));
+    $display("FIGURE mix_a_ratio_percent %0.1f", worst_ratio);
+    if (worst_ratio < MIX_A_GOAL_PERCENT)
+      fail($sformatf("mix A: ports 1 to 3 took %0.2f bytes per cycle during the correction taken at cycle %0d, %s",
+                     window[worst].rate, window[worst].take,
+                     $sformatf("%0.1f%% of %0.2f, below %0.0f%%", worst_ratio, plain_rate, MIX_A_GOAL_PERCENT)));
+  endtask
+
+  // mix A alone, for quick runs
+  task automatic test_mix_a();
+    /* verilator no_inline_task */
+    start_watchdog(200000.0);
+    mix_a();
   endtask
 
   // Mix B: every port sends one beat of each of slots 0 to 3 per offset, the ports starting at offsets 0, 33, 66
-  // and 99, in three passes of four fragments each. Slot 2 is corrected after the stream_start pass.
+  // and 99, in three passes of four fragments each. Slot 2 is corrected after the first pass.
   task automatic mix_b();
     /* verilator no_inline_task */
     logic [31:0] matrix [4];
     longint at_start [4];
-    longint start_beats;
+    longint window;
     real rate;
     int corrected;
     corrected = 2;
@@ -1480,12 +1706,13 @@ module eca_tb;
     for (int p = 0; p < 4; p++) while (accepted_per_port[p] - at_start[p] < 4 * OFFSETS) @(negedge clk);
     wait_cycles(16);
     set_arg(16'h0FFF, 4'h3, 0);
-    start_beats = beats_of_other_slots(corrected);
-    correct_timed(corrected);
-    rate = 32.0 * (beats_of_other_slots(corrected) - start_beats) / (correction_end - correction_start);
+    watch_corrected_irq();
+    correct_measured(corrected);
+    window = clear_latest - correction_take;
+    rate = 32.0 * other_slot_beats_between(correction_take, clear_earliest, corrected) / window;
     for (int p = 0; p < 4; p++)
-      if (port_queue[p].size() == 0) fail($sformatf("mix B: port %0d ran out of beats beats_then the end of the window", p));
-    $display("mix B: correction of slot %0d over %0d cycles", corrected, correction_end - correction_start);
+      if (port_queue[p].size() == 0) fail($sformatf("mix B: port %0d ran out of beats before the end of the window", p));
+    $display("mix B: correction of slot %0d over at most %0d cycles", corrected, window);
     $display("FIGURE mix_b_other_bytes_per_cycle %0.2f", rate);
     if (rate < 16.0)
       fail($sformatf("mix B: the other slots took %0.2f bytes per cycle during the correction, below 16", rate));
@@ -1516,8 +1743,9 @@ module eca_tb;
     while (accepted_beats == beats_then) @(negedge clk);
     wait_cycles(64);
     set_arg(16'h000F, 4'hF, 0);
-    correct_timed(0);
-    cycles = correction_end - correction_start;
+    watch_corrected_irq();
+    correct_measured(0);
+    cycles = clear_latest - correction_take;
     for (int p = 0; p < 4; p++)
       if (port_queue[p].size() == 0) fail($sformatf("starved correction: port %0d ran out of beats", p));
     $display("FIGURE correction_starved_cycles %0d", cycles);
@@ -1954,29 +2182,72 @@ module eca_tb;
     command_expect(2, CMD_RELEASE, 1'b1);
     for (int s = 0; s < 8; s++) check_slot_registers(s);
 
-    // An open of slot 3 is held by a steady stream of its stray beats for far longer than a handshake takes.
-    // The refused release ahead of it leaves pslverr high in the response, so an answer given before the open
-    // was carried out shows as a refusal.
-    for (int k = 0; k < 600; k++) send(0, 3, k % 4, k % OFFSETS, 0, 50);
-    ticket_open[50] = 1'b1;
-    wait_cycles(20);
-    command(3, CMD_RELEASE, taken);
-    set_arg(16'h000F, 4'h3, 16);
-    fork
-      command_expect(3, CMD_OPEN, 1'b1);
-      begin
-        @(negedge clk);
-        while (control.apb_psel !== 1'b1) @(negedge clk);
-        repeat (200) @(negedge clk);
-        if (port_queue[0].size() == 0) fail("the stray beats of slot 3 ran out before the open");
-        withdraw_ticket(50);
-      end
-    join
-    check_slot_registers(3);
-    for (int k = 0; k < 16; k++) send(k % 4, 3, k % 4, 8 * k + 3);
+    // an open under a stream of its slot's beats, on one port and on all four
+    open_under_stream(7, 1, 3000);
+    open_under_stream(6, 4, 90);
+  endtask
+
+  // Slot s is FREE, and from STREAM_LEAD cycles before its OPEN is taken each of the first ports offers a beat of
+  // the slot in every cycle. Beats taken up to the take edge carry fragments of the new mask and must all be
+  // dropped. Later ones carry STREAM_FRAG, outside the mask, so they are dropped whether they leave before or after
+  // the open takes effect, and only the error count shows when it did, because the open clears the errors counted
+  // before it. The count is bounded by the beats taken after the take edge and by those taken after the open must
+  // have taken effect, and the write must complete within OPEN_WAIT_STATES.
+  task automatic open_under_stream(input int s, input int ports, input int length);
+    /* verilator no_inline_task */
+    bit taken;
+    int open_wait_states;
+    longint take;
+    longint after_take;
+    longint after_wait;
+    int lowest;
+    int highest;
+    program_buffer(s, model.slot[s].active_buffer, 16);
+    set_arg(16'h7FFF, 4'hF, 100);
+
+    // the refused release leaves pslverr in the response, so an answer given before the open shows as a refusal
+    command(s, CMD_RELEASE, taken);
+
+    start_history();
+    @(posedge pclk);
+    take = cycle + take_after_pclk_edge();
+    for (int k = 0; k < length; k++)
+      for (int p = 0; p < ports; p++)
+        send(p, s, k <= STREAM_LEAD ? (k + p) % 15 : STREAM_FRAG, (k + p) % OFFSETS, take - STREAM_LEAD - 1);
+    command(s, CMD_OPEN, taken);
+    open_wait_states = apb_wait_states;
+    model.slot[s].errors_unknown = 1'b1;
+    if (take_edge() != take) fail($sformatf("open of slot %0d taken at cycle %0d, planned %0d", s, take_edge(), take));
+    if (!taken) fail($sformatf("open of slot %0d under a stream refused", s));
+    $display("open of slot %0d under %0d beats on each of ports 0 to %0d: taken at cycle %0d, %0d wait states", s,
+             length, ports - 1, take, open_wait_states);
+    if (open_wait_states > OPEN_WAIT_STATES)
+      fail($sformatf("open of slot %0d under a stream completed with %0d wait states, more than %0d", s,
+                     open_wait_states, OPEN_WAIT_STATES));
+    check_slot_registers(s);
+
+    // every port took one beat a cycle from the start of the stream
+    if (slot_beats_between(history_first, take - STREAM_LEAD - 1, s) != 0 ||
+        slot_beats_between(take - STREAM_LEAD - 1, take, s) != (STREAM_LEAD + 1) * ports)
+      fail($sformatf("slot %0d: %0d beats taken by the take edge, planned %0d", s,
+                     slot_beats_between(history_first, take, s), (STREAM_LEAD + 1) * ports));
+    after_take = ports * length - slot_beats_between(history_first, take, s);
+    after_wait = ports * length - slot_beats_between(history_first, take + OPEN_WAIT_CYCLES, s);
+    history_on = 1'b0;
+
+    // the stripe's own beats
+    for (int k = 0; k < 100; k++) send(k % 4, s, k % 15, (3 * k + 1) % OFFSETS);
     settle();
     wait_drained(4000);
-    check_slot_registers(3);
+    sync_errors(s);
+    lowest = after_wait < 255 ? int'(after_wait) : 255;
+    highest = after_take < 255 ? int'(after_take) : 255;
+    $display("slot %0d: %0d errors, %0d beats of fragment %0d taken after the take edge, %0d after %0d cycles more", s,
+             model.slot[s].errors, after_take, STREAM_FRAG, after_wait, OPEN_WAIT_CYCLES);
+    if (model.slot[s].errors < lowest || model.slot[s].errors > highest)
+      fail($sformatf("slot %0d counted %0d errors of the stream, outside %0d to %0d", s, model.slot[s].errors, lowest,
+                     highest));
+    check_slot_registers(s);
   endtask
 
   // drains under random egress backpressure and register programming
@@ -2156,6 +2427,30 @@ module eca_tb;
       reg_check(ADDR_IRQ_ENABLE);
     end
 
+    // A core reset that reaches the core while the answer to a read crosses to pclk. The read is carried out at the
+    // fourth clk edge after its second pclk edge and completes at the fourth or fifth pclk edge after that one, so
+    // rst_n falling 4 to 12 ns after it passes the core's two-register synchronizer after the read was carried out
+    // and at least two pclk periods before the answer can complete the access.
+    for (int d = 4; d <= 12; d += 4) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'h0001_FFFF);
+      fork
+        begin
+          apb_access(1'b0, ADDR_IRQ_ENABLE, '0, value, error, aborted);
+        end
+        begin
+          @(posedge pclk);
+          while (!(control.apb_psel === 1'b1 && control.apb_penable === 1'b1)) @(posedge pclk);
+          #(1.0 * d);
+          if (!(control.apb_psel === 1'b1 && apb_pready === 1'b0))
+            fail($sformatf("IRQ_ENABLE read no longer pending %0d ns after its second pclk edge", d));
+          core_reset_pulse();
+        end
+      join
+      if (!(value === 32'h0001_FFFF && error === 1'b0) && !(value === 32'h0 && error === 1'b1))
+        fail($sformatf("IRQ_ENABLE read with the core reset falling %0d ns after its second pclk edge: 0x%08h, pslverr %0d",
+                       d, value, error));
+    end
+
     // a write to a read-only register is refused wherever the core reset falls in it
     for (int d = 0; d < 64; d += 4) begin
       logic [11:0] address;
@@ -2315,6 +2610,7 @@ module eca_tb;
       "coef": test_coef();
       "correct": test_correct();
       "correct_traffic": test_correct_traffic();
+      "mix_a": test_mix_a();
       "abort": test_abort();
       "excess": test_excess();
       "refuse": test_refuse();
