@@ -18,7 +18,9 @@ Stripe protocol
 
 `model/stripe_protocol.m` holds the messages between firmware, the stripe table, the
 crossbar, the banks and the egress, with no timing. Firmware issues OPEN, CORRECT, ABORT and
-RELEASE. The host sends beats into the ports, where each beat reads the active coefficient
+RELEASE. OPEN is taken in one step and takes effect in a later one. While it waits, the slot is
+OPENING and no other command is taken, but the host can send beats and beats can move and
+leave the ports. The host sends beats into the ports, where each beat reads the active coefficient
 buffer in the RAM stage, waits in the lookup register, and is then granted or dropped. The
 crossbar passes beats and the commands CORRECT, ABORT and DRAIN to each bank through one
 ordered channel. Each bank takes its channel in order and reports written beats and finished
@@ -40,8 +42,8 @@ order, CORRECT                     a bank takes an old-buffer beat only before t
                                    CORRECT, a new-buffer beat only after it
 order, ABORT                       no beat of the slot is behind its ABORT in a bank channel
 ownership                          OPEN finds every bank's words of the slot cleared and no
-                                   command of the slot in flight; a granted beat belongs to
-                                   the slot's current stripe
+                                   command of the slot in flight when it takes effect; a
+                                   granted beat belongs to the slot's current stripe
 counts                             written <= granted <= expected while OPEN
 correction                         one correction at a time, one per bank
 deadlock                           liveness: all slots FREE, ports, channels, drains empty
@@ -65,7 +67,8 @@ bank channel depth                 2
 corrections per stripe             1
 ================================== =====
 
-Result: 3,434,044 states, 12,468,317 rules fired, 96 s, no error.
+Result: 4,508,957 states, 15,894,610 rules fired, 163 s, no error (`make model`, two threads,
+beside other runs on the machine).
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -99,8 +102,14 @@ them.
    error.
 5. A CORRECT is sent to a bank only after every ABORT already issued to that bank has been
    sent (counterexample 3).
-6. OPEN takes effect only when no RAM stage, skid or lookup register holds a beat tagged with
-   the slot (counterexample 2).
+6. When OPEN is taken, the ports mark the beats of the slot that they hold (RAM stage, skid or
+   lookup register). OPEN takes effect once no marked beat remains (counterexample 2). Beats
+   taken after the take are not marked and do not hold the OPEN. Such a beat is granted if it
+   leaves its port after OPEN has taken effect and is dropped otherwise, so the host sends a
+   stripe's beats once the write of its OPEN has completed. An OPEN that waits for every beat
+   of the slot can be held for as long as the host keeps sending beats of the slot: with a
+   host that keeps a beat of the slot in a port while OPEN waits, that form fails the
+   liveness check and the marked form passes (runs on copies of the model, not in the tree).
 7. New-buffer beats of the slot are held at the crossbar until the bank's CORRECT is sent
    (counterexample 1). This rule is in the plan and is confirmed.
 8. A correction that adds an output row needs nothing further. Banks accumulate all four rows
@@ -119,11 +128,11 @@ testbench case given.
    bank adds it before the rewrite, so `M` maps it. Testbench case: a CORRECT while the
    crossbar channel of one bank is busy, with a new-buffer beat of the slot waiting for that
    bank, and the result compared with the model.
-2. Late beat into a reopened slot (251,475 states). OPEN, a beat enters port 0, ABORT. The
-   beat loads the lookup register and waits for its bank while both banks take ABORT, so
-   `closed` is set. Firmware issues RELEASE, since no beat of the stripe is outside the
-   device, then OPEN. The beat leaves the lookup register with the slot OPEN and is granted
-   to the new stripe. Testbench case: a beat of a slot held in a lookup register by a busy
+2. Late beat into a reopened slot (370,077 states with one thread). OPEN, a beat enters port 1,
+   ABORT. The beat loads the lookup register while both banks take ABORT, so `closed` is set.
+   Firmware issues RELEASE, since no beat of the stripe is outside the device, then OPEN, which
+   marks the beat. The OPEN takes effect at once, and the beat leaves the lookup register with
+   the slot OPEN and is granted to the new stripe. Testbench case: a beat of a slot held in a lookup register by a busy
    bank across ABORT, RELEASE and OPEN of the slot, checking that it is dropped.
 3. Two corrections at one bank (247,755 states, two slots, expected 1). OPEN slots 1 and 0.
    CORRECT slot 1, sent to bank 0. ABORT slot 1, which releases the correction lock. CORRECT
@@ -142,26 +151,31 @@ after next. A beat to the same word in the next slot takes the previous accumula
 Every other beat reads the SRAM, or accumulates onto zero when the word's valid bit is clear.
 `in_hold` is a register and predicts the next slot. The crossbar may offer a transfer only
 while it is low. Slot 0 takes beats, one CORRECT, an ABORT and a DRAIN. Slot 1 takes beats,
-and while the correction runs it can also be sent untracked beats to words 0 and 1 in every
-slot, so that other traffic never runs out.
+and while the correction runs or a beat waits it can also be sent untracked beats to words 0
+and 1 in every slot, so that other traffic never runs out. Once the correction of slot 0 has
+finished, the crossbar can send one CORRECT of another slot in which no word was written.
 
 A CORRECT of slot 0 sets the corrected bits from the valid bits. At each slot edge the bank
-issues the waiting beat once its word has been rewritten, else the input register, else a
-rewrite step. A beat of slot 0 whose word is still to be rewritten moves from the input
-register into the one-beat wait register instead of issuing, and leaves the slot to the
-correction. `in_wait_full` is the valid bit of the wait register, and while it is high the
-crossbar offers no beat of slot 0. The word of the waiting beat is rewritten next, and the
-beat issues in the first slot after the word's last step, taking the forward from it. The
-input register then keeps its content for one slot through `in_hold`.
+issues the input register (a beat, a command, or the move of a beat into the wait register),
+else the waiting beat once its word has been rewritten, else a rewrite step. A beat of slot 0
+whose word is still to be rewritten moves from the input register into the one-beat wait
+register instead of issuing, and leaves the slot to the correction. `in_wait_full` is the
+valid bit of the wait register, and while it is high the crossbar offers no beat of slot 0.
+The word of the waiting beat is rewritten next. The beat then takes the first slot that the
+input register leaves, and reads its word or takes the forward from the last step like any
+other beat. It can still be waiting when the correction has ended. A CORRECT waits in the
+input register while a beat waits, because the waiting beat's address uses the corrected slot.
 
 Each rewrite reads the word into the correction buffer in a spare read edge, once neither
 stage holds a beat of the word. Its steps then take slots in which nothing else issued. Step
 0 accumulates onto zero, and each later step reads the word or takes the forward like a
-beat. A slot in which the correction had a step or a buffer read to do and got neither is
-counted. After `CORRECT_WAIT` such slots `in_hold` is raised, and in the next slot a beat in
-the input register does not issue, so the correction gets the slot unless the waiting beat
-takes it. An ABORT of slot 0 ends the correction, clears the valid bits of the slot and
-empties the wait register.
+beat. A slot is counted when the correction had a step or a buffer read to do, or a beat
+waited, and the correction got neither a read nor a step. After `CORRECT_WAIT` such slots
+`in_hold` is raised, and in the next slot a beat in the input register does not issue. The
+waiting beat takes that slot if its word has been rewritten, and the correction takes it
+otherwise. Only a read or a step restarts the count, so a forced slot taken by the waiting
+beat is followed by a second one for the correction. An ABORT of slot 0 ends the correction,
+clears the valid bits of the slot and empties the wait register.
 
 A DRAIN of slot 0 follows the last write and the end of the correction, as the stripe table
 sends it, while beats of slot 1 keep flowing. Its reads take spare read edges. After
@@ -182,32 +196,54 @@ data, drain                           a drain read sees the final value given by
 data, final                           with the pipeline empty, every word equals the
                                       specification: beats granted before the CORRECT
                                       mapped by `M`, later ones added unchanged
-order, waiting beat                   it issues with the forward from its word's last step
+data, waiting beat                    its word's shadow has every beat granted before the
+                                      CORRECT mapped by `M` and none added unchanged
 order, abort                          no beat of slot 0 is added after its ABORT
+order, CORRECT                        no CORRECT is taken while a beat waits
 wait register                         a beat never has to move while the register is full
 other slots                           an offered beat of slot 1 is refused only in a slot
-                                      forced for the correction or the drain, or in the
-                                      slot of the waiting beat's issue
+                                      forced for the correction or the drain, or behind a
+                                      CORRECT that waits for the wait register
 input register                        no overrun while `in_hold` is low
+correction, forced slot               a correction with work goes without a read or step
+                                      for at most `CORRECT_WAIT + 1` slots in a row
 correction length                     the correction ends within `CORRECT_BOUND` slots of
                                       the CORRECT
+wait after the correction             a beat still waiting at the last step issues within
+                                      `WAIT_AFTER_CORRECT` slots
 deadlock                              liveness: the pipeline and the wait register empty,
                                       the correction ends, the drain or the abort finishes
 ===================================== ====================================================
 
-The waiting beat's issue is allowed to refuse a beat of another slot because its move had
-left a slot to the correction, so the other slots lose no slot overall. The liveness check of
-the model checker only asks that an end state stays reachable, which an endless run of other
-traffic does not violate. The correction length is therefore bounded by a counter of the
-slots since the CORRECT was taken. Each of the `WORDS x (1 + PSEUDO_BEATS)` reads and steps
-waits at most `CORRECT_WAIT` slots and then gets its forced slot. A waiting beat can take one
-forced slot per word, and a word in flight holds back its buffer read for up to two slots per
-word. With the CORRECT's own slot and two slots of margin this gives
+The waiting beat only takes slots that the input register leaves, so no beat of another slot
+loses its slot to it. A CORRECT held behind the waiting beat refuses one offer, in the slot in
+which the waiting beat issues. The liveness check of the model checker only asks that an end
+state stays reachable, which an endless run of other traffic does not violate. The correction
+and the wait after it are therefore bounded by counters.
+
+A correction that has work is passed over for `CORRECT_WAIT` slots and then gets its forced
+slot, unless the waiting beat takes it, in which case the next slot is forced as well. A run
+of `CORRECT_WAIT + 1` slots is reached, and a run with the limit set to `CORRECT_WAIT` fails.
+
+The correction length is bounded by a counter of the slots since the CORRECT was taken. Each
+of the `WORDS x (1 + PSEUDO_BEATS)` reads and steps waits at most `CORRECT_WAIT` slots and
+then gets its forced slot. A waiting beat can take one forced slot per word, and a word in
+flight holds back its buffer read for up to two slots per word. With the CORRECT's own slot
+and two slots of margin this gives
 
     CORRECT_BOUND = WORDS x (1 + PSEUDO_BEATS) x (CORRECT_WAIT + 1) + 2 x WORDS + 3 = 36
 
-The longest correction reached is 17 slots: a run with the bound set to 17 finds no error,
-and one with 16 fails.
+The longest correction reached is 18 slots: a run with the bound set to 18 finds no error,
+and one with 17 fails.
+
+The last step restarts the count. A beat still waiting then counts `CORRECT_WAIT` slots, and
+takes the forced slot after them at the latest, which gives
+
+    WAIT_AFTER_CORRECT = CORRECT_WAIT + 1 = 3
+
+This is reached, and a run with the bound set to 2 fails. In the design the same count gives
+9 slots. When the waiting beat takes a forced slot after the correction, the slot after it is
+forced as well and carries nothing, as in the design, because the count is not restarted.
 
 Size
 ~~~~
@@ -220,15 +256,18 @@ slots                              2 (slot 0 beats, correction, abort and drain,
                                    slot 1 beats)
 tracked beats                      3 in all
 untracked beats of slot 1          any number, to words 0 and 1, while the
-                                   correction runs
+                                   correction runs or a beat waits
+CORRECT of another slot            1, with no word written, after the correction
+                                   of slot 0
 pseudo-beats per rewrite           2 (one per abstract row)
 wait before a forced correction    2 slots (8 in the design)
 slot
 drain wait before `in_hold`        2 slots (16 in the design)
 ================================== =================================================
 
-Result: 420,680 states, 1,546,640 rules fired, 23 s, no error (`make model`, two threads).
-The whole `make model` took 3 min 21 s.
+Result: 507,364 states, 1,836,528 rules fired, 22 s, no error (`make model`, two threads,
+beside other runs on the machine).
+The whole `make model` took 3 min 25 s.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -245,7 +284,9 @@ What it leaves out
 * `out_written` and `out_done` timing, the drain output stage and `out_ready`, which are
   covered by the stripe protocol model and the testbench.
 * The waits of 8 and 16 slots, modelled as 2. Only the bound matters to the schedule.
-* Corrections of slot 1, a drain of slot 1, and so a drain's forced slot during a correction.
+* Corrections of slot 1, a drain of slot 1, and so a drain's forced slot during a correction
+  or while a beat waits. The CORRECT of another slot has no word to rewrite, because only its
+  order against the waiting beat is checked.
 * Reuse of slot 0 after its ABORT.
 
 Rules decided for the model
@@ -265,9 +306,11 @@ Rules decided for the model
 6. `in_wait_full` is the valid bit of the wait register. It gates the transfer taken at the
    edge after the move, in the same slot (counterexample 5).
 7. A move, a forced correction slot and a slot without any transfer leave the slot to the
-   correction. In a forced slot the input register keeps a beat, and a command still issues.
-8. The count toward a forced correction slot restarts whenever the correction gets a read or
-   a step. A slot in which the only word left is in flight does not count.
+   waiting beat once its word has been rewritten, and otherwise to the correction. In a forced
+   slot the input register keeps a beat, and a command still issues.
+8. The count toward a forced correction slot restarts whenever the correction gets a read or a
+   step. A slot in which the only word left is in flight does not count. The count also runs
+   while a beat waits, during the correction and after it.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -287,22 +330,45 @@ Counterexamples
 Checks shown to fail
 ~~~~~~~~~~~~~~~~~~~~
 
-Each check was run once against a broken copy of the model, with one thread.
+Each check was run once against a broken copy of the model, with one thread. The copies were
+made from the model before its last change, which ends the count toward a forced slot when a
+waiting beat issues after the correction, so that no empty forced slot follows; that change
+has no broken copy of its own.
 
 ================================== ============================================ ===========
 change                             error                                        states
 ================================== ============================================ ===========
-crossbar ignores `in_wait_full`    wait register needed for a second beat       3,071
-waiting beat issues once its       waiting beat issued without the forward      8,562
-word's rewrite has started         from its last step
-the same, without that check       accumulate onto a stale value                24,928
-steps ahead of the input register  beat of another slot refused by the          8,249
+crossbar ignores `in_wait_full`    wait register needed for a second beat       3,214
+waiting beat issues once its       waiting beat added to an unrewritten word    9,879
+word's rewrite has started
+the same, without that check       correction passed over after its forced      164,737
+                                   slot
+the same, without either check     pipeline values match the beats and the      257,424
+                                   correction (invariant)
+waiting beat ahead of the input    beat of another slot refused by the          78,327
+register, which keeps its content  correction
+(the previous issue order)
+steps ahead of the input register  beat of another slot refused by the          9,886
 with `in_hold` high while a        correction
 rewrite runs (the previous design)
-no forced correction slot          correction not finished within its bound     3,284,455
-ABORT keeps the waiting beat       beat of an aborted slot added                10,468
+no forced slot while the           correction passed over after its forced      185,712
+correction runs                    slot
+the same, without that check       correction not finished within its bound     3,455,680
+no forced slot for a beat left     waiting beat left after the correction       247,627
+waiting after the last step        beyond its bound
+count restarted by the waiting     correction passed over after its forced      327,392
+beat's issue                       slot
+ABORT keeps the waiting beat       beat of an aborted slot added                12,099
+CORRECT not held while a beat      CORRECT taken while a beat waits             155,652
+waits
 ================================== ============================================ ===========
 
-The trace without a forced slot has a beat of slot 0, CORRECT, two beats of slot 1 and then
-an untracked beat of slot 1 in every slot, so the steps of word 0 never get a slot. The trace of the previous design's hold has a beat of slot 0, CORRECT, a beat of slot
-0 and a beat of slot 1, which is refused while the rewrite runs.
+The trace with the waiting beat ahead of the input register has a beat of slot 0, CORRECT, a
+beat of slot 0 that waits and a beat of slot 1. The waiting beat issues after the last step
+of its word while the beat of slot 1 is in the input register, which keeps it, and the next
+beat of slot 1 is refused. The trace without a forced slot has a beat of slot 0, CORRECT, two
+beats of slot 0 and then an untracked beat of slot 1 in every slot, so the steps of word 0
+never get a slot. The trace with the CORRECT of another slot has a beat of slot 0, CORRECT,
+and a beat of slot 0 that moves into the wait register in the slot of the last step. A beat
+of slot 1 takes the next slot, and the CORRECT of another slot, offered behind it, is taken
+ahead of the waiting beat.

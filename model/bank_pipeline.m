@@ -14,6 +14,9 @@ const
   -- slots for a word still in flight come on top
   CORRECT_BOUND: WORDS * (1 + PSEUDO_BEATS) * (CORRECT_WAIT + 1) + 2 * WORDS + 3;
 
+  -- a beat still waiting after the last step takes the next forced slot at the latest
+  WAIT_AFTER_CORRECT: CORRECT_WAIT + 1;
+
   -- set at the read stage; false reproduces a lost beat
   VALID_AT_READ: true;
 
@@ -25,7 +28,9 @@ type
   pseudo_t: 0..PSEUDO_BEATS-1;
   wait_t: 0..DRAIN_WAIT;
   starve_t: 0..CORRECT_WAIT;
+  passed_t: 0..CORRECT_WAIT + 1;
   elapsed_t: 0..CORRECT_BOUND;
+  left_t: 0..WAIT_AFTER_CORRECT;
 
   -- value as sets of beats: added unchanged, and mapped into each output row
   value_t: record
@@ -50,7 +55,7 @@ type
     expect: value_t;
   end;
 
-  input_kind_t: enum {NONE, IN_BEAT, IN_CORRECT, IN_ABORT, IN_DRAIN};
+  input_kind_t: enum {NONE, IN_BEAT, IN_CORRECT, IN_ABORT, IN_DRAIN, IN_OTHER_CORRECT};
 
   input_t: record
     kind: input_kind_t;
@@ -88,8 +93,11 @@ var
   rewrite_buffer: value_t;
   rewriting: boolean;
   starve: starve_t;
+  passed_over: passed_t;
   elapsed: elapsed_t;
+  left_waiting: left_t;
   abort_sent: boolean;
+  other_correct_sent: boolean;
 
   drain_state: enum {WAITING, DRAINING, DRAINED};
   drain_word: 0..WORDS;
@@ -183,20 +191,37 @@ end;
 
 function forced_correct(): boolean;
 begin
-  return correct_state = ACTIVE & starve = CORRECT_WAIT;
+  return starve = CORRECT_WAIT;
+end;
+
+-- the waiting beat's address uses the corrected slot, so no CORRECT may go ahead of it
+function correct_stalls(): boolean;
+begin
+  return (input.kind = IN_CORRECT | input.kind = IN_OTHER_CORRECT)
+       & (correct_state = ACTIVE | waiting.valid);
 end;
 
 -- the input register keeps its content through the next slot edge
 function input_stalls(): boolean;
 begin
-  return waiting_ready()
+  return correct_stalls()
        | (input.kind = IN_BEAT & !input_moves() & (forced_correct() | forced_drain()));
+end;
+
+function input_issues(): boolean;
+begin
+  return input.kind != NONE & !input_moves() & !input_stalls();
+end;
+
+function waiting_issues(): boolean;
+begin
+  return waiting_ready() & !input_issues();
 end;
 
 -- in_wait_full seen by the crossbar for the transfer of this slot
 function wait_full_at_load(): boolean;
 begin
-  return (waiting.valid & !waiting_ready()) | (!waiting_ready() & input_moves());
+  return (waiting.valid & !waiting_issues()) | input_moves();
 end;
 
 function slot0_open(): boolean;
@@ -220,6 +245,15 @@ begin
     endif;
   endfor;
   return v;
+end;
+
+-- every beat granted before the CORRECT mapped, with its unmapped term gone
+function rewritten(v: value_t; w: word_t): boolean;
+begin
+  return forall k: id_t do
+    (k < sent & beat_slot[k] = 0 & beat_word[k] = w & before_correct[k])
+    -> (!v.raw[k] & forall j: pseudo_t do v.mapped[j][k] endforall)
+  endforall;
 end;
 
 function word_final(s: slot_t; w: word_t): boolean;
@@ -252,8 +286,11 @@ begin
   for w: word_t do corrected[w] := false; endfor;
   stop_rewrite();
   starve := 0;
+  passed_over := 0;
   elapsed := 0;
+  left_waiting := 0;
   abort_sent := false;
+  other_correct_sent := false;
   drain_state := WAITING;
   drain_word := 0;
   drain_wait := 0;
@@ -262,9 +299,10 @@ end;
 
 -- one slot; offer is what the crossbar presents when in_hold is low:
 -- 0 nothing, 1 beat, 2 CORRECT of slot 0, 3 DRAIN of slot 0, 4 ABORT of slot 0,
--- 5 untracked beat of slot 1 (words 0 and 1, while the correction runs)
+-- 5 untracked beat of slot 1 (words 0 and 1, while the correction runs or a beat waits),
+-- 6 CORRECT of a slot with no word written, once slot 0's correction has finished
 
-ruleset offer: 0..5; s: slot_t; w: word_t do
+ruleset offer: 0..6; s: slot_t; w: word_t do
   rule "slot"
     (offer = 0 & s = 0 & w = 0)
     | (offer = 1 & sent < BEATS & (s = 1 | (slot0_open() & !wait_full_at_load())))
@@ -272,16 +310,18 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
     | (offer = 3 & s = 0 & w = 0 & slot0_open() & correct_state != ACTIVE & input.kind != IN_CORRECT
        & input.kind = NONE & !waiting.valid & !read_stage.valid & !acc_stage.valid & sent > 0)
     | (offer = 4 & s = 0 & w = 0 & correct_sent & slot0_open())
-    | (offer = 5 & s = 1 & w < 2 & correct_state = ACTIVE)
+    | (offer = 5 & s = 1 & w < 2 & (correct_state = ACTIVE | waiting.valid))
+    | (offer = 6 & s = 0 & w = 0 & correct_state = DONE & !other_correct_sent)
   ==>
   var next_read: op_t;
   var next_acc: op_t;
   var operand: value_t;
   var read_used: boolean;
   var slot_used: boolean;
-  var waiting_issued: boolean;
   var input_kept: boolean;
+  var command_kept: boolean;
   var was_forced: boolean;
+  var had_waiting: boolean;
   var step_due: boolean;
   var correct_served: boolean;
   var candidate: 0..WORDS;
@@ -290,10 +330,11 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
     clear_op(next_acc);
     read_used := false;
     slot_used := false;
-    waiting_issued := false;
     input_kept := false;
+    command_kept := false;
     correct_served := false;
     was_forced := forced_correct() | forced_drain();
+    had_waiting := waiting.valid;
     step_due := rewriting;
 
     -- write from the accumulate register
@@ -322,24 +363,8 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
       endif;
     endif;
 
-    -- slot edge: the waiting beat, then the input register
-    if waiting_ready() then
-      assert correct_state != ABORTED "beat of an aborted slot added";
-      next_read.valid := true;
-      next_read.kind := BEAT;
-      next_read.slot := 0;
-      next_read.word := waiting.word;
-      next_read.tracked := true;
-      next_read.id := waiting.id;
-      next_read.forward := read_stage.valid & read_stage.slot = 0 & read_stage.word = waiting.word;
-      assert next_read.forward "waiting beat issued without the forward from its last step";
-      next_read.expect := ghost[0][waiting.word];
-      ghost[0][waiting.word] := add_beat(ghost[0][waiting.word], waiting.id);
-      clear_waiting();
-      slot_used := true;
-      waiting_issued := true;
-      input_kept := input.kind != NONE;
-    elsif input_moves() then
+    -- slot edge: the input register first
+    if input_moves() then
       -- the slot is left to the correction
       assert !waiting.valid "wait register needed for a second beat";
       waiting.valid := true;
@@ -372,10 +397,18 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
       if VALID_AT_READ then word_valid[input.slot][input.word] := true; endif;
       clear_input();
       slot_used := true;
+    elsif correct_stalls() then
+      input_kept := true;
+      command_kept := true;
     elsif input.kind = IN_CORRECT then
       correct_state := ACTIVE;
       -- a word that no earlier beat wrote needs no rewrite
       for x: word_t do corrected[x] := !word_valid[0][x]; endfor;
+      clear_input();
+      slot_used := true;
+    elsif input.kind = IN_OTHER_CORRECT then
+      -- nothing to rewrite, but the corrected slot changes
+      assert !waiting.valid "CORRECT taken while a beat waits";
       clear_input();
       slot_used := true;
     elsif input.kind = IN_ABORT then
@@ -390,6 +423,32 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
       drain_state := DRAINING;
       drain_wait := 0;
       clear_input();
+      slot_used := true;
+    endif;
+
+    -- then the waiting beat, in a slot that the input register left
+    if waiting_ready() & !slot_used then
+      assert correct_state != ABORTED "beat of an aborted slot added";
+      next_read.valid := true;
+      next_read.kind := BEAT;
+      next_read.slot := 0;
+      next_read.word := waiting.word;
+      next_read.tracked := true;
+      next_read.id := waiting.id;
+      next_read.forward := read_stage.valid & read_stage.slot = 0 & read_stage.word = waiting.word;
+      next_read.expect := ghost[0][waiting.word];
+      assert rewritten(next_read.expect, waiting.word) "waiting beat added to an unrewritten word";
+      ghost[0][waiting.word] := add_beat(ghost[0][waiting.word], waiting.id);
+      if !next_read.forward then
+        if word_valid[0][waiting.word] then
+          next_read.data := sram[0][waiting.word];
+          read_used := true;
+        else
+          next_read.data := zero();
+        endif;
+      endif;
+      if VALID_AT_READ then word_valid[0][waiting.word] := true; endif;
+      clear_waiting();
       slot_used := true;
     endif;
 
@@ -452,11 +511,22 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
       correct_served := true;
     endif;
 
-    -- a correction that had work but got no slot counts toward its forced slot
-    if correct_state = ACTIVE & !correct_served & (step_due | candidate != WORDS) then
+    -- a slot with work or a waiting beat, and no read or step, counts toward the forced slot
+    -- the waiting beat's issue keeps the count while the correction runs, so a forced slot it
+    -- takes is followed by another; after the correction its issue ends the count
+    if !correct_served & ((correct_state = ACTIVE & (step_due | candidate != WORDS))
+                          | (had_waiting & (correct_state = ACTIVE | waiting.valid))) then
       if starve < CORRECT_WAIT then starve := starve + 1; endif;
     else
       starve := 0;
+    endif;
+
+    -- a waiting beat may take one forced slot, and the next one is the correction's
+    if correct_state = ACTIVE & !correct_served & (step_due | candidate != WORDS) then
+      assert passed_over < CORRECT_WAIT + 1 "correction passed over after its forced slot";
+      passed_over := passed_over + 1;
+    else
+      passed_over := 0;
     endif;
 
     if correct_state = ACTIVE & !rewriting & forall x: word_t do corrected[x] endforall then
@@ -468,6 +538,13 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
       elapsed := elapsed + 1;
     else
       elapsed := 0;
+    endif;
+
+    if correct_state != ACTIVE & waiting.valid then
+      assert left_waiting < WAIT_AFTER_CORRECT "waiting beat left after the correction beyond its bound";
+      left_waiting := left_waiting + 1;
+    else
+      left_waiting := 0;
     endif;
 
     -- drain read of slot 0 in a spare read edge, or in a slot taken through in_hold
@@ -487,9 +564,9 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
       drain_wait := drain_wait + 1;
     endif;
 
-    -- an offer is refused only for a forced slot or the waiting beat's issue
+    -- an offer is refused only for a forced slot, or behind a CORRECT that waits
     if hold & (offer = 5 | (offer = 1 & s = 1)) then
-      assert input_kept & (was_forced | waiting_issued) "beat of another slot refused by the correction";
+      assert input_kept & (was_forced | command_kept) "beat of another slot refused by the correction";
     endif;
 
     -- take the offered transfer while in_hold was low
@@ -516,6 +593,11 @@ ruleset offer: 0..5; s: slot_t; w: word_t do
         undefine input.word;
         input.kind := IN_DRAIN;
         drain_sent := true;
+      elsif offer = 6 then
+        undefine input.slot;
+        undefine input.word;
+        input.kind := IN_OTHER_CORRECT;
+        other_correct_sent := true;
       else
         undefine input.word;
         input.kind := IN_ABORT;

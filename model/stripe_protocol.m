@@ -32,7 +32,7 @@ type
   depth_t: 0..BANK_DEPTH;
   queue_t: 0..SLOTS;
 
-  state_t: enum {FREE, OPEN, DRAINING, CLOSING};
+  state_t: enum {FREE, OPENING, OPEN, DRAINING, CLOSING};
   kind_t: enum {BEAT, CORRECT, ABORT, DRAIN};
 
   beat_t: record
@@ -42,6 +42,7 @@ type
     frag: frag_t;
     offset: bank_t;
     buf: buf_t;
+    marked: boolean;
   end;
 
   port_state_t: record
@@ -150,13 +151,19 @@ begin
   return false;
 end;
 
-function port_holds_slot(s: slot_t): boolean;
+function port_holds_marked(): boolean;
 begin
   for p: port_t do
-    if ports[p].ram.valid & ports[p].ram.slot = s then return true; endif;
-    if ports[p].lookup.valid & ports[p].lookup.slot = s then return true; endif;
+    if ports[p].ram.valid & ports[p].ram.marked then return true; endif;
+    if ports[p].lookup.valid & ports[p].lookup.marked then return true; endif;
   endfor;
   return false;
+end;
+
+-- a waiting OPEN holds the APB access, so no other command is taken
+function opening(): boolean;
+begin
+  return exists s: slot_t do slots[s].state = OPENING endexists;
 end;
 
 function old_beat_for_bank(s: slot_t; b: bank_t): boolean;
@@ -331,23 +338,43 @@ end;
 
 -- firmware
 
+-- OPEN marks the beats of the slot that the ports hold when it is taken and takes effect once
+-- they have left, so they are dropped. The host may start the new stripe at the take. Its
+-- beats do not hold the OPEN and are granted only if they leave their port after the effect.
+
 ruleset s: slot_t; frag_mask: 1..3; row_mask: 1..1; expected: 1..MAX_EXPECTED do
-  rule "OPEN"
-    slots[s].state = FREE & opens < MAX_OPENS
+  rule "OPEN taken"
+    slots[s].state = FREE & opens < MAX_OPENS & !opening()
     & frag_mask != 2
     & !slots[s].host_live
-    & (!OPEN_WAITS_FOR_PORTS | !port_holds_slot(s))
+  ==>
+  begin
+    opens := opens + 1;
+    slots[s].state := OPENING;
+    slots[s].frag_mask := frag_mask;
+    slots[s].row_mask := row_mask;
+    slots[s].expected := expected;
+    slots[s].gen := slots[s].gen + 1;
+    for p: port_t do
+      if ports[p].ram.valid & ports[p].ram.slot = s then ports[p].ram.marked := true; endif;
+      if ports[p].lookup.valid & ports[p].lookup.slot = s then ports[p].lookup.marked := true; endif;
+    endfor;
+    slots[s].host_live := true;
+    slots[s].host_sent := 0;
+  end;
+end;
+
+ruleset s: slot_t do
+  rule "OPEN takes effect"
+    slots[s].state = OPENING
+    & (!OPEN_WAITS_FOR_PORTS | !port_holds_marked())
   ==>
   begin
     for b: bank_t do
       assert word_empty(banks[b].words[s]) & !bank_holds_slot(b, s)
              "slot reopened before every bank finished with it";
     endfor;
-    opens := opens + 1;
     slots[s].state := OPEN;
-    slots[s].frag_mask := frag_mask;
-    slots[s].row_mask := row_mask;
-    slots[s].expected := expected;
     slots[s].seen := 0;
     slots[s].granted := 0;
     slots[s].written := 0;
@@ -355,7 +382,6 @@ ruleset s: slot_t; frag_mask: 1..3; row_mask: 1..1; expected: 1..MAX_EXPECTED do
     slots[s].correcting := false;
     slots[s].corrections := 0;
     slots[s].closed := false;
-    slots[s].gen := slots[s].gen + 1;
     undefine slots[s].ledger;
     for b: bank_t do
       slots[s].abort_done[b] := false;
@@ -363,14 +389,12 @@ ruleset s: slot_t; frag_mask: 1..3; row_mask: 1..1; expected: 1..MAX_EXPECTED do
       slots[s].drain_sent[b] := false;
       slots[s].drain_done[b] := false;
     endfor;
-    slots[s].host_live := true;
-    slots[s].host_sent := 0;
   end;
 end;
 
 ruleset s: slot_t; frag_mask: 1..3; row_mask: 1..3; expected: 0..MAX_EXPECTED do
   rule "CORRECT"
-    slots[s].state = OPEN & !correction_running
+    slots[s].state = OPEN & !correction_running & !opening()
     & frag_mask != 2 & row_mask != 2
     & slots[s].corrections = 0
     & !leaving(slots[s].frag_mask, frag_mask, slots[s].seen)
@@ -396,7 +420,7 @@ end;
 
 ruleset s: slot_t do
   rule "ABORT"
-    slots[s].state = OPEN
+    slots[s].state = OPEN & !opening()
   ==>
   begin
     slots[s].state := CLOSING;
@@ -414,7 +438,7 @@ ruleset s: slot_t do
   end;
 
   rule "RELEASE"
-    slots[s].state = CLOSING & slots[s].closed & !slots[s].host_live
+    slots[s].state = CLOSING & slots[s].closed & !slots[s].host_live & !opening()
   ==>
   begin
     slots[s].state := FREE;
@@ -422,7 +446,7 @@ ruleset s: slot_t do
   end;
 
   rule "host stops sending"
-    slots[s].host_live & slots[s].state != OPEN
+    slots[s].host_live & slots[s].state != OPEN & slots[s].state != OPENING
   ==>
   begin
     slots[s].host_live := false;
@@ -444,6 +468,7 @@ ruleset p: port_t; s: slot_t; f: frag_t; o: bank_t do
     ports[p].ram.frag := f;
     ports[p].ram.offset := o;
     ports[p].ram.buf := slots[s].active;
+    ports[p].ram.marked := false;
   end;
 end;
 
