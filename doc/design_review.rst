@@ -135,7 +135,7 @@ Second round
      - high
      - None yet. Buffering the drain reads of a whole first fragment takes 16 to 112 words of
        1024 bits per bank, which does not fit the outline. The case is open and listed.
-     - `workload` prints `fragment_ordered_bytes_per_cycle`, 61.17 in its second phase
+     - `workload` prints `fragment_ordered_bytes_per_cycle`, 60.57 over six rounds in its second phase
        (open item in signoff/pending)
    * - S3
      - A correction cannot add an output row, so a fragment lost after the stripe opened is
@@ -148,18 +148,18 @@ Second round
        slots for about 320 cycles, while the requirement allows only the corrected stripe to
        stall.
      - high
-     - None yet. Holding only the corrected stripe's beats needs a side buffer per port that
-       lets other stripes pass. The case is open and listed.
-     - `correct_traffic` prints `correction_other_bytes_per_cycle`, 9.67 (open item in
-       signoff/pending)
+     - A bank wait register holds one beat of the corrected stripe, and the rewrite takes only
+       slots that the input register leaves free, or one in nine (third round, T1).
+     - `correct_traffic` prints `correction_other_bytes_per_cycle` and the mix A and mix B
+       rates, each from the command's take edge to the clear of `correcting`
    * - S5
      - Beats of an aborted stripe still in the receive pipeline pass the checks of a stripe
        that reopens the slot, and are added to it.
      - high
      - The slot stays CLOSING after the banks have cleared it, dropping its beats, until a
        RELEASE command, which firmware issues once the receive pipeline holds no beats of the
-       slot. An OPEN takes effect only once no beat of the slot is held inside the ports,
-       which the stripe protocol model showed to be needed as well.
+       slot. An OPEN takes effect once the beats of the slot that the ports held at its take
+       edge have left them, which the stripe protocol model showed to be needed as well.
      - `abort`: late beats after an abort, stripe protocol model
 
 Third round

@@ -414,22 +414,25 @@ through the group's `TIELOx1`, outputs are open, and the flops' clocks hang on t
 leaf. They take 1.18% of the bank's cell area and 1.11% of the top's (doc/plan.rst, Spare
 cells), and they stand in the netlists, views and GDS of the hand-off.
 
-Release 1.2
------------
+Changes from release 1.2
+------------------------
 
-Release 1.2 changes one rule of the APB interface: a write to `ID`, `STRIPE_STATE`,
-`STRIPE_SEEN` or `STRIPE_CFG` now completes with `apb_pslverr` high, where release 1.1 completed
-it without an error. Such a write still has no effect, and reads, every other write, wait
-states, command refusals and the behaviour in reset are unchanged (doc/interface.rst,
-Registers).
+Both levels are laid out again from sources that carry three changes of behaviour against
+release 1.2 (doc/interface.rst). Every file of the hand-off changes with them.
 
-The change is made in metal alone, on M1 to M4 and the vias V1 to V3, with three of the top's
-spare cells (doc/plan.rst, Metal-only change of release 1.2). The top's outline, pins, ports,
-placement, clock tree and base layers are those of release 1.1. The top's netlist, SPEF,
-constraints by mode, views and GDS of the hand-off come from the patched database. The bank's
-views, netlist, SPEF, constraints and GDS did not change: its routed layout is the one of
-release 1.1. Release 1.2 is tag `v1.2` (commit 2180f0b); its sign-off run is record
-runs/r20_release_1_2.rst.
+* An OPEN waits only for the beats of its slot that the ports held at its take edge. Beats
+  of the slot that arrive later no longer hold the CMD write and the APB bus, so the write
+  completes with the usual wait states unless older beats in the same ports wait for their
+  banks. Firmware sends a stripe's beats once the write of its OPEN has completed.
+* During a correction a bank adds a waiting beat of the corrected slot only in a slot that no
+  beat of another port takes, or in its own forced slot. Such a beat can be added after
+  `correcting` has cleared. A correct then waits in the bank until that beat has been added.
+* While the core is in reset, the APB bridge loads its error answer only at the edge that
+  acknowledges a request, so a read answered just before `rst_n` falls returns either the
+  normal answer or `apb_pslverr` with data 0, never a mix of the two.
+
+The write to a read-only register that completes with `apb_pslverr` high, which release 1.2
+made in metal, is now part of the sources (doc/plan.rst, Read-only write error).
 
 Open items
 ----------
@@ -437,9 +440,10 @@ Open items
 ============================================= ===================================================
 item                                          figure and source
 ============================================= ===================================================
-`fragment_ordered_throughput`                 61.17 bytes per cycle against 64 when each port
-                                              sends its stripe fragment after fragment
-                                              (signoff/pending, bench `workload`)
+`fragment_ordered_throughput`                 60.57 bytes per cycle against 64, sustained over
+                                              six rounds, when each port sends its stripe
+                                              fragment after fragment (signoff/pending, bench
+                                              `workload`)
 surviving mutants                             bank 12, 14 and 24 (all) and 99 (control), by
                                               the bank's own bench, which the release bars
                                               count alone; top 29, 97 and 109 (release 1.2

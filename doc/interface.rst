@@ -92,25 +92,34 @@ granted count, a written count, an error count and its active coefficient buffer
 
 * OPEN: a command OPEN on a FREE slot. The masks and expected count come from `ARG`; the
   seen mask and all counts are cleared. The active buffer is kept. The command takes effect
-  only once no beat tagged with the slot is held inside the ports (skid, memory read or
-  lookup stage), so that a beat that arrived while the slot was not OPEN is always dropped.
-  Beats of a slot that is not OPEN leave the port without waiting for their bank, so this
-  wait is a few cycles.
+  once the beats tagged with the slot that the ports held (skid, memory read or lookup stage)
+  at its take edge have left them, so that a beat taken at a port before the command is
+  always dropped. Beats of a slot that is not OPEN leave the port without waiting for their
+  bank, so this wait is a few cycles, longer only while older beats in the same port wait for
+  their banks. Beats taken after the take edge do not prolong it. Such a beat is granted if it
+  leaves its port after the command has taken effect, and is dropped otherwise, so firmware
+  sends a stripe's beats once the write of its OPEN has completed.
 * OPEN to DRAINING: the written count equals the expected count, also when a CORRECT lowers
   the expected count to the written count. A drain waits for the slot's correction. The written count counts
   beats whose partial-sum write has completed in every SRAM.
-* DRAINING to FREE: the last egress beat of the slot is taken. `IRQ_STATUS.drained[s]` is set.
+* DRAINING to FREE: the last egress beat of the slot is taken. The slot is FREE, and
+  `IRQ_STATUS.drained[s]` set, one cycle after that beat is taken. A command or COEF write
+  taken at the next `clk` edge still finds the slot DRAINING.
 * OPEN to CLOSING: a command ABORT. Every bank then clears the slot's partial sums and stops
   any correction of the slot. When all four banks have done so, `closed` is set in
   `STRIPE_STATE` and `IRQ_STATUS.closed[s]` is set.
 * CLOSING to FREE: a command RELEASE after `closed` is set. Firmware issues it once the
   receive pipeline holds no more beats tagged with the slot, so that late beats of the
-  aborted stripe are dropped and never reach a stripe that reuses the slot.
+  aborted stripe are dropped and never reach a stripe that reuses the slot. RELEASE clears
+  `closed`.
+
+A slot keeps its masks and counts when it becomes FREE, until the next OPEN.
 
 Ingress
 -------
 
-Each port has a skid register. `rxN_ready` comes from a register and is high when the skid
+Each port has a skid register. A port holds at most four beats: two in its skid register, one
+in the memory read stage and one in the lookup register. `rxN_ready` comes from a register and is high when the skid
 register is empty or is emptied in the same cycle. Beats of one port keep their order.
 Ports are independent: a port whose beat waits does not stop the others.
 
@@ -135,19 +144,20 @@ can also wait as given in Correction.
 Latency
 ~~~~~~~
 
-A lone beat (no other traffic) is accepted at edge 0 and its partial-sum write completes at
-edge 8, or at edge 9 when it meets its bank on the wrong phase of the bank's two-cycle slot.
+A lone beat (no other traffic) is taken at its ingress port at edge 0 and its partial-sum
+write completes at edge 8, or at edge 9 when it meets its bank on the wrong phase of the bank's two-cycle slot.
 The write latency is the same for every bank. It is observed at the ports as follows. A slot
 is opened with an expected count of 1 and receives one beat. The first egress beat of the
 slot is valid `DRAIN_LATENCY` cycles after the edge of the beat's partial-sum write, where
 `DRAIN_LATENCY` is a constant of the design given in the table of constants below, and the
-write latency is the time from acceptance to the first `dma_valid` less that constant.
+write latency is the time from that transfer to the first `dma_valid` less that constant.
 
 Egress
 ------
 
 A slot drains after it reaches DRAINING, one slot at a time, in the order in which slots
-reached DRAINING (lower slot first within one cycle). For each offset 0 to 127 in turn, one
+reached DRAINING (lower slot first within one cycle). A slot that waits for its correction
+keeps its place, so the slots behind it wait too. For each offset 0 to 127 in turn, one
 beat is sent for each row in the slot's row mask, lowest row first. `dma_data` is
 `P[s][r][o]`. `dma_last` is high on the beat of offset 127 and the highest row in the mask.
 A word that no accepted beat wrote reads as zero.
@@ -179,8 +189,9 @@ of the slot starts only after its correction has finished.
 The banks stall only the corrected slot. Each bank rewrites the slot's partial sums in beat
 slots in which no beat was granted to it, and takes one slot in nine for itself only when it
 has had none for eight. A beat of the corrected slot whose partial sum the bank has not yet
-rewritten waits inside the bank, and the bank rewrites that partial sum next. While such a
-beat waits in a bank, the next beat of the corrected slot for the same bank waits in its port,
+rewritten waits inside the bank, and the bank rewrites that partial sum next. The beat is then
+added in a slot that no other beat takes, or in the bank's own slot, and this can come after
+`correcting` has cleared. While such a beat waits in a bank, the next beat of the corrected slot for the same bank waits in its port,
 and, because a port keeps its order, the beats of other slots behind it in that port wait with
 it. No other port waits for it.
 
@@ -242,13 +253,14 @@ Addresses are byte addresses. An access to an address not listed completes with
 `apb_pslverr` high and no effect; a read then returns 0. `ARG`, `MATRIX0` to `MATRIX3` and
 `ID` are held in the `pclk` domain and complete without wait states. All other registers
 are in the `clk` domain. An access to them is passed to `clk` by a request and acknowledge
-handshake and completes with wait states. While the core is in reset such an access
+handshake and completes with wait states. Such an access completes with 4 or 5 wait states,
+except an OPEN that waits as given in Stripe slots. While the core is in reset such an access
 completes with `apb_pslverr` high, no effect and read data 0.
 
 A command is taken, and any other write carried out, at the fourth rising `clk` edge after
 the second rising `pclk` edge of the access (the first with `apb_penable` high), or at the
 fifth when that `pclk` edge comes too close before a `clk` edge. An OPEN can wait longer, as
-given in Stripe slots.
+given in Stripe slots. A command has taken effect, or been refused, when its write completes.
 
 =============== ============== ====== ========================================================
 address         name           access content
@@ -258,7 +270,7 @@ address         name           access content
                                       [31:20] expected count
 0x010 + 4i      MATRIXi        RW     byte j (bits 8j+7:8j) is `M[i][j]`, i = 0 to 3
 0x040           CMD            WO     [2:0] slot, [5:4] command: 0 OPEN, 1 CORRECT,
-                                      2 ABORT, 3 RELEASE
+                                      2 ABORT, 3 RELEASE; other bits are ignored
 0x044           IRQ_STATUS     RW1C   [7:0] drained, [15:8] closed, [16] corrected
 0x048           IRQ_ENABLE     RW     same bits as `IRQ_STATUS`
 0x080 + 8s      STRIPE_STATE   RO     [1:0] state, [2] active buffer, [3] correcting,
@@ -269,7 +281,7 @@ address         name           access content
                                       `paddr[9:2]`
 =============== ============== ====== ========================================================
 
-Bits not listed read as 0, and a read of `CMD` returns 0. A write to a read-only (RO) register
+Bits not listed read as 0, and a read of `CMD` returns 0 without an error. A write to a read-only (RO) register
 completes with `apb_pslverr` high and has no effect.
 
 A write to `CMD` completes with `apb_pslverr` high when the command is refused.
@@ -282,7 +294,8 @@ A write to `CMD` completes with `apb_pslverr` high when the command is refused.
 
 A write to `COEF` goes to all four copies of the coefficient memory in one `clk` cycle, in
 which no port looks up. It is refused, with no effect, when the word is in the active buffer
-of a slot that is not FREE. A read of `COEF` is refused.
+of a slot that is not FREE. A refused COEF write, and every read of COEF, complete with
+`apb_pslverr` high. A read returns 0.
 
 `apb_irq` is high while `IRQ_STATUS & IRQ_ENABLE` is not zero, seen through a synchronizer
 in `pclk`.
@@ -308,14 +321,20 @@ command and a beat of its slot in one cycle  the beat waits one cycle, so that r
                                              command
 new-buffer beat and CORRECT at one bank      the bank takes the command before any beat of the
                                              slot looked up in the new buffer
-drain and correction in one bank             the drain of a slot waits for its correction;
-                                             a drain of another slot goes on
+drain and correction in one bank             the drain of a slot waits for its correction,
+                                             and the drains queued behind it wait too; the
+                                             drain of another slot at the head of the queue
+                                             runs beside the correction
 COEF write to the idle buffer in use         allowed; lookups in that cycle wait one cycle
 COEF write to an active buffer               refused unless the slot is FREE
 command to a slot in each state              see Registers; refused commands change nothing
 excess beats on several ports in one cycle   counted in port order, beats past the expected
                                              count are dropped
 two slots complete in one cycle              the lower slot drains first
+last egress beat of a slot and a command or  the command or write finds the slot DRAINING
+COEF write taken at the next `clk` edge
+W1C of a bit of `IRQ_STATUS` and a new       the bit stays set
+event of that bit in one cycle
 APB access while the core is in reset        `apb_pslverr`, no effect
 ============================================ ===================================================
 
@@ -336,7 +355,9 @@ a synchronizer, abandons a pending request that it has not yet carried out, and 
 with all slots as they are. A request that the core has already carried out keeps its
 effect.
 
-An access in the first cycle after a reset ends completes correctly. The ingress ports are
+An access in the first cycle after a reset ends completes correctly. A `clk`-domain access
+whose setup phase begins `RX_READY_DELAY` `clk` cycles or more after `rst_n` rises completes
+normally. One begun earlier can get the answer of a core in reset. The ingress ports are
 not ready until the core is out of reset, which takes at most `RX_READY_DELAY` cycles of
 `clk` after `rst_n` rises. An APB access that starts as `presetn` rises waits until the APB
 interface is out of reset.

@@ -279,28 +279,12 @@ The last row holds for a long run. The four drains of a round need 16 x 8 + 112 
 slots against a round of about 1,650, so they fall behind and ports wait for their slots.
 While one port waits, each bank idles one slot in four and the drain reads a word every
 8 slots. Balancing 1,536 beats a round between the two modes gives about 57 forced words and
-55 words in waiting ports per round. This row is a model only and was not run.
+55 words in waiting ports per round. This row is a model only.
 
-The testbench window is shorter than that. It covers three rounds, the first with no drain,
-and ends before the drains of rounds 1 and 2 are done. The counts below come from the workload
-test (Verilator, seed 1, 61.17 bytes per cycle) with a monitor on the bank control that logged
-every slot. The monitor is not part of the repository. Figures are the mean of the four banks.
-
-================================ ======= ====== ============= ================ ===============
-part of the window               slots   lost   drain reads   in first writes  elsewhere
-================================ ======= ====== ============= ================ ===============
-round 0, slots 0 to 3            1,443   52.5   0             0                0
-round 1, slots 4 to 7            1,663   65     98            33.75            64.25
-round 2, slots 0 to 3            1,590   93     108.75        42.25            66.5
-window                           4,696   210.5  206.75        76               130.75
-================================ ======= ====== ============= ================ ===============
-
-The model loses one slot for each of the 130.75 words read elsewhere. The stripes of round 0
-are opened one after another over APB, so ports 1 to 3 start late and 52.5 slots are lost
-before any drain. In round 2 port 3 waits 26.5 slots for slot 3, whose drain is the last of
-round 0. These add to 209.75 lost slots, or 64 x (4,696 - 209.75) / 4,696 = 61.14 bytes per
-cycle, against 61.17 measured. The first-fragment windows were longer than 128 slots because
-the ports were out of step, so 34 and 42 words found spare edges instead of 16.
+The testbench measures a long run instead: six rounds in the steady-state window, with each
+slot reopened as soon as it is free (`workload`, second phase). It reads 60.57 bytes per cycle
+(Verilator, seed 1), between the last two rows of the table. No slot-by-slot account of that
+run was made, so the share of each loss in it is not known.
 
 Buffer that would restore 64 bytes per cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -346,8 +330,8 @@ None of the following removes the loss.
   first, so it needs the same 16 to 112 words.
 * A shorter forced wait keeps one slot per forced word, but lets a forced word come every
   8 slots. The drains of a round would then finish within the next round and no port would
-  wait, so a long run would reach 59.65 bytes per cycle instead of about 58. The testbench
-  window would then take more drain words and read lower. Neither figure has been run.
+  wait, so a long run would reach 59.65 bytes per cycle by the table above. This has not been
+  run.
 
 Fragment-ordered arrival therefore stays below 64 bytes per cycle with the one-word drain
 buffer. Its loss is one slot per word drained outside a first fragment, 112 of every 128
@@ -374,23 +358,27 @@ have used is left to the correction. `in_wait_full` is registered at that slot e
 the next cycle, the one in which the crossbar grants the bank's next transfer. The crossbar
 reads it there without a register between, and grants no beat of that slot to the bank while
 it is high, so the wait register can never be needed twice. The next beat of the slot for that bank waits in its own port's
-lookup register. The waiting beat issues in the first slot after the last step of its word,
-ahead of the input register, which then waits one slot. It takes the forward from that step.
-An abort of the slot empties the wait register.
+lookup register. Once its word has been rewritten, the waiting beat issues in a slot that the
+input register leaves free, so it never delays a beat of another port. It reads the word, or
+takes the forward when it directly follows the last step. An abort of the slot empties the
+wait register. A correct waits in the input register while the wait register is full, because
+the waiting beat's address uses the corrected stripe.
 
 At each slot edge the bank issues, in this order of priority:
 
-1. the waiting beat, once its word has been rewritten,
-2. the input register (a beat, a command, or the move of a beat into the wait register),
+1. the input register (a beat, a command, or the move of a beat into the wait register),
+2. the waiting beat, once its word has been rewritten,
 3. a correction step, unless the slot was forced for a drain read.
 
 The read edge goes to the issued beat or step if it reads, otherwise to a drain read forced
 after 16 slots, otherwise to the correction's read, otherwise to a drain read. The correction
 counts the slots in which it had work (a read or a step) and got no slot. After eight such
 slots it raises `in_hold` for the next slot, which then carries no transfer, as the drain does
-after 16. The rewrite therefore takes only slots in which no beat was granted, or one slot in
-nine when it starves. The waiting beat's issue follows a step of the correction, when its count
-is zero, so it never meets a forced slot.
+after 16. The count also runs while a waiting beat is left after the last step. A waiting
+beat takes a forced slot ahead of the step, and the count restarts only on a read or a step,
+so the step gets the next slot. The rewrite therefore takes only slots in which no beat was
+granted, or one slot in nine when it starves, and each waiting beat delays it by at most one
+slot. A beat still waiting when the bank reports its correction issues within ten slots.
 
 From the cycle in which `correcting` is set, the crossbar sends the correct within five cycles
 when no beat looked up in the old buffer remains (one registered check, a phase wait and one
@@ -422,15 +410,17 @@ other slots' beats pass it, but not for long: in mix B the corrected slot brings
 four, and with the other slots saturating a bank each of its words needs up to 5 x 9 slots, so
 any finite buffer fills and the port waits again.
 
-Mix A (interface, correction timing) gives each port its own slot. Without a correction each
-port's beats spread evenly over the banks, so each port takes a quarter of every bank's
-slots. During the correction, beats of ports 1 to 3 are granted as before, because the
-rewrite takes only slots that no beat was granted, and the forced slot. A bank where port 0
-waits leaves port 0's turns empty for the rewrite, so ports 1 to 3 keep their three quarters
-there. A bank where port 0 does not wait loses at most one slot in nine to the forced slot,
-and gives ports 1 to 3 the quarter that port 0 does not use. Ports 1 to 3 therefore keep at
-least their share without the correction, and the bench checks 95% of it to allow for the
-round robin's phase.
+Mix A (interface, correction timing) gives each port its own slot. Without a correction the
+four ports settle into a rotation in which every bank takes one beat of each port in four
+slots, so each port takes one beat every second cycle. That is the most a port can take,
+because all banks share one slot phase, so ports 1 to 3 cannot use a slot that port 0 leaves.
+They keep their rate only if no beat of theirs loses its slot, and a beat that loses one puts
+its port a slot behind, where it meets another port at its next bank and the round robin
+costs further slots. The rewrite and the waiting beats therefore take only slots that the
+input register leaves free: port 0's turns, in which its beat waits or moves into the wait
+register. Only a forced slot takes a beat's slot, and it comes only when port 0's turns do
+not meet the rewrite's needs for eight slots. The bench checks 95% of the rate without the
+correction.
 
 Mix B sends, on each port, one beat of each of the four slots at an offset before moving to
 the next offset, so four beats in a row go to one bank. While the corrected slot's words are
@@ -794,60 +784,17 @@ level      die (um)             core (um)            core area (um2)   channels
 `eca`      342.144 x 467.1      342.144 x 467.1      159,815           2.16 um, plain
 ========== ==================== ==================== ================= =====================
 
-Metal-only change of release 1.2
---------------------------------
+Read-only write error
+---------------------
 
-Release 1.2 differs from release 1.1 in one rule: a write to a read-only register (`ID`,
-`STRIPE_STATE`, `STRIPE_SEEN`, `STRIPE_CFG`) completes with `apb_pslverr` high. The bank, the
-placement and every base layer of release 1.1 stay as they are, and the change is made in metal
-with the top's spare cells.
+A write to a read-only register (`ID`, `STRIPE_STATE`, `STRIPE_SEEN`, `STRIPE_CFG`) completes
+with `apb_pslverr` high. The error is decoded from `paddr` and `pwrite` on the `pclk` side of
+`eca_apb` and ORed into `apb_pslverr`. Neither domain carries out such a write, so the
+`clk`/`pclk` handshake is untouched and a core register keeps its wait states.
 
-The sources of release 1.1 stay in `rtl/`, `model/` and `tb/`, so that `make` rebuilds the
-base. The new RTL, model and bench are the patches in `eco/`, which `make eco-source` applies to
-a copy in `build/eco/src`. In the new RTL the error is decoded from `paddr` and `pwrite` on the
-`pclk` side of `eca_apb` and ORed into `apb_pslverr`. Neither domain carries out such a write,
-so the `clk`/`pclk` handshake is untouched and a core register keeps its wait states.
-
-The base is the routed top of tag `v1.1` with its bank. `make eco-base` extracts the files of
-the tag into `build/eco/base` and builds them there with their own `make eca-final`, and a
-checkout without the tag stops with a plain message. The rebuilt `final.def` of both levels
-equals that of the release 1.1 run. The patch stage (`make eco-final`) works in
-`build/eco/top`:
-
-1. `eco/find_nets.py` reads the base netlist and evaluates every net whose cone holds only
-   `apb_paddr[11:2]` and `apb_pwrite`. It takes the nets that give `paddr[11:8]` all zero, an
-   address other than `ID`, the stripe-register decode and `pwrite`. It also follows
-   `apb_pslverr` back through its buffers to the gate that drives them, and it proves the
-   composition below against the rule before the layout is touched. A base whose decode
-   differs is refused (`make eco-bad` swaps two address bits).
-2. `eco/patch.tcl` picks the free spare group nearest to those nets, and builds
-   `read_only = NAND2(not_id, NAND2(upper_zero, stripe))` and
-   `pslverr = AO22(pwrite, read_only, old, old)`. The AO22's output takes over the first
-   output buffer from the old gate.
-3. The touched nets are routed again incrementally. Global routes are limited to M2 and M3,
-   and the detailed router keeps the base's range, because a narrower range reroutes every net
-   above it. The nets that lost a pin (the old output and the group's tie net) lose their
-   wires, and the router connects the new pins of the tapped nets. No cell is added, removed,
-   resized or moved, the fill stays, and the power wires are not touched.
-
-The stage leaves `final.odb`, `final.def`, `final.v` and `patch.rpt` in `build/eco/top`,
-and `make eco-final` streams the GDS with the bank's unchanged layout. The views, SPEF and
-constraints of the hand-off are made from that database.
-
-========================== ===================================================================
-item                       release 1.2 patch (records in runs/)
-========================== ===================================================================
-spare group                `spare_10_7`, 6.6 um from the logic's centre at (187.7, 254.8) um
-spares used                `spare_10_7_nand0`, `spare_10_7_nand1`, `spare_10_7_ao`
-spares left                520 gates and flops of 523
-nets rerouted              9, of which 3 are new
-layers changed             M1, V1, M2, V2, M3, V3, M4
-slack at the router        setup +35.5 ps, hold +7.7 ps, before and after
-========================== ===================================================================
-
-Each spare lies within 6.1 um of the nearest pin of every net it joins, except for the AO22's
-output. That wire runs 48 um to the first output buffer, along the path that the old gate's
-output took. The product of release 1.2 is the patched top of `make eco-final`
-(`build/eco/top`) with the bank of release 1.1. `make eco-full` lays the new RTL out on all
-layers in `build/eco/full`, for the next all-layer revision, and `make eca-final` still builds
-release 1.1.
+Release 1.2 made this change in metal on the routed top of release 1.1, with three of the top's
+spare cells (`runs/r18_metal_eco.rst`, `runs/r20_release_1_2.rst`). The sources now carry it
+and both levels are laid out from them on all layers. The patch stage, its patches and its
+sign-off configuration (`eco/`, `tools/eco.mk`, `signoff/eca_eco.toml`) stay in the tree
+outside the build. They run at commit `e11f3a2`, where `make eco-final` rebuilds the patched
+top of release 1.2 from tag `v1.1`.
