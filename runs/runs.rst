@@ -35,6 +35,12 @@ r17   eca_bank   release      c821c86    +38.5 0       +7.3 FF    \-       \-   
 r17   eca        release      c821c86    +43.8 0       +7.5 FF    \-       \-    \-      release 1.1
 r20   eca_bank   release      2180f0b    +38.5 0       +7.3 FF    \-       \-    52.9%   release 1.2
 r20   eca        release      2180f0b    +43.8 0       +7.5 FF    \-       \-    \-      release 1.2
+r21   eca_bank   routed       c369c09    +39.3 0       +10.0 FF   \-       0     \-      release 1.2 defects
+r21   eca        routed       c369c09    +32.6 0       +10.4 FF   \-       0     \-      release 1.2 defects
+r21   eca_bank   sign-off     c369c09    +47.5 0       +9.2 FF    \-       \-    \-      release 1.2 defects
+r21   eca        sign-off     c369c09    +64.8 0       +10.0 FF   \-       \-    \-      release 1.2 defects
+r21   eca_bank   routed       47e519b    +47.4 0       +8.9 FF    \-       0     52.9%   release 1.2 defects
+r21   eca        routed       47e519b    +45.6 0       +10.1 FF   \-       0     \-      release 1.2 defects
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give
