@@ -21,7 +21,7 @@ eca,exceptions,10
 eca,hold_slack_ns,0.009838
 eca,max_delays_ns,27.5
 eca,period_ns,1
-eca,power_mw,29.0663
+eca,power_mw,268.06
 eca,setup_slack_ns,0.050672
 eca,synth_cells,20809
 eca,timed_endpoints,30424
