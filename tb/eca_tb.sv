@@ -43,6 +43,12 @@ module eca_tb;
   // than a pclk period, so the write gets at most one wait state more than the 4 or 5 of an access to the core.
   localparam int OPEN_WAIT_CYCLES = 8;
   localparam int OPEN_WAIT_STATES = 6;
+  // An answer given as soon as the request arrives reaches pclk through two synchronizer stages and is taken at the
+  // next pclk edge, three pclk periods at most, so an open that must show such an answer waits at least that much
+  // longer than the 5 wait states of a plain access.
+  localparam int OPEN_BEHIND_WAIT_STATES = 8;
+  localparam int OPEN_BEHIND_LEAD = 24;
+  localparam int FILLER_BEATS = 128;
   localparam int STREAM_LEAD = 20;
   localparam int STREAM_FRAG = 15;
 
@@ -2185,6 +2191,9 @@ module eca_tb;
     // an open under a stream of its slot's beats, on one port and on all four
     open_under_stream(7, 1, 3000);
     open_under_stream(6, 4, 90);
+
+    // an open behind beats that wait for a correction's rewrite
+    open_behind_correction(3, 4, 5);
   endtask
 
   // Slot s is FREE, and from STREAM_LEAD cycles before its OPEN is taken each of the first ports offers a beat of
@@ -2248,6 +2257,80 @@ module eca_tb;
       fail($sformatf("slot %0d counted %0d errors of the stream, outside %0d to %0d", s, model.slot[s].errors, lowest,
                      highest));
     check_slot_registers(s);
+  endtask
+
+  // Slot corrected holds a partial sum at every word of bank 0 and is corrected while ports 1 to 3 fill bank 0 with
+  // beats of slot filler. Port 0 then takes three beats of the corrected slot to words that are still to be rewritten,
+  // and two beats of slot opened, which is FREE, behind them, all before the take edge of the open. The first
+  // corrected beat waits in the bank's wait register for its rewrite and the other two wait in turn in the port's
+  // lookup register, so the open waits for them far longer than the acknowledge takes to reach pclk. The access
+  // before the open is refused, so an answer given before the open has taken effect shows as a refusal, and beats
+  // of the new stripe sent as soon as the write completes must all be granted.
+  task automatic open_behind_correction(input int corrected, input int filler, input int opened);
+    /* verilator no_inline_task */
+    logic [31:0] matrix [4];
+    bit taken;
+    int open_wait_states;
+    longint take;
+    longint completed;
+    longint last_taken;
+    int queued;
+    program_buffer(corrected, model.slot[corrected].active_buffer, 4);
+    program_buffer(filler, model.slot[filler].active_buffer, 4);
+    program_buffer(opened, model.slot[opened].active_buffer, 8);
+    random_matrix(matrix);
+    set_matrix(matrix);
+    program_mapped(corrected, matrix, 4);
+
+    // the corrected slot completes only after the correction, with five more beats
+    open_slot(corrected, 16'h000F, 4'hF, 32 + 3 + 5);
+    for (int k = 0; k < 32; k++) send(k % 4, corrected, k % 4, 4 * k);
+    settle();
+
+    // bank 0 busy in every slot, so the rewrite gets only the slots that port 0 leaves
+    open_slot(filler, 16'h000F, 4'h1, 3 * FILLER_BEATS);
+    for (int k = 0; k < FILLER_BEATS; k++)
+      for (int p = 1; p < 4; p++) send(p, filler, (k + p) % 4, 4 * ((k + 11 * p) % 32));
+    set_arg(16'h000F, 4'hF, 0);
+    command_expect(corrected, CMD_CORRECT, 1'b1);
+
+    // the refused release leaves pslverr in the response
+    set_arg(16'h00FF, 4'h3, 16);
+    command_expect(opened, CMD_RELEASE, 1'b0);
+
+    // the rewrite, at one slot in nine, has reached only the lowest words, so words 29 to 31 are still pending
+    @(posedge pclk);
+    take = cycle + take_after_pclk_edge();
+    for (int k = 0; k < 3; k++) send(0, corrected, k, 4 * (31 - k), take - OPEN_BEHIND_LEAD);
+    for (int k = 0; k < 2; k++) send(0, opened, k, 5 * k + 1, take - OPEN_BEHIND_LEAD);
+    command(opened, CMD_OPEN, taken);
+    open_wait_states = apb_wait_states;
+    completed = cycle;
+    queued = port_queue[0].size();
+    last_taken = accept_cycle_of_last[0];
+    for (int k = 0; k < 16; k++) send(0, opened, k % 8, (3 * k + 2) % OFFSETS);
+
+    if (take_edge() != take) fail($sformatf("open of slot %0d taken at cycle %0d, planned %0d", opened, take_edge(), take));
+    if (queued != 0)
+      fail($sformatf("port 0 still held %0d of its beats for the open of slot %0d when the write completed", queued,
+                     opened));
+    else if (last_taken >= take)
+      fail($sformatf("port 0 took its beats for the open of slot %0d by cycle %0d, after the take edge at %0d",
+                     opened, last_taken, take));
+    $display("open of slot %0d behind beats of corrected slot %0d: taken at cycle %0d, %0d wait states, %s", opened,
+             corrected, take, open_wait_states, $sformatf("completed %0d cycles after the take edge", completed - take));
+    if (open_wait_states < OPEN_BEHIND_WAIT_STATES)
+      fail($sformatf("open of slot %0d behind corrected beats completed with %0d wait states, fewer than %0d", opened,
+                     open_wait_states, OPEN_BEHIND_WAIT_STATES));
+
+    settle();
+    wait_corrected(corrected);
+    for (int k = 0; k < 5; k++) send(k % 4, corrected, k % 4, (4 * k + 9) % OFFSETS);
+    settle();
+    wait_drained(8000);
+    check_slot_registers(corrected);
+    check_slot_registers(filler);
+    check_slot_registers(opened);
   endtask
 
   // drains under random egress backpressure and register programming
