@@ -87,7 +87,7 @@ signoff: bank-final bank-views eca-final
 	  printf '%-18s %s\n' $$level "$$verdict" >> $(SIGNOFF_SUMMARY); \
 	done
 	@for target in $(SIGNOFF_OWN); do \
-	  if $(ECO_MAKE) $$target; then result=pass; else result="FAIL (exit $$?)"; fi; \
+	  if $(MAKE) --no-print-directory $$target; then result=pass; else result="FAIL (exit $$?)"; fi; \
 	  printf '%-18s %s\n' $$target "$$result" >> $(if $(dry_run),/dev/null,$(SIGNOFF_SUMMARY)); \
 	done
 	@echo "sign-off summary"; cat $(SIGNOFF_SUMMARY); ! grep -q '(exit' $(SIGNOFF_SUMMARY)
