@@ -99,12 +99,12 @@ their drops add. Both figures are the sign-off `ir` check of the whole runs
 =============== ====== ======== ======== =====================
 share           limit  VDD      VSS      layout
 =============== ====== ======== ======== =====================
-inside a bank   0.5%   0.295%   0.254%   bank 3c0af16
-top grid        1.5%   0.711%   0.726%   top f3efee9
+inside a bank   0.5%   0.284%   0.272%   47e519b
+top grid        1.5%   0.834%   0.791%   47e519b
 =============== ====== ======== ======== =====================
 
-The top's worst VDD point is in `u_bank1` and its worst VSS point beside port 0's coefficient
-RAM (runs/r14_top_grid_signoff.rst). Each `fakeram_256x128` is counted at 3 mW and each
+The top's worst points, on both rails, are at a coefficient RAM's clock buffer near the north
+edge (158.1, 444.7 um). Each `fakeram_256x128` is counted at 3 mW and each
 `fakeram7_256x32` at 1 mW (`power.macro_mw` in signoff/eca_bank.limits.toml and
 signoff/eca.limits.toml), added by the sign-off to what the macro's Liberty gives. The sign-off
 `power` check reads the TT libraries and TT parasitics in func mode, with activity from a bench
@@ -137,25 +137,22 @@ from the mean clock arrival at the level's registers, not from the clock port (t
 it from `at_mean_arrival`), which for the top's flops is 415.3 ps after `clk` at SS.
 
 Insertion and skew are read flat over both levels at SS, from the `clk` port to every flop and
-SRAM clock pin, with no uncertainty added (runs/reports/flat_clock.txt, top layout f3efee9 on
-bank layout 3c0af16).
+SRAM clock pin, with no uncertainty added (runs/reports/flat_clock.txt, layouts of 47e519b).
 
 ========================================= ========= =========================================
 figure                                    budget    measured
 ========================================= ========= =========================================
-insertion, `clk` port to every sink       595 ps    477.4 ps
-skew over every sink                      100 ps    93.0 ps
-bank tree, bank `clk` pin to its sinks    200 ps    185.9 ps (latest sink 422.8 ps less
-                                                    236.9 ps at the bank's root buffer)
-spread inside a bank, SRAM pins included  50 ps     35.8 ps in each bank
-spread between banks and the top's flops  40 ps     2.7 ps between bank means, 4.1 ps to the
+insertion, `clk` port to every sink       595 ps    432.2 ps
+skew over every sink                      100 ps    47.1 ps
+spread inside a bank, SRAM pins included  50 ps     30.3 ps in each bank
+spread between banks and the top's flops  40 ps     5.4 ps between bank means, 0.5 ps to the
                                                     top's flops
 ========================================= ========= =========================================
 
-The latest sinks are port 3's coefficient capture flops, and the top's flops spread
-74.7 ps. Each bank's SRAM clock pins are hung 15 ps at SS ahead of the accumulate registers
-that write them, because the write data leaves those registers through a single inverter and
-the SRAM model asks for 50 ps of hold.
+The latest sinks are flops of the top, whose own flops spread 30.0 ps. Each bank's SRAM clock
+pins are hung 15 ps at SS ahead of the accumulate registers that write them, because the write
+data leaves those registers through a single inverter and the SRAM model asks for 50 ps of
+hold.
 
 Resets
 ------
@@ -317,9 +314,9 @@ share. `make eca-port-budget` checks both sides of every group in each of the fo
 on the flat timing at SS, in func mode and, for the scan groups, in shift mode, and writes
 runs/reports/port_budget.txt. Each side must keep 20 ps.
 
-On the layouts of commit 308be4c every group keeps both margins in all four placements. The
-least is 36.0 ps, on the bank's side of `in_data`, and the least on the top's side is 65.6 ps,
-on `in_data` as well (doc/plan.rst gives every group). The hand-off SDC of the bank carries the
+On the layouts of commit 47e519b every group keeps both margins in all four placements. The
+least is 60.3 ps, on the bank's side of `in_data`, and the least on the top's side is 76.2 ps,
+on `in_word` (runs/reports/port_budget.txt gives every group). The hand-off SDC of the bank carries the
 same shares, since it is written from constraints/eca_bank.sdc.
 
 Views
@@ -394,7 +391,7 @@ hold.
 Their power is assumed as well. In the bank's whole run the eight partial-sum SRAMs make up
 48.5 mW of the bank's 59.7 mW, of which 24 mW is the assumed 3 mW an SRAM and the rest their
 typical-view Liberty. In the top's whole run the macros (four banks and four coefficient
-SRAMs) make up 254.0 mW of 266.3 mW, of which 100 mW is assumed (3 mW for each of the 32
+SRAMs) make up most of its 268.1 mW, of which 100 mW is assumed (3 mW for each of the 32
 partial-sum SRAMs and 1 mW for each coefficient SRAM). The IR drop of both levels is solved at
 these powers and rests on them too.
 
@@ -446,13 +443,13 @@ item                                          figure and source
                                               `workload`)
 surviving mutants                             bank 12, 14 and 24 (all) and 99 (control), by
                                               the bank's own bench, which the release bars
-                                              count alone; top 29, 97 and 109 (release 1.2
-                                              run, runs/r20_release_1_2.rst).
-                                              By reading of the RTL they change nothing at the
-                                              ports, which is not proved
-hold buffers                                  4,156 in the top, 2,657 of them on chains from
-                                              input ports, kept with their cause (doc/plan.rst,
-                                              Clocking; layouts of 308be4c)
+                                              count alone; top 29 (all), 97 and 109 (control)
+                                              (runs/r22_release_1_3.rst). By reading of the RTL
+                                              they change nothing at the ports, which is not
+                                              proved
+hold buffers                                  4,552 in the top and 1,231 in each bank, kept
+                                              with their cause (doc/plan.rst, Clocking;
+                                              layouts of 47e519b)
 DRC coverage                                  judged on the 329 of 1,645 windows that the
                                               sign-off drew on the top, 66 of 330 on the bank,
                                               not on the whole die
