@@ -14,7 +14,7 @@ query, the hand-off and every bad case, with `make eco-bad`. It ran from 06:21 t
 2026-12-25 (6,995 s) and exited 0. The tag `v1.2` stands on 2180f0b.
 
 ====================== ==========================================================================
-step                   result (runs/reports/release_summary.txt)
+step                   result (runs/reports/release_summary_1_2.txt)
 ====================== ==========================================================================
 `eca_bank`             SIGNOFF PASS, 29 passed: setup +38.5 ps, hold +7.3 ps, 59.7 mW, drop
                        0.283% VDD and 0.248% VSS

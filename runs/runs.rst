@@ -41,6 +41,8 @@ r21   eca_bank   sign-off     c369c09    +47.5 0       +9.2 FF    \-       \-   
 r21   eca        sign-off     c369c09    +64.8 0       +10.0 FF   \-       \-    \-      release 1.2 defects
 r21   eca_bank   routed       47e519b    +47.4 0       +8.9 FF    \-       0     52.9%   release 1.2 defects
 r21   eca        routed       47e519b    +45.6 0       +10.1 FF   \-       0     \-      release 1.2 defects
+r22   eca_bank   release      8050733    +47.0 0       +8.7 FF    \-       \-    52.9%   release 1.3
+r22   eca        release      8050733    +50.7 0       +9.8 FF    \-       \-    \-      release 1.3
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give
