@@ -916,6 +916,9 @@ module eca_tb;
     real ingress_rate;
     real sustained_rate;
     real ordered_rate;
+    int next_round [4];
+    bit opened;
+    int waited;
 
     stripes = 12;
     frags = 12;
@@ -949,7 +952,8 @@ module eca_tb;
     for (s = 0; s < 8; s++) check_slot_registers(s);
 
     // Fragment-ordered stripes, one per port in every round, slots 0 to 3 and 4 to 7 taking turns. The drain then
-    // competes with beats for partial-sum reads, and the figure is recorded only.
+    // competes with beats for partial-sum reads, and the figure is recorded only. The first round's four slots are
+    // opened before any beat is offered, so that the four ports start on the same edge and run in step.
     phase_beats = accepted_beats;
     phase_egress = egress_beats;
     ticket = 100;
@@ -958,13 +962,34 @@ module eca_tb;
     fork
       track_window(phase_beats);
     join_none
-    for (int r = 0; r < ORDERED_ROUNDS; r++)
+    for (int p = 0; p < 4; p++) begin
+      wait_slot_free(p, 100000);
+      open_slot(p, 16'h0FFF, 4'hF, frags * OFFSETS);
+    end
+    for (int p = 0; p < 4; p++) ticket_open[ticket + p] = 1'b1;
+    // later rounds: each port's next slot is opened as soon as it is free, whatever the other ports wait for
+    for (int p = 0; p < 4; p++) next_round[p] = 1;
+    waited = 0;
+    while (next_round[0] < ORDERED_ROUNDS || next_round[1] < ORDERED_ROUNDS || next_round[2] < ORDERED_ROUNDS ||
+           next_round[3] < ORDERED_ROUNDS) begin
+      opened = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        s = (4 * r + p) % 8;
-        wait_slot_free(s, 100000);
-        open_slot(s, 16'h0FFF, 4'hF, frags * OFFSETS);
-        ticket_open[ticket + 4 * r + p] = 1'b1;
+        s = (4 * next_round[p] + p) % 8;
+        if (next_round[p] < ORDERED_ROUNDS && model.slot[s].state == STATE_FREE) begin
+          open_slot(s, 16'h0FFF, 4'hF, frags * OFFSETS);
+          ticket_open[ticket + 4 * next_round[p] + p] = 1'b1;
+          next_round[p]++;
+          opened = 1'b1;
+        end
       end
+      if (!opened) begin
+        @(posedge clk);
+        if (++waited > 200000) begin
+          fail("a fragment-ordered slot never drained");
+          finish_run();
+        end
+      end
+    end
     while (window_end < 0) @(negedge clk);
     ordered_rate = window_rate();
     $display("fragment-ordered window %0d to %0d, %0d beats over %0d rounds", window_start, window_end, window_beats,
