@@ -135,8 +135,8 @@ Second round
      - high
      - None yet. Buffering the drain reads of a whole first fragment takes 16 to 112 words of
        1024 bits per bank, which does not fit the outline. The case is open and listed.
-     - `workload` prints `fragment_ordered_bytes_per_cycle`, 60.57 over six rounds in its second phase
-       (open item in signoff/pending)
+     - `workload` prints `fragment_ordered_bytes_per_cycle`, 59.58 over six rounds in its second phase,
+       the four ports starting on the same edge (open item in signoff/pending)
    * - S3
      - A correction cannot add an output row, so a fragment lost after the stripe opened is
        rebuilt and then discarded.

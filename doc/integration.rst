@@ -437,9 +437,11 @@ Open items
 ============================================= ===================================================
 item                                          figure and source
 ============================================= ===================================================
-`fragment_ordered_throughput`                 60.57 bytes per cycle against 64, sustained over
+`fragment_ordered_throughput`                 59.58 bytes per cycle against 64, sustained over
                                               six rounds, when each port sends its stripe
-                                              fragment after fragment (signoff/pending, bench
+                                              fragment after fragment, the four ports start on
+                                              the same edge and each slot is reopened as soon
+                                              as it is free (signoff/pending, bench
                                               `workload`)
 surviving mutants                             bank 12, 14 and 24 (all) and 99 (control), by
                                               the bank's own bench, which the release bars

@@ -262,8 +262,8 @@ fragment. In the run, bank 0 had 81 forced slots and bank 2 only 4, yet each ban
 Rate under fragment-ordered arrival
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-In the testbench the four ports run in step, so the four stripes of a round end together and
-the next round's first fragments take the same 128 slots of each bank. That window holds 128
+With the four ports in step, the four stripes of a round end together and the next round's
+first fragments take the same 128 slots of each bank. That window holds 128
 spare edges, one for every word of the previous round's four drains, but the drain can use
 only 16 of them. The other 112 words cost a slot each.
 
@@ -281,10 +281,13 @@ While one port waits, each bank idles one slot in four and the drain reads a wor
 8 slots. Balancing 1,536 beats a round between the two modes gives about 57 forced words and
 55 words in waiting ports per round. This row is a model only.
 
-The testbench measures a long run instead: six rounds in the steady-state window, with each
-slot reopened as soon as it is free (`workload`, second phase). It reads 60.57 bytes per cycle
-(Verilator, seed 1), between the last two rows of the table. No slot-by-slot account of that
-run was made, so the share of each loss in it is not known.
+The testbench measures a long run instead: six rounds in the steady-state window (`workload`,
+second phase). The first round's four slots are opened before any beat is offered, so the four
+ports start on the same edge and the first rounds run in step. Each slot is reopened as soon
+as it is free. Once the drains fall behind, each port waits for its own slot, so the ports of
+later rounds no longer start together. The run reads 59.58 bytes per cycle (Verilator and the
+sign-off bench, seed 1), between the last two rows of the table. No slot-by-slot account of
+that run was made, so the share of each loss in it is not known.
 
 Buffer that would restore 64 bytes per cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -43,6 +43,7 @@ r21   eca_bank   routed       47e519b    +47.4 0       +8.9 FF    \-       0    
 r21   eca        routed       47e519b    +45.6 0       +10.1 FF   \-       0     \-      release 1.2 defects
 r22   eca_bank   release      8050733    +47.0 0       +8.7 FF    \-       \-    52.9%   release 1.3
 r22   eca        release      8050733    +50.7 0       +9.8 FF    \-       \-    \-      release 1.3
+r23   eca        sign-off     c74d375    +50.7 0       +9.8 FF    \-       \-    \-      fragment-ordered in step
 ===== ========== ============ ========== ===== ======= ========== ======== ===== ======= ================
 
 Area is the bank's utilization (cells, taps and macros over the core). Rows r08 and r10 give

@@ -2,7 +2,7 @@ name,figure,value
 eca,bench_correction_other_bytes_per_cycle,10.67
 eca,bench_correction_starved_cycles,2896
 eca,bench_cycles,9746
-eca,bench_fragment_ordered_bytes_per_cycle,60.57
+eca,bench_fragment_ordered_bytes_per_cycle,59.58
 eca,bench_ingress_bytes_per_cycle,64
 eca,bench_mix_a_other_bytes_per_cycle,47.57
 eca,bench_mix_a_plain_bytes_per_cycle,48.03
@@ -21,7 +21,7 @@ eca,exceptions,10
 eca,hold_slack_ns,0.009838
 eca,max_delays_ns,27.5
 eca,period_ns,1
-eca,power_mw,268.06
+eca,power_mw,268.015
 eca,setup_slack_ns,0.050672
 eca,synth_cells,20809
 eca,timed_endpoints,30424

@@ -953,7 +953,7 @@ module eca_tb;
 
     // Fragment-ordered stripes, one per port in every round, slots 0 to 3 and 4 to 7 taking turns. The drain then
     // competes with beats for partial-sum reads, and the figure is recorded only. The first round's four slots are
-    // opened before any beat is offered, so that the four ports start on the same edge and run in step.
+    // opened before any beat is offered, so that the four ports start on the same edge.
     phase_beats = accepted_beats;
     phase_egress = egress_beats;
     ticket = 100;

@@ -22,15 +22,21 @@ own check passed (4,471 s, `runs/r22_release_1_3.rst`, `runs/reports/release_sum
 A first clean run at `845975b` read SIGNOFF PASS at both levels but ran no own check, because
 its make loop still called the metal-only stage's make command.
 
+Since the release, only the bench has changed: its fragment-ordered phase opens the first
+round's four slots before any beat is offered, so the four ports start on the same edge
+(`c74d375`). A whole sign-off of `eca` with that bench on the release layouts read SIGNOFF PASS,
+29 passed, with the release's slack (`runs/r23_fragment_ordered_in_step.rst`).
+
 Release 1.2 is commit `2180f0b`, tag `v1.2` (`runs/r20_release_1_2.rst`). Its metal-only patch
 stage (`eco/`, `tools/eco.mk`, `signoff/eca_eco.toml`) stays in the tree outside the build and
 CI; it runs at commit `e11f3a2`. Release 1.1 is commit `c821c86`, tag `v1.1`
 (`runs/r17_release_1_1.rst`).
 
 Open:
-- `fragment_ordered_throughput` in `signoff/pending`: 60.57 bytes per cycle against 64, sustained
-  over six rounds, when each port sends its stripe fragment after fragment and each slot is
-  reopened as soon as it is free (bench `workload`). Keeping 64 would need 16 to 112 words of
+- `fragment_ordered_throughput` in `signoff/pending`: 59.58 bytes per cycle against 64, sustained
+  over six rounds, when each port sends its stripe fragment after fragment, the four ports start
+  on the same edge and each slot is reopened as soon as it is free (bench `workload` at
+  `c74d375`). Keeping 64 would need 16 to 112 words of
   drain buffer per bank, which does not fit the outline (`doc/plan.rst`, Partial-sum SRAM edge
   budget).
 - Surviving mutants, by each level's own bench: bank 12, 14 and 24 (all) and 99 (control); top
@@ -134,7 +140,7 @@ the row.
 | clock skew, flat | at most 100 ps | 47.1 ps | flat clock report |
 | bank port budgets | each side keeps 20 ps of its share, all four placements | least 60.3 ps (bank side, `in_data`), 76.2 ps (top side, `in_word`) | `make eca-port-budget` |
 | ingress throughput | 64 bytes per cycle | 64.00 | bench `workload` |
-| ingress throughput, fragment after fragment | 64 bytes per cycle | 60.57 sustained over six rounds, open (`signoff/pending`) | bench `workload`, second phase |
+| ingress throughput, fragment after fragment | 64 bytes per cycle | 59.58 sustained over six rounds, ports starting on the same edge, open (`signoff/pending`) | bench `workload`, second phase, at `c74d375` |
 | ingress to partial-sum write | at most 10 cycles, equal for all banks | 9 cycles, spread 0 | bench `latency` |
 | a correction stalls only its stripe | other stripes keep their rate | mix A 99.0% of the rate without the correction at the worst of five take points (bar 95%), mix B 18.60 bytes per cycle (bar 16), both lower bounds from the take edge to the clear of `correcting` | bench `correct_traffic` |
 | bank utilization | 52% | 52.9% placed with spares, 52.7% without | `make utilization` |
