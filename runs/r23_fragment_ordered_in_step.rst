@@ -46,3 +46,8 @@ Runs
   99.65% of lines and 99.70% of branches. `runs/signoff.csv` now holds 59.58 and 268.015 mW.
 
 The pending row `fragment_ordered_throughput` gives 59.58 bytes per cycle against 64.
+
+CI
+--
+
+A fresh clone of a7dc743 ran `bash .ci/run` with an empty HOME: 10 passed, 0 failed, 347 s.
